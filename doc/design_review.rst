@@ -1,0 +1,161 @@
+Design review
+=============
+
+The plan was reviewed before design work by three independent readings, each
+given only the requirements and the plan, and each working concrete cases
+through it. Every finding below gives the failing case, its severity, the fix
+now in the specification, and the test or run that covers it. The findings
+after R16 come from the specification work that followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Particle (2.0, 3.0, 7.0) ends by writing banks 0 and 2, and the next
+       particle (3.0, 3.0, 7.0) reads banks 0 and 2 in the same cycle under a
+       parity start rule, so the spread stalls (about 255 cycles a spread).
+     - serious
+     - The next particle picks its z end and x end so that its first two
+       cycles miss the banks still being written. An enumeration of 6.2
+       million pairs found a start for every pair.
+     - bench run ``boundary``; the spread's stall assertion and the ports'
+       slot assertion in every run
+   * - R2
+     - With the final shell exchanged after the z pass and before the gather,
+       an evaluation takes about 47,900 cycles plus fill, over the 48,000
+       target.
+     - serious
+     - Shell sums and the final shell leave out the g = 0 layers. The gather
+       starts at the end of the z pass and waits per particle on 26 region
+       flags.
+     - ``FIGURE eval_cycles`` in the run ``workload``; the gather's region
+       assertion
+   * - R3
+     - Engine B's READY(PLANE) is delayed, A finishes its x pass and then
+       sends filtered planes, which B filters again.
+     - serious
+     - A pass starts only after the engine's own planes read from the rows it
+       rewrites have gone out, and the clear only after every FINAL has gone
+       out.
+     - Murphi message model; bench run ``holdready``
+   * - R4
+     - A core reset of one engine loses its tokens, leaves stale tokens and
+       cuts a message, so its neighbors hang.
+     - serious
+     - ``rst_n`` is chip-wide. A lone engine reset is outside the
+       specification, and the link has framing (R8).
+     - bench run ``core_reset``, resetting the network model and the source
+       with the design
+   * - R5
+     - Gated flip-flops keep stale valid bits when their gate is closed
+       during a synchronous reset.
+     - serious
+     - Every clock gate of a domain is forced open while its synchronized
+       reset is asserted. The minimum reset length is 8 ``clk`` cycles.
+     - four-state Icarus run (next pass); bench run ``core_reset`` from idle
+       with the gates closed
+   * - R6
+     - A synchronizer on ``hresetn`` loses the first AHB transfer after the
+       fabric reset.
+     - serious
+     - ``ahb_hresetn`` resets ``gse_ahb`` directly, and only its copy into
+       ``clk`` is synchronized.
+     - bench run ``fabric_reset``, access in the first cycle after release
+   * - R7
+     - A pass of zero particles has no beat for ``part_last``, so the engine
+       never finishes its spread and its neighbors wait.
+     - serious
+     - An empty pass is one record of zero charge.
+     - bench run ``empty``
+   * - R8
+     - A header of undefined length cannot be dropped, so the following data
+       beats are parsed as headers.
+     - serious
+     - ``halo_*_last``, a beat count in the header, and a receiver that drops
+       to the next ``last`` and sets PROTO_ERR.
+     - bench run ``halo_errors``
+   * - R9
+     - Stacks from M2 to M8 reach only the rails under an M8 strap, since
+       both run horizontally.
+     - serious
+     - Vertical M5 straps over the standard cells tie every rail, with stacks
+       from M5 to M8 where they cross.
+     - sign-off grid and ir checks on the first routed run; the floorplan
+       check
+   * - R10
+     - Received shell sums need about 1,250 row updates against 790 link
+       beats, so one shared row bus gives about 49,400 cycles.
+     - serious
+     - Separate transmit-read and receive-update lanes, two of each, so a
+       beat's two rows move in one cycle.
+     - ``FIGURE eval_cycles`` and the per-phase counts of ``workload``
+   * - R11
+     - A rule of nearest 52,000 cells could pick one lane, which takes about
+       80,000 cycles an evaluation.
+     - serious
+     - ``LANES`` is 2 or 4, never 1.
+     - first-synthesis run record
+   * - R12
+     - An SRAM clock offset of 40 ps at SS is about 23 ps at FF, so the
+       SRAM's input hold is not covered.
+     - minor
+     - At least 30 ps at FF (about 55 ps at SS).
+     - sign-off hold at FF and the clock script (next pass)
+   * - R13
+     - The bank-port loop was budgeted at 550 ps, but the SRAM's typical-only
+       view with both derates, a 32-bit add and the forwarding give about
+       680 ps.
+     - minor
+     - Budget corrected, the loop stays one cycle.
+     - placed timing at SS
+   * - R14
+     - A scaled estimate gives 3.3% of static drop over the bank field with
+       ordinary straps.
+     - minor
+     - M8 and M9 straps over the banks sized for about half that resistance.
+     - sign-off ir with the bump feed points (next pass)
+   * - R15
+     - With a reordering network a saturating shell sum depends on arrival
+       order, so a fixed-order check fails.
+     - minor
+     - The saturation case uses addends of one sign, whose saturated sums are
+       the same in any order. The bench cannot write its delivery log for the
+       model, so it prints the order instead.
+     - bench run ``saturation`` with the reordering network
+   * - R16
+     - An access just after ``rst_n`` falls can be toggled into a core in
+       reset and performed after it.
+     - minor
+     - The core side of the handshake stays out of the core reset and
+       answers ERROR during it. The window is given in ``hclk`` cycles.
+     - bench run ``core_reset``
+   * - R17
+     - Halo row updates during the gather and the passes can meet a west
+       access on the single-port SRAM, and a plain priority would need a
+       combinational stall across the macro field.
+     - serious
+     - The gather and the conv publish their bank use five cycles ahead, and
+       the halo schedules its ops into free slots. West requesters never
+       stall.
+     - the ports' slot assertion in every run
+   * - R18
+     - After a fabric reset in mid-handshake, a toggle handshake can see a
+       stale toggle from the abandoned access and complete the next access
+       with its data.
+     - serious
+     - Four-phase handshake. The fabric side raises a request only when the
+       synchronized acknowledge is low.
+     - bench run ``fabric_reset``
+   * - R19
+     - The convolution moves whole rows, which 32-bit lane buses would
+       serialize in every port.
+     - minor
+     - The lanes carry 128-bit rows. About 550 signal wires cross the macro
+       field from the west, within the M6 budget over the banks.
+     - global route of the first full pass
