@@ -210,10 +210,16 @@ cycles apart always hit the same row, and the port then adds into the
 forwarded sum instead of reading. At a particle boundary the spread chooses the
 first of the starts ``(zdir, xdir)`` = (0,0), (0,1), (1,0), (1,1) whose first two
 cycles miss every bank that the last two cycles of the previous particle are
-still writing with another row. An enumeration over all positions and all
-starts of the previous particle (6.2 million pairs) found such a start in every
-case, so the spread never stalls. The first particle of a pass starts at (0,0).
-The gather reads only and always starts at (0,0).
+still writing with another row. An enumeration over every previous position
+and start against every new position (67 million cases) found such a start in
+every case, and never needed (1,1), so the spread never stalls. The first
+particle of a pass starts at (0,0).
+
+The rule covers only a particle that follows the previous one without a gap.
+A particle whose record arrives too late for that slot waits at least two idle
+cycles, because after exactly one idle cycle its first cycle would meet the
+write of the previous particle's last cycle. The gather reads only and always
+starts at (0,0).
 
 Halo exchange
 -------------

@@ -1,0 +1,273 @@
+// Read-modify-write pipeline of one grid bank.
+module gse_bank_port
+  import gse_pkg::*;
+#(
+  parameter int BANK = 0
+) (
+  input  logic                 clk,
+  input  logic                 rst,
+  input  logic                 clk_en,
+  input  logic                 test_en,
+  input  bank_req_t  [1:0]     west_req,
+  input  bank_req_t  [1:0]     east_upd,
+  input  bank_read_t [1:0]     east_rd,
+  output logic [ROW_BITS-1:0]  rdata,
+  output logic [1:0]           west_rvalid,
+  output logic [1:0]           east_rvalid,
+  input  logic                 clear_start,
+  output logic                 clear_done,
+  output logic                 sat_west,
+  output logic                 sat_east
+);
+
+  localparam logic [2:0] BANK_INDEX = 3'(BANK);
+
+  logic gated_clk;
+
+  gse_clock_gate u_gate (
+    .clk(clk),
+    .enable(clk_en),
+    .test_enable(test_en),
+    .gated_clk(gated_clk)
+  );
+
+  function automatic logic [ROW_BITS-1:0] value_mask(input logic [3:0] mask);
+    logic [ROW_BITS-1:0] bits;
+    for (int v = 0; v < ROW_VALUES; v++) begin
+      bits[v*VALUE_BITS +: VALUE_BITS] = {VALUE_BITS{mask[v]}};
+    end
+    return bits;
+  endfunction
+
+  // LANE SELECT
+  logic [5:0] lane_hit;
+  logic       lane_any;
+  logic [2:0] hit_count;
+
+  logic [1:0]          lane_op;
+  logic [3:0]          lane_mask;
+  logic [7:0]          lane_addr;
+  logic [ROW_BITS-1:0] lane_data;
+  logic                lane_east;
+  logic                lane_index;
+  logic [3:0]          west_take [LANES];
+  logic [3:0]          east_take [LANES];
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      lane_hit[l] = west_req[l].valid && west_req[l].bank == BANK_INDEX;
+      lane_hit[2 + l] = east_upd[l].valid && east_upd[l].bank == BANK_INDEX;
+      lane_hit[4 + l] = east_rd[l].valid && east_rd[l].bank == BANK_INDEX;
+    end
+    lane_any = |lane_hit;
+    hit_count = '0;
+    for (int i = 0; i < 6; i++) begin
+      hit_count = hit_count + 3'(lane_hit[i]);
+    end
+
+    // One-hot AND-OR, so that an idle cycle loads zeros. Data is kept only where the op changes the
+    // row, so the A register already holds the addend.
+    for (int l = 0; l < LANES; l++) begin
+      west_take[l] = west_req[l].mask & {4{lane_hit[l] && west_req[l].op != OP_READ}};
+      east_take[l] = east_upd[l].mask & {4{lane_hit[2 + l] && east_upd[l].op != OP_READ}};
+    end
+    lane_op = '0;
+    lane_mask = '0;
+    lane_addr = '0;
+    lane_data = '0;
+    for (int l = 0; l < LANES; l++) begin
+      lane_op |= {2{lane_hit[l]}} & west_req[l].op;
+      lane_op |= {2{lane_hit[2 + l]}} & east_upd[l].op;
+      lane_mask |= {4{lane_hit[l]}} & west_req[l].mask;
+      lane_mask |= {4{lane_hit[2 + l]}} & east_upd[l].mask;
+      lane_addr |= {8{lane_hit[l]}} & west_req[l].addr;
+      lane_addr |= {8{lane_hit[2 + l]}} & east_upd[l].addr;
+      lane_addr |= {8{lane_hit[4 + l]}} & east_rd[l].addr;
+      lane_data |= value_mask(west_take[l]) & west_req[l].data;
+      lane_data |= value_mask(east_take[l]) & east_upd[l].data;
+    end
+    lane_east = |lane_hit[5:2];
+    lane_index = lane_hit[1] | lane_hit[3] | lane_hit[5];
+  end
+
+  // CLEAR SEQUENCER
+  logic       clear_active;
+  logic [7:0] clear_row;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      clear_active <= 1'b0;
+      clear_row <= '0;
+    end else if (clear_start) begin
+      clear_active <= 1'b1;
+      clear_row <= '0;
+    end else if (clear_active) begin
+      clear_active <= clear_row != 8'hff;
+      clear_row <= clear_row + 8'd1;
+    end
+  end
+
+  // STAGE A
+  logic                a_valid;
+  logic [1:0]          a_op;
+  logic [3:0]          a_mask;
+  logic [7:0]          a_addr;
+  logic [ROW_BITS-1:0] a_data;
+  logic                a_east;
+  logic                a_lane;
+  logic                a_clear_last;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      a_valid <= 1'b0;
+      a_clear_last <= 1'b0;
+    end else begin
+      a_valid <= lane_any | clear_active;
+      a_clear_last <= clear_active && clear_row == 8'hff;
+    end
+    a_op <= clear_active ? OP_WRITE : lane_op;
+    a_mask <= lane_mask | {4{clear_active}};
+    a_addr <= lane_addr | (clear_row & {8{clear_active}});
+    a_data <= lane_data;
+    a_east <= lane_east;
+    a_lane <= lane_index;
+  end
+
+  // Forwarding and read issue
+  logic                b_valid;
+  logic                b_write;
+  logic [7:0]          b_addr;
+  logic                c_write;
+  logic [7:0]          c_addr;
+
+  logic                a_needs_row;
+  logic                a_hit_b;
+  logic                a_hit_c;
+  logic                a_sram_read;
+  logic [3:0]          a_keep;
+
+  always_comb begin
+    a_needs_row = a_valid && (a_op != OP_WRITE || a_mask != 4'hf);
+    a_hit_b = b_valid && b_write && b_addr == a_addr;
+    a_hit_c = c_write && c_addr == a_addr;
+    a_sram_read = a_needs_row && !a_hit_b && !a_hit_c;
+
+    // A WRITE drops the old value where it is masked and adds its data onto zero, so only an ADD can clamp
+    for (int v = 0; v < ROW_VALUES; v++) begin
+      a_keep[v] = a_needs_row && !(a_op == OP_WRITE && a_mask[v]);
+    end
+  end
+
+  // STAGE B
+  logic                b_read;
+  logic [ROW_BITS-1:0] b_addend;
+  logic [3:0]          b_take_sram;
+  logic [3:0]          b_take_c;
+  logic [3:0]          b_take_last;
+  logic                b_east;
+  logic                b_lane;
+  logic                b_clear_last;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      b_valid <= 1'b0;
+      b_clear_last <= 1'b0;
+    end else begin
+      b_valid <= a_valid;
+      b_clear_last <= a_clear_last;
+    end
+    b_write <= a_op == OP_ADD || a_op == OP_WRITE;
+    b_read <= a_op == OP_READ;
+    b_addr <= a_addr;
+    b_addend <= a_data;
+    b_take_sram <= a_keep & {4{!a_hit_b && !a_hit_c}};
+    b_take_c <= a_keep & {4{a_hit_b}};
+    b_take_last <= a_keep & {4{!a_hit_b && a_hit_c}};
+    b_east <= a_east;
+    b_lane <= a_lane;
+  end
+
+  // Add with saturation
+  logic [ROW_BITS-1:0] sram_rdata;
+  logic [ROW_BITS-1:0] row_c;
+  logic [ROW_BITS-1:0] row_last;
+  logic [ROW_BITS-1:0] b_new;
+  logic [3:0]          b_clamp;
+
+  always_comb begin
+    for (int v = 0; v < ROW_VALUES; v++) begin
+      logic [VALUE_BITS-1:0] old_value;
+      logic [VALUE_BITS-1:0] addend;
+      logic [VALUE_BITS:0]   sum;
+
+      old_value = sram_rdata[v*VALUE_BITS +: VALUE_BITS] & {VALUE_BITS{b_take_sram[v]}}
+                | row_c[v*VALUE_BITS +: VALUE_BITS] & {VALUE_BITS{b_take_c[v]}}
+                | row_last[v*VALUE_BITS +: VALUE_BITS] & {VALUE_BITS{b_take_last[v]}};
+      addend = b_addend[v*VALUE_BITS +: VALUE_BITS];
+      sum = {old_value[VALUE_BITS-1], old_value} + {addend[VALUE_BITS-1], addend};
+
+      b_clamp[v] = sum[VALUE_BITS] != sum[VALUE_BITS-1];
+      if (b_clamp[v]) begin
+        b_new[v*VALUE_BITS +: VALUE_BITS] = {sum[VALUE_BITS], {(VALUE_BITS - 1){!sum[VALUE_BITS]}}};
+      end else begin
+        b_new[v*VALUE_BITS +: VALUE_BITS] = sum[VALUE_BITS-1:0];
+      end
+    end
+  end
+
+  // STAGE C
+  // The saturation pulses leave from flops one cycle after B, because they run to the control unit
+  // and the adder output has no time left for that wire.
+  logic c_read;
+  logic c_east;
+  logic c_lane;
+  logic c_clear_last;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      c_write <= 1'b0;
+      c_read <= 1'b0;
+      c_clear_last <= 1'b0;
+      clear_done <= 1'b0;
+      sat_west <= 1'b0;
+      sat_east <= 1'b0;
+    end else begin
+      c_write <= b_valid && b_write;
+      c_read <= b_valid && b_read;
+      c_clear_last <= b_clear_last;
+      clear_done <= c_clear_last;
+      sat_west <= b_valid && !b_east && |b_clamp;
+      sat_east <= b_valid && b_east && |b_clamp;
+    end
+    c_addr <= b_addr;
+    c_east <= b_east;
+    c_lane <= b_lane;
+    row_c <= b_new;
+    row_last <= row_c;
+  end
+
+  // A READ adds zero, so the C register also holds the returned row
+  assign rdata = row_c & {ROW_BITS{c_read}};
+  assign west_rvalid = {c_read && !c_east && c_lane, c_read && !c_east && !c_lane};
+  assign east_rvalid = {c_read && c_east && c_lane, c_read && c_east && !c_lane};
+
+  // SRAM
+  gse_bank_sram u_sram (
+    .clk(gated_clk),
+    .ce(a_sram_read | c_write),
+    .we(c_write),
+    .addr(c_write ? c_addr : a_addr),
+    .wdata(row_c),
+    .rdata(sram_rdata)
+  );
+
+  // CHECKS
+  always_ff @(posedge gated_clk) begin
+    if (!rst) begin
+      assert (hit_count <= 3'd1);
+      assert (!(clear_active && lane_any));
+      assert (!(a_sram_read && c_write));
+    end
+  end
+
+endmodule
