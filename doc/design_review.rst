@@ -21,9 +21,10 @@ after R16 come from the specification work that followed.
        particle (3.0, 3.0, 7.0) reads banks 0 and 2 in the same cycle under a
        parity start rule, so the spread stalls (about 255 cycles a spread).
      - serious
-     - The next particle picks its z end and x end so that its first two
-       cycles miss the banks still being written. An enumeration of 6.2
-       million pairs found a start for every pair.
+     - The next particle picks its z end and x end so that its cycle ``c``
+       misses the banks that the previous particle's cycle ``30 + c`` still
+       writes. An enumeration of all 67 million cases found a start in every
+       case.
      - bench run ``boundary``; the spread's stall assertion and the ports'
        slot assertion in every run
    * - R2
@@ -140,9 +141,11 @@ after R16 come from the specification work that followed.
        access on the single-port SRAM, and a plain priority would need a
        combinational stall across the macro field.
      - serious
-     - The gather and the conv publish their bank use five cycles ahead, and
-       the halo schedules its ops into free slots. West requesters never
-       stall.
+     - The gather and the conv publish their bank use five cycles ahead, a
+       WRITE for both its A stage and its write, and the halo schedules its
+       ops into free slots. West requesters never stall. The Murphi pipeline
+       model found that a WRITE published only for its write lets a halo READ
+       share its A stage.
      - the ports' slot assertion in every run
    * - R18
      - After a fabric reset in mid-handshake, a toggle handshake can see a

@@ -173,7 +173,8 @@ Busy vector
 The gather and the conv share phases with halo traffic. Each drives
 ``west_busy[7:0]`` from a flip-flop. A bit set in cycle P means that the bank's
 port has a west op in A in cycle P+5 or a west write in C in cycle P+5. So a
-READ presented in P+4 is published in P, and a WRITE presented in P+2 too. The
+READ presented in P+4 is published in P, and a WRITE presented in P+4 is
+published twice, in P for its A stage and in P+2 for its write. The
 top ORs the two vectors (a unit drives zero while inactive) and the halo
 registers the result.
 
@@ -221,7 +222,8 @@ signal             from         meaning
 ``shell_done``     halo         level, all 26 SHELL_SUM received and written
 ``planes_ready``   halo         3 levels, own planes of the axis sent (both
                                 read) and both received and written
-``final_arrived``  halo         26 levels (to the gather), region written
+``final_arrived``  halo         26 levels (to the gather), region written,
+                                indexed by the region's origin ``e``
 ``final_done``     halo         level, all FINAL sent and received
 ``proto_err``      halo         pulse
 ``spread_sat``     ports        OR of ``sat_west`` during SPREAD

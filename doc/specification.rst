@@ -72,7 +72,7 @@ spread                 16,384        32 cycles a particle, no stall
 shell sums             about 800     link beats, two row updates a cycle
 x planes               about 300     256 beats
 x, y, z passes         3 x 4,096     one output a cycle
-y and z planes         about 600     256 beats each
+y and z planes         about 600     258 beats each
 gather                 16,384        plus stalls on missing shell regions
 clear                  256           eight banks at once
 =====================  ============  ==================================
@@ -208,9 +208,11 @@ so a new read of another row of that bank in the same cycle would collide with
 the write. Inside a particle this never happens. Two updates of one bank two
 cycles apart always hit the same row, and the port then adds into the
 forwarded sum instead of reading. At a particle boundary the spread chooses the
-first of the starts ``(zdir, xdir)`` = (0,0), (0,1), (1,0), (1,1) whose first two
-cycles miss every bank that the last two cycles of the previous particle are
-still writing with another row. An enumeration over every previous position
+first of the starts ``(zdir, xdir)`` = (0,0), (0,1), (1,0), (1,1) for which neither
+of its first two cycles meets a write of another row. The comparison is
+pairwise: cycle ``c`` of the new particle (``c`` = 0, 1) is checked only against
+cycle ``30 + c`` of the previous one, whose writes land in the same cycle, and a
+conflict is an update of the same bank and another row. An enumeration over every previous position
 and start against every new position (67 million cases) found such a start in
 every case, and never needed (1,1), so the spread never stalls. The first
 particle of a pass starts at (0,0).
@@ -246,8 +248,9 @@ bits        field           values
 127:22      reserved        sent as zero, ignored
 ==========  ==============  ===================================================
 
-A direction code ``n`` other than 13 indexes the 26 regions as
-``r = n`` for ``n`` < 13 and ``r = n - 1`` above.
+A direction code ``n`` other than 13 gives the region index ``r = n`` for ``n`` < 13
+and ``r = n - 1`` above. Inside the engine a received region is indexed by its
+origin ``e`` in this way, and the table of beat counts by the header's code.
 
 Regions
 ~~~~~~~
