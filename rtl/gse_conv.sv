@@ -1,0 +1,483 @@
+// Separable five-tap filter of the home grid, one axis a pass, in place.
+module gse_conv
+  import gse_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst,
+  input  logic                       clk_en,
+  input  logic                       test_en,
+  input  logic                       start,
+  input  logic [1:0]                 axis,
+  input  logic [8:0][15:0]           coef,
+  output bank_req_t [1:0]            west_req,
+  input  logic [1:0][ROW_BITS-1:0]   west_rdata,
+  output logic [BANKS-1:0]           west_busy,
+  output logic                       sat,
+  output logic                       done
+);
+
+  // The front walk runs nine steps ahead of the window walk. A row read at a
+  // front step is presented five cycles later and reaches the window on the
+  // cycle before the window walk arrives at that step.
+  localparam int LEAD = 9;
+  localparam int READ_DELAY = 5;
+  localparam int RETURN_DELAY = READ_DELAY + 3;
+
+  typedef logic [VALUE_BITS-1:0] value_t;
+  typedef logic [ROW_VALUES-1:0][VALUE_BITS-1:0] row_t;
+
+  logic gated_clk;
+
+  gse_clock_gate u_gate (
+    .clk(clk),
+    .enable(clk_en),
+    .test_enable(test_en),
+    .gated_clk(gated_clk)
+  );
+
+  // PASS SETUP
+  logic [1:0]       pass_axis;
+  logic             axis_x;
+  logic [2:0][15:0] pass_coef;
+  logic [LEAD-1:0]  start_delay;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      pass_axis <= '0;
+      start_delay <= '0;
+    end else begin
+      if (start) begin
+        pass_axis <= axis;
+      end
+      start_delay <= {start_delay[LEAD-2:0], start};
+    end
+    if (start) begin
+      for (int t = 0; t < 3; t++) begin
+        pass_coef[t] <= coef[3 * axis + t];
+      end
+    end
+  end
+
+  assign axis_x = pass_axis == 2'd0;
+
+  // WALKS
+  logic       front_active;
+  logic       front_prologue;
+  logic [5:0] front_step;
+  logic [6:0] front_remaining;
+  logic       front_edge;
+  logic       front_last_line;
+  logic [2:0] front_k;
+  logic [4:0] front_gy;
+  logic [4:0] front_gz;
+  logic [2:0] front_next_k;
+  logic [4:0] front_next_gy;
+  logic [4:0] front_next_gz;
+
+  gse_conv_walk u_front_walk (
+    .clk(gated_clk),
+    .rst(rst),
+    .start(start),
+    .axis(axis),
+    .active(front_active),
+    .prologue(front_prologue),
+    .step(front_step),
+    .remaining(front_remaining),
+    .edge_line(front_edge),
+    .last_line(front_last_line),
+    .line_k(front_k),
+    .line_gy(front_gy),
+    .line_gz(front_gz),
+    .next_k(front_next_k),
+    .next_gy(front_next_gy),
+    .next_gz(front_next_gz)
+  );
+
+  logic       window_active;
+  logic       window_prologue;
+  logic [5:0] window_step;
+  logic [6:0] window_remaining;
+  logic       window_edge;
+  logic       window_last_line;
+  logic [2:0] window_k;
+  logic [4:0] window_gy;
+  logic [4:0] window_gz;
+
+  gse_conv_walk u_window_walk (
+    .clk(gated_clk),
+    .rst(rst),
+    .start(start_delay[LEAD-1]),
+    .axis(pass_axis),
+    .active(window_active),
+    .prologue(window_prologue),
+    .step(window_step),
+    .remaining(window_remaining),
+    .edge_line(window_edge),
+    .last_line(window_last_line),
+    .line_k(window_k),
+    .line_gy(window_gy),
+    .line_gz(window_gz),
+    .next_k(),
+    .next_gy(),
+    .next_gz()
+  );
+
+  // READ SCHEDULE
+  // A front step that opens a window reads the row entering that window. The
+  // four rows that open the next line (one row for x) are read at the odd
+  // remaining counts 7 to 1. These slots miss the window reads, and in all
+  // three passes they also miss the writes on the same bank.
+  logic       window_read;
+  logic       next_read;
+  logic [1:0] next_slot;
+  logic [4:0] read_along;
+  logic [4:0] read_gx;
+  logic [4:0] read_gy;
+  logic [4:0] read_gz;
+  logic [2:0] read_bank;
+  logic [7:0] read_addr;
+
+  always_comb begin
+    window_read = front_active && !front_prologue
+               && (front_edge ? !front_step[0] : front_step[1:0] == 2'b00);
+    next_read = front_active && !front_last_line && front_remaining[0] && front_remaining <= 7'd7
+             && (!axis_x || front_remaining == 7'd5);
+    next_slot = front_remaining[2:1] ^ 2'b01;
+
+    if (next_read) begin
+      read_along = axis_x ? 5'd0 : 5'(next_slot);
+    end else if (axis_x) begin
+      read_along = 5'(front_step[3:2]) + 5'd1;
+    end else begin
+      read_along = (front_edge ? 5'(front_step[4:1]) : 5'(front_step[5:2])) + 5'd4;
+    end
+
+    read_gx = {(next_read ? front_next_k : front_k), 2'b00};
+    read_gy = next_read ? front_next_gy : front_gy;
+    read_gz = next_read ? front_next_gz : front_gz;
+    case (pass_axis)
+      2'd0: read_gx = {read_along[2:0], 2'b00};
+      2'd1: read_gy = read_along;
+      default: read_gz = read_along;
+    endcase
+    read_bank = bank_of(read_gx, read_gy, read_gz);
+    read_addr = addr_of(read_gx, read_gy, read_gz);
+  end
+
+  // READ PIPE
+  logic [READ_DELAY:1]        read_valid;
+  logic [READ_DELAY:1][2:0]   read_bank_pipe;
+  logic [READ_DELAY:1][7:0]   read_addr_pipe;
+  logic [RETURN_DELAY:1]      load_window;     // row enters the window
+  logic [RETURN_DELAY:1]      load_line;       // and opens a line
+  logic [RETURN_DELAY:1]      load_next;       // row goes to next_rows
+  logic [RETURN_DELAY:1][1:0] load_slot;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      read_valid <= '0;
+      load_window <= '0;
+      load_next <= '0;
+    end else begin
+      read_valid <= {read_valid[READ_DELAY-1:1], window_read | next_read};
+      load_window <= {load_window[RETURN_DELAY-1:1], window_read};
+      load_next <= {load_next[RETURN_DELAY-1:1], next_read};
+    end
+    read_bank_pipe <= {read_bank_pipe[READ_DELAY-1:1], read_bank};
+    read_addr_pipe <= {read_addr_pipe[READ_DELAY-1:1], read_addr};
+    load_line <= {load_line[RETURN_DELAY-1:1], front_step == 6'd0};
+    load_slot <= {load_slot[RETURN_DELAY-1:1], next_slot};
+  end
+
+  always_comb begin
+    west_req[0].valid = read_valid[READ_DELAY];
+    west_req[0].bank = read_bank_pipe[READ_DELAY];
+    west_req[0].addr = read_addr_pipe[READ_DELAY];
+    west_req[0].op = OP_READ;
+    west_req[0].mask = '0;
+    west_req[0].data = '0;
+  end
+
+  // ROW WINDOW
+  // For y and z the window holds rows g-2 .. g+2 of the line. For x it holds
+  // two adjacent rows, laid out so that window[i][o] is value 4j+o+i of the
+  // line, and both layouts are then read by the same column select.
+  row_t         incoming;
+  row_t         window [5];
+  row_t         next_rows [4];
+  row_t         shift_source [4];
+  value_t [7:0] row_pair;
+
+  assign incoming = west_rdata[0];
+  assign row_pair = {incoming, shift_source[3]};
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      shift_source[i] = load_line[RETURN_DELAY] ? next_rows[i] : window[i + 1];
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (load_next[RETURN_DELAY]) begin
+      next_rows[load_slot[RETURN_DELAY]] <= incoming;
+    end
+    if (load_window[RETURN_DELAY]) begin
+      window[4] <= incoming;
+      if (axis_x) begin
+        for (int i = 0; i < 4; i++) begin
+          for (int p = 0; p < ROW_VALUES; p++) begin
+            window[i][p] <= row_pair[i + p];
+          end
+        end
+      end else begin
+        for (int i = 0; i < 4; i++) begin
+          window[i] <= shift_source[i];
+        end
+      end
+    end
+  end
+
+  // WINDOW STEP
+  logic       out_valid;
+  logic [1:0] out_select;
+  logic [1:0] out_column;
+  logic       out_keep;
+  logic       out_last;
+  logic       out_final;
+  logic [4:0] out_gx;
+  logic [4:0] out_gy;
+  logic [4:0] out_gz;
+  logic [4:0] out_along;
+  logic [4:0] x_position;
+  value_t     out_aux;
+  value_t     samples [5];     // v[g-2] .. v[g+2]
+
+  always_comb begin
+    out_valid = window_active && !window_prologue;
+    out_final = window_last_line && window_remaining == 7'd1;
+    x_position = 5'(window_step) + 5'd2;
+    out_gx = {window_k, 2'b00};
+    out_gy = window_gy;
+    out_gz = window_gz;
+    out_along = (window_edge ? 5'(window_step[4:1]) : 5'(window_step[5:2])) + 5'd2;
+
+    if (axis_x) begin
+      out_select = window_step[1:0];
+      out_column = x_position[1:0];
+      out_keep = window_step[3:1] == 3'b000 || window_step[3:1] == 3'b111;
+      out_last = out_column == 2'd3 || window_step[3:0] == 4'd15;
+      out_gx = {x_position[4:2], 2'b00};
+      out_aux = window_step[1] ? window[4][out_select] : window[0][out_select];
+    end else begin
+      out_select = window_edge ? {window_k == 3'd0, window_step[0]} : window_step[1:0];
+      out_column = out_select;
+      out_keep = window_edge;
+      out_last = window_edge ? window_step[0] : window_step[1:0] == 2'b11;
+      out_aux = window[2][out_select ^ 2'b10];
+      if (pass_axis == 2'd1) begin
+        out_gy = out_along;
+      end else begin
+        out_gz = out_along;
+      end
+    end
+
+    for (int i = 0; i < 5; i++) begin
+      samples[i] = window[i][out_select];
+    end
+  end
+
+  // PIPELINE CONTROL
+  // Stage 1 pre-adds, 2 reduces the products to carry-save form, 3 adds them,
+  // 4 rounds and clamps, 5 adds the first two terms, and the row register
+  // takes the last add.
+  localparam int STAGES = 5;
+
+  logic [STAGES:1]      stage_valid;
+  logic [STAGES:1]      stage_last;      // completes its row
+  logic [STAGES:1]      stage_final;     // completes the pass
+  logic [STAGES:1]      stage_keep;      // writes the aux value too
+  logic [STAGES:1]      stage_sat;
+  logic [STAGES:1][1:0] stage_column;
+  logic [STAGES:1][2:0] stage_bank;
+  logic [STAGES:1][7:0] stage_addr;
+  value_t [STAGES:1]    stage_aux;
+
+  logic [3:1] clamp_stage;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      stage_valid <= '0;
+      stage_final <= '0;
+    end else begin
+      stage_valid <= {stage_valid[STAGES-1:1], out_valid};
+      stage_final <= {stage_final[STAGES-1:1], out_valid && out_final};
+    end
+    stage_last <= {stage_last[STAGES-1:1], out_last};
+    stage_keep <= {stage_keep[STAGES-1:1], out_keep};
+    stage_column <= {stage_column[STAGES-1:1], out_column};
+    stage_bank <= {stage_bank[STAGES-1:1], bank_of(out_gx, out_gy, out_gz)};
+    stage_addr <= {stage_addr[STAGES-1:1], addr_of(out_gx, out_gy, out_gz)};
+    stage_aux <= {stage_aux[STAGES-1:1], out_aux};
+    stage_sat[1] <= clamp_stage[1];
+    stage_sat[2] <= stage_sat[1];
+    stage_sat[3] <= stage_sat[2];
+    stage_sat[4] <= stage_sat[3] | clamp_stage[2];
+    stage_sat[5] <= stage_sat[4] | clamp_stage[3];
+  end
+
+  // STAGE 1
+  value_t     center;
+  value_t     near_sum;
+  value_t     far_sum;
+  logic [1:0] pair_clamp;
+
+  always_ff @(posedge gated_clk) begin
+    center <= samples[2];
+    near_sum <= add_sat(samples[1], samples[3]);
+    far_sum <= add_sat(samples[0], samples[4]);
+  end
+
+  assign pair_clamp[0] = add_clamps(samples[1], samples[3]);
+  assign pair_clamp[1] = add_clamps(samples[0], samples[4]);
+  assign clamp_stage[1] = |pair_clamp;
+
+  // STAGES 2 AND 3
+  value_t      operand [3];
+  logic [33:0] rounded_up [3];
+  logic        tie [3];
+
+  assign operand[0] = center;
+  assign operand[1] = near_sum;
+  assign operand[2] = far_sum;
+
+  for (genvar t = 0; t < 3; t++) begin : g_product
+    gse_conv_product u_product (
+      .clk(gated_clk),
+      .coefficient(pass_coef[t]),
+      .operand(operand[t]),
+      .rounded_up(rounded_up[t]),
+      .tie(tie[t])
+    );
+  end
+
+  // STAGE 4
+  // Round half to even: on a tie, clearing the LSB of the rounded-up quotient
+  // gives the even neighbour.
+  logic [33:0] quotient [3];
+  value_t      term [3];
+  logic [2:0]  term_clamp;
+
+  always_comb begin
+    for (int t = 0; t < 3; t++) begin
+      quotient[t] = {rounded_up[t][33:1], rounded_up[t][0] & !tie[t]};
+      term_clamp[t] = clamps32(64'($signed(quotient[t])));
+    end
+  end
+
+  assign clamp_stage[2] = |term_clamp;
+
+  always_ff @(posedge gated_clk) begin
+    for (int t = 0; t < 3; t++) begin
+      term[t] <= sat32(64'($signed(quotient[t])));
+    end
+  end
+
+  // STAGE 5
+  value_t partial_sum;
+  value_t last_term;
+
+  always_ff @(posedge gated_clk) begin
+    partial_sum <= add_sat(term[0], term[1]);
+    last_term <= term[2];
+  end
+
+  assign clamp_stage[3] = add_clamps(term[0], term[1]);
+
+  // ROW ASSEMBLY AND WRITE
+  // A row at k = 0 or 4 gets its two shell values back unchanged. Each of its
+  // outputs carries one of them as the aux value, to be placed two positions
+  // away in the row.
+  row_t       out_row;
+  value_t     result;
+  logic       write_valid;
+  logic [2:0] write_bank;
+  logic [7:0] write_addr;
+  logic [4:0] done_delay;
+
+  assign result = add_sat(partial_sum, last_term);
+
+  always_ff @(posedge gated_clk) begin
+    if (stage_valid[STAGES]) begin
+      out_row[stage_column[STAGES]] <= result;
+      if (stage_keep[STAGES]) begin
+        out_row[stage_column[STAGES] ^ 2'b10] <= stage_aux[STAGES];
+      end
+    end
+    write_bank <= stage_bank[STAGES];
+    write_addr <= stage_addr[STAGES];
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      write_valid <= 1'b0;
+      done_delay <= '0;
+      sat <= 1'b0;
+    end else begin
+      write_valid <= stage_valid[STAGES] && stage_last[STAGES];
+      done_delay <= {done_delay[3:0], stage_final[STAGES]};
+      sat <= stage_valid[STAGES] && (stage_sat[STAGES] || add_clamps(partial_sum, last_term));
+    end
+  end
+
+  // The last write is in its C stage three cycles after it is presented, so done follows a cycle later.
+  assign done = done_delay[4];
+
+  always_comb begin
+    west_req[1].valid = write_valid;
+    west_req[1].bank = write_bank;
+    west_req[1].addr = write_addr;
+    west_req[1].op = OP_WRITE;
+    west_req[1].mask = 4'b1111;
+    west_req[1].data = out_row;
+  end
+
+  // BUSY VECTOR
+  // A bit covers an op in A or a write in C five cycles later. Reads are
+  // published from the front step, and writes from stage 1 for their A stage
+  // and from stage 3 for their C stage. The A stage of a write uses no SRAM
+  // cycle, but marking it keeps a halo op off the port in the cycle the write
+  // is presented.
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      west_busy <= '0;
+    end else begin
+      west_busy <= ((window_read | next_read) ? BANKS'(1) << read_bank : '0)
+                 | ((stage_valid[1] && stage_last[1]) ? BANKS'(1) << stage_bank[1] : '0)
+                 | ((stage_valid[3] && stage_last[3]) ? BANKS'(1) << stage_bank[3] : '0);
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge gated_clk) begin
+    if (!rst) begin
+      assert (!(start && (front_active || window_active || |stage_valid || write_valid || |done_delay[3:0])));
+    end
+  end
+
+  // ARITHMETIC
+  function automatic value_t add_sat(input value_t a, input value_t b);
+    logic [VALUE_BITS:0] sum;
+    sum = {a[VALUE_BITS-1], a} + {b[VALUE_BITS-1], b};
+    if (sum[VALUE_BITS] != sum[VALUE_BITS-1]) begin
+      return {sum[VALUE_BITS], {(VALUE_BITS - 1){!sum[VALUE_BITS]}}};
+    end
+    return sum[VALUE_BITS-1:0];
+  endfunction
+
+  function automatic logic add_clamps(input value_t a, input value_t b);
+    logic [VALUE_BITS:0] sum;
+    sum = {a[VALUE_BITS-1], a} + {b[VALUE_BITS-1], b};
+    return sum[VALUE_BITS] != sum[VALUE_BITS-1];
+  endfunction
+
+endmodule
