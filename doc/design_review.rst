@@ -162,3 +162,37 @@ after R16 come from the specification work that followed.
      - The lanes carry 128-bit rows. About 550 signal wires cross the macro
        field from the west, within the M6 budget over the banks.
      - global route of the first full pass
+   * - R20
+     - Wired to itself, the engine's transmit reads and receive updates of a
+       message hit the same banks (a shift of 16 keeps the bank). The
+       SHELL_SUM from origin (0,+1,0) needs 120 slots of bank 2 for 66 beats.
+       With the gather's wait for FINAL regions (mean 587 cycles for the
+       first particles), an evaluation comes to about 48,020 cycles.
+     - serious
+     - Measure first. If the target is missed, walk the x pass with the lines
+       at gy 2, 3, 16 and 17 first and the y pass with gz 2, 3, 16 and 17
+       first, and send the next planes while the pass runs (about 530 cycles).
+     - ``FIGURE eval_cycles`` and the per-phase counts of ``workload``
+   * - R21
+     - Each bank port costs about 4,300 cells and 580 flip-flops, so the
+       design comes to about 78,000 cells or more, and two ports do not fit
+       in a 14 um channel (about 1,090 um2 of cells in 991 um2 of rows).
+     - serious
+     - The planned size is corrected to the synthesized count, the outline
+       is derived from it, and the channels are widened to hold two ports at
+       the placement density.
+     - first-synthesis record and the floorplan check
+   * - R22
+     - The 128-bit lanes put about 1,120 nets through the middle band and
+       every channel, against about 509 horizontal tracks in the band.
+     - minor
+     - Judged at global route. The fallback is 32-bit west lanes with rows
+       assembled in the port.
+     - global route of the first full pass
+   * - R23
+     - The busy vector is safe only if a published op is never delayed. A
+       gather that slips one cycle after publishing meets a halo write.
+     - minor
+     - The contract says so, and the gather commits a particle only after
+       checking its region flags and force buffer.
+     - the ports' slot assertion in every run

@@ -178,6 +178,11 @@ published twice, in P for its A stage and in P+2 for its write. The
 top ORs the two vectors (a unit drives zero while inactive) and the halo
 registers the result.
 
+A published op is never delayed: a READ is presented exactly four cycles after
+it is published and a WRITE exactly two cycles after its write is published.
+The gather therefore commits a particle only after its region flags and its
+force buffer have been checked.
+
 The halo decides in cycle T, presents in T+1, has its op in A at T+2 and its
 write at T+4. It issues an op to bank ``b`` only if the busy vectors for T+2
 and, for a writing op, T+4 are clear for ``b`` (the latter arrived in T, the

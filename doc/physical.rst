@@ -1,0 +1,248 @@
+Physical design
+===============
+
+Arranmore-GSE is hardened as one flat macro (top module ``gse``) on ASAP7, with eight
+fakeram_256x128 grid banks and two fakeram7_128x64 weight tables. The flow is our own
+Tcl, run stage by stage by ``make``: Yosys for synthesis and OpenROAD for the rest. This
+note gives the floorplan, the power grid, the clocking and the flow settings, and derives
+the main sizes and margins.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The core is a rectangle, 1.3 tall to 1 wide, sized from the synthesized netlist at 53%
+starting utilization. The area that sets it is the standard-cell area after the scan
+swap plus the macros:
+
+* banks: 8 x 16.72 x 84.0 um = 11,236 um2
+* tables: 2 x 16.72 x 21.6 um = 722 um2
+* core width ``W = sqrt((A_cells + 11,958 um2) / 0.53 / 1.3)``, rounded up to 0.432 um,
+  and height ``H = 1.3 W``, rounded up to 2.16 um
+
+The first synthesis of the RTL gave 15,564 um2 of cells after the scan swap, so
+``W = sqrt(27,522 / 0.53 / 1.3) = 199.9`` um, rounded to a core of 200.016 x 261.360 um
+inside a die of 204.336 x 265.680 um. That is well above the 160 x 210 um of the plan,
+because the netlist has 115,000 cells against the 52,000 planned.
+
+The grid of 0.432 um in x is a whole number of placement sites (0.054 um) and M5 tracks
+(0.048 um). The grid of 2.16 um in y is a whole number of rows (0.27 um) and M4 tracks
+(0.048 um), so a macro placed on it has its M4 pins on track and its edges on row
+boundaries. The height can never drop below two bank rows and three bands of 14 um
+(210 um), so ``W`` is at least 161.5 um.
+
+The die is the core plus 2.16 um on every side. With the core flush to the die, pdngen
+drops the vias of the outermost rails, which then float.
+
+Regions
+~~~~~~~
+
+The banks form a field against the east strip. Its width is fixed by the macros and the
+bank-port channels, and the west column takes whatever width is left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - x
+     - y
+     - Contents
+   * - West column
+     - core left to field left
+     - full height
+     - port registers, ``gse_ahb``, ``gse_ctrl``, spread, gather, convolution, both tables
+   * - Macro field
+     - ``W - 15 - 94.88`` to ``W - 15``
+     - south band top to north band bottom
+     - eight banks, their bank ports in the channels
+   * - Middle band
+     - macro field
+     - between the bank rows
+     - lane buses and bank-port fan-out
+   * - East strip
+     - last 15 um
+     - full height
+     - ``gse_halo``
+   * - North band
+     - macro field
+     - above the north bank row
+     - broadcast stage 1 (fenced)
+   * - South band
+     - macro field
+     - below the south bank row
+     - broadcast stage 2 (fenced)
+
+The field is ``2 x (2 x 16.72 + 14) = 94.88`` um wide. In the first floorplan it runs
+from x = 92.016 to 186.896 um, which leaves the west column 89.9 um wide and the east
+strip 15.3 um. The three bands share the height
+left over by the two bank rows equally, ``(H - 168) / 3`` rounded down to 2.16 um, so
+each is at least 14 um and a tap fits in every row beside a macro. In the first
+floorplan the bands are 30.2 um (south), 32.6 um (middle) and 30.5 um (north).
+
+Banks and tables
+~~~~~~~~~~~~~~~~
+
+Each bank row holds two facing pairs. The even bank of a pair is mirrored (MY, pins
+east) and the odd bank stands at R0 (pins west), with a 14 um channel between them that
+holds both banks' ports. The pairs stand back to back, so no standard cell sits between
+them. Banks 0 to 3 form the south row and banks 4 to 7 the north row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair
+     - South row
+     - North row
+   * - West pair
+     - 0 (MY), 1 (R0)
+     - 4 (MY), 5 (R0)
+   * - East pair
+     - 2 (MY), 3 (R0)
+     - 6 (MY), 7 (R0)
+
+The macro script finds the banks by their master and takes the index from the instance
+name (``g_bank[b].u_port.u_sram.u_macro``). The two tables stand against the west edge of
+the field at mid-height, value table below and derivative table above, at R0, so their
+pins face the spread and gather logic in the west column.
+
+Standard-cell rows stop 1.08 um beside a macro and 0.54 um above or below it. Tap cells
+are placed every 25 um, under the kit's 30 um limit. In the 14 um channels the rows keep
+11.8 um after the halos, and every row segment starts and ends with a tap.
+
+Pins
+~~~~
+
+Pins are placed by script from the port names. West and east pins are on M4, north and
+south pins on M5, all on routing tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports, in order along the edge
+   * - West, upper half
+     - ``part_*``, then ``ahb_*`` with ``hclk`` among them
+   * - West, middle
+     - ``clk``
+   * - West, lower half
+     - ``rst_n``, ``force_*``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+   * - East
+     - ``halo_tx_*`` in the upper half, ``halo_rx_*`` in the lower half
+   * - North
+     - ``bcast_in[287:0]``
+   * - South
+     - ``bcast_out[287:0]``
+
+Both broadcast buses span the macro field less 5 um at each end, in the same order, so
+that bit n enters and leaves at the same x. At 288 pins over 84.9 um the pitch is
+0.295 um, about six M5 tracks. Broadcast stage 1 is fenced into the north band and stage
+2 into the south band, so the bus crosses the field once, straight down on M7.
+
+Power grid
+----------
+
+The grid follows the rows and the macros:
+
+* M1 and M2 rails on every row.
+* Vertical M5 straps over the standard-cell regions, 0.12 um wide at a 5.4 um pitch for
+  each net. They tie every rail, because M8 runs the same way as the rails and cannot
+  reach them.
+* An M8 (horizontal) and M9 (vertical) mesh, straps 1.6 um wide at a 5.4 um pitch for
+  each net, with the block's supply pins on M9.
+* Via stacks from M5 to M8 wherever the straps cross.
+* Over each SRAM, M5 straps 0.12 um wide at a 2.7 um pitch take its M4 supply stripes up
+  to M8.
+
+The bank field is the tightest part of the drop budget, so its M8 and M9 straps need
+about half the resistance that a 10.8 um pitch would give. We build the whole mesh at
+the 5.4 um pitch instead of a denser patch over the field, because a patch would need
+its own joints to the mesh at the field's edge, and M8 and M9 carry no signals. The cost
+is in the M5 to M8 stacks over the standard cells, whose landing pads take M6 and M7
+tracks.
+
+The cut pitches are set where pdngen's defaults break the rules: 0.078 um in the M5 to
+M8 stacks (V6 spacing) and 0.114 um between M8 and M9.
+
+The drop analysis is fed from the chip's bumps: 16 um pads on a 40 um array over the
+block, VDD and VSS alternating along each row and from row to row. Each pad feeds the M9
+straps of its own net that run under it, at the pad's centre line.
+``scripts/bump_sources.tcl`` writes these points into ``signoff/gse_power.toml`` from the
+floorplan database.
+
+Track budget
+~~~~~~~~~~~~
+
+Over the standard cells the M5 straps take about 8 of every 112 M5 tracks (7%). Over a
+bank, the SRAM straps take about 8 of every 56 tracks (14%). The broadcast bus takes 288
+of the M7 tracks over the field, about 20% of them.
+
+Clocks, scan and threshold voltages
+-----------------------------------
+
+``clk`` enters at the middle of the west edge and ``hclk`` among the AHB pins. Until the
+clock tree is built, timing uses ideal clocks. The constraints are read again after the
+tree, with ``::clock_tree_built`` set, so that the port budgets count from the mean clock
+arrival.
+
+Synthesis maps every flop to DFFHQN, which has a scan twin. The floorplan stage rebuilds
+each one as the SDFH of the same size and flavour, except the first stages of the
+synchronizers (registers named ``meta_q`` in ``gse_sync`` and ``gse_reset_sync``).
+After global placement the flops are stitched into eight chains by location: seven on
+``clk`` and one on ``hclk``. Each clock's flops are cut into vertical slices of equal
+count, and each slice is walked in 5 um strips of alternating direction. The chains
+invert, since SDFH has only QN.
+
+While the flow places and repairs, ``scan_en`` and ``test_mode`` are left free so that
+shift paths get hold repair as well. Their paths are then timed over ten core periods,
+as in shift, because ``repair_design`` otherwise drives the 15,000 scan enables through a
+chain of buffers and the whole design fails setup on them. The signoff modes hold both
+by case analysis.
+
+Flops are LVT, logic is mapped to LVT and RVT, and repair may add SLVT. SLVT must stay at
+or below 28% of the cells after every stage, which ``scripts/vt_mix.py`` checks.
+
+Timing budget
+-------------
+
+A core cycle of 1,000 ps less 30 ps of setup uncertainty and the 5% late derate leaves
+about 880 ps of logic and wire per stage at SS. The SRAMs have only a typical view and
+take 10% derates, so a bank read of 218 ps counts as about 240 ps late.
+
+Flow settings
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setting
+     - Reason
+   * - Synthesis
+     - Liberty at SS, LVT and RVT
+     - mapping at the corner that sets the clock, SLVT left to repair
+   * - Synthesis
+     - no full-adder map, Booth multipliers, Kogge-Stone carry chains
+     - the kit's FAx1 and HAxp5 are slow at 1 GHz
+   * - Synthesis
+     - DFFHQx4 and the fractional sizes kept out
+     - DFFHQx4 has no scan twin, the fractional sizes crowd the pins
+   * - Synthesis
+     - ABC with a 1,000 ps target, BUFx2 driver and 3.9 fF load
+     - delay-oriented mapping
+   * - Floorplan
+     - 53% utilization, 1.3 aspect ratio, 2.16 um margin
+     - the outline target
+   * - Placement
+     - SS and FF loaded together
+     - setup repaired at SS without losing sight of hold at FF
+   * - Placement
+     - density 0.62, timing-driven, one net reweight at 30% overflow
+     - a single reweight keeps the stage inside the CI budget
+   * - Routing
+     - signals M2 to M7, clocks M4 to M7, supply M8 and M9
+     - the specification's layers
+   * - Parasitics
+     - clock wires estimated on M5
+     - the platform's default resistance is about 2.7 times that of M5
