@@ -1,0 +1,500 @@
+// Phase sequencer, registers and particle input of the engine.
+module gse_ctrl
+  import gse_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             rst_fabric,
+
+  // PARTICLE PORT
+  input  logic             part_valid,
+  input  logic [63:0]      part_data,
+  input  logic             part_last,
+  output logic             part_ready,
+
+  // RECORDS
+  output logic             rec_valid,
+  output logic [63:0]      rec_data,
+  output logic             rec_last,
+  input  logic             spread_rec_ready,
+  input  logic             gather_rec_ready,
+
+  // SEQUENCE
+  output logic [3:0]       phase,
+  output logic             pass_start,
+  output logic [1:0]       pass_axis,
+  output logic             gather_start,
+  output logic             clear_start,
+  output logic             eval_end,
+  output logic             parity,
+  output logic [8:0][15:0] coef,
+  output logic             spread_clk_en,
+  output logic             port_clk_en,
+  output logic             conv_clk_en,
+  output logic             gather_clk_en,
+
+  // EVENTS
+  input  logic             spread_done,
+  input  logic             pass_done,
+  input  logic             gather_done,
+  input  logic [7:0]       clear_done,
+  input  logic             shell_done,
+  input  logic [2:0]       planes_ready,
+  input  logic             final_done,
+  input  logic             spread_sat,
+  input  logic             shell_sat,
+  input  logic             conv_sat,
+  input  logic             gather_sat,
+  input  logic             proto_err,
+
+  // TABLES
+  input  logic             spread_vtab_re,
+  input  logic [6:0]       spread_vtab_addr,
+  input  logic             gather_vtab_re,
+  input  logic [6:0]       gather_vtab_addr,
+  input  logic             gather_dtab_re,
+  input  logic [6:0]       gather_dtab_addr,
+  output logic             vtab_ce,
+  output logic             vtab_we,
+  output logic [6:0]       vtab_addr,
+  output logic [63:0]      vtab_wdata,
+  input  logic [63:0]      vtab_rd,
+  output logic             dtab_ce,
+  output logic             dtab_we,
+  output logic [6:0]       dtab_addr,
+  output logic [63:0]      dtab_wdata,
+  input  logic [63:0]      dtab_rd,
+
+  // AHB HANDSHAKE
+  input  logic             ahb_req,
+  input  logic             ahb_req_write,
+  input  logic [11:0]      ahb_req_addr,
+  input  logic [31:0]      ahb_req_wdata,
+  output logic             ahb_ack,
+  output logic             ahb_ack_error,
+  output logic [31:0]      ahb_ack_rdata
+);
+
+  localparam logic [31:0] DEVICE_ID = 32'h4753_4531;
+
+  // PHASE STATE
+  logic [3:0]        phase_q;
+  logic [3:0]        phase_next;
+  logic              phase_entered_q;   // first cycle of the current phase
+  logic [7:0]        clear_seen_q;
+  logic              clear_complete;
+  logic              eval_complete;
+  logic              busy;
+  logic              pass_start_q;
+  logic              gather_start_q;
+  logic              clear_start_q;
+  logic              eval_end_q;
+  logic              parity_q;
+
+  // CLOCK ENABLES
+  logic [3:0]        unit_active;       // gather, conv, port, spread
+  logic [3:0]        active_d1_q;
+  logic [3:0]        active_d2_q;
+  logic [3:0]        unit_enable;
+
+  // PARTICLE PORT STATE
+  logic              part_ready_q;
+  logic              accept;
+  logic              closing;
+  logic [1:0]        slot_valid_q;
+  logic [1:0][64:0]  slot_record_q;     // {last, data}
+  logic              rec_ready;
+  logic              pop;
+  logic [1:0]        held_after;
+  logic              pass_closed_q;
+  logic              window;
+
+  // COUNTS
+  logic [9:0]        pass_count_q;
+  logic [9:0]        count_step;
+  logic [9:0]        spread_count_q;
+  logic              count_err;
+  logic [31:0]       cycle_count_q;
+  logic [31:0]       eval_count_q;
+  logic [31:0]       eval_cycles_q;
+
+  // REGISTERS
+  logic              run_q;
+  logic              run_next;
+  logic [5:0]        flags_q;
+  logic [5:0]        flag_clear;
+  logic [8:0][15:0]  coef_q;
+  logic [31:0]       staging_q;         // low word of a table entry
+
+  // ACCESS STATE
+  typedef enum logic [2:0] {
+    ACCESS_IDLE,
+    ACCESS_DECIDE,
+    ACCESS_TABLE,
+    ACCESS_RETURN,
+    ACCESS_ACK
+  } access_state_t;
+
+  access_state_t     access_q;
+  logic              req_sync;
+  logic              capture;
+  logic              req_write_q;
+  logic [11:0]       req_addr_q;
+  logic [31:0]       req_wdata_q;
+  logic              ack_q;
+  logic              ack_error_q;
+  logic [31:0]       ack_rdata_q;
+
+  // ACCESS DECODE
+  logic [7:0]        register_index;
+  logic              register_space;
+  logic              table_space;
+  logic              is_coef;
+  logic              is_known;
+  logic              read_only;
+  logic              guarded;          // table access or COEF write
+  logic              table_cycle;
+  logic              deciding;
+  logic              refuse;
+  logic              table_hold;
+  logic              perform;
+  logic              register_write;
+  logic              write_ctrl;
+  logic              write_flags;
+  logic              write_coef;
+  logic              write_staging;
+  logic [31:0]       register_value;
+  logic [63:0]       table_row;
+  logic [31:0]       table_word;
+  logic              value_strobe;
+  logic              deriv_strobe;
+  logic              gather_tables;
+
+  // PHASE SEQUENCER
+  assign busy = phase_q != PH_IDLE;
+  assign clear_complete = &(clear_seen_q | clear_done);
+  assign eval_complete = phase_q == PH_CLEAR && clear_complete;
+
+  // The conv clock opens on entry to XWAIT, so the x pass waits out that first
+  // cycle to start two cycles after the enable.
+  always_comb begin
+    phase_next = phase_q;
+    case (phase_q)
+      PH_IDLE:   if (accept) phase_next = PH_SPREAD;
+      PH_SPREAD: if (spread_done) phase_next = PH_XWAIT;
+      PH_XWAIT:  if (shell_done && planes_ready[0] && !phase_entered_q) phase_next = PH_XPASS;
+      PH_XPASS:  if (pass_done) phase_next = PH_YWAIT;
+      PH_YWAIT:  if (planes_ready[1]) phase_next = PH_YPASS;
+      PH_YPASS:  if (pass_done) phase_next = PH_ZWAIT;
+      PH_ZWAIT:  if (planes_ready[2]) phase_next = PH_ZPASS;
+      PH_ZPASS:  if (pass_done) phase_next = PH_GATHER;
+      PH_GATHER: if (gather_done) phase_next = PH_DRAIN;
+      PH_DRAIN:  if (final_done) phase_next = PH_CLEAR;
+      PH_CLEAR:  if (clear_complete) phase_next = PH_IDLE;
+      PH_RCLEAR: if (clear_complete) phase_next = PH_IDLE;
+      default:   ;
+    endcase
+  end
+
+  // The reset value of phase_entered_q starts the clear that follows a core reset.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      phase_q <= PH_RCLEAR;
+      phase_entered_q <= 1'b1;
+      clear_seen_q <= '0;
+      pass_start_q <= 1'b0;
+      gather_start_q <= 1'b0;
+      clear_start_q <= 1'b0;
+      eval_end_q <= 1'b0;
+      parity_q <= 1'b0;
+    end else begin
+      phase_q <= phase_next;
+      phase_entered_q <= phase_next != phase_q;
+      clear_seen_q <= (phase_q == PH_CLEAR || phase_q == PH_RCLEAR) ? clear_seen_q | clear_done : '0;
+      pass_start_q <= (phase_q == PH_XWAIT || phase_q == PH_YWAIT || phase_q == PH_ZWAIT) && phase_next != phase_q;
+      gather_start_q <= phase_q == PH_ZPASS && pass_done;
+      clear_start_q <= (phase_q == PH_DRAIN && final_done) || (phase_q == PH_RCLEAR && phase_entered_q);
+      eval_end_q <= eval_complete;
+      if (eval_complete) begin
+        parity_q <= !parity_q;
+      end
+    end
+  end
+
+  // Codes 2 to 7 pair up by axis, so bits 2:1 less one give the axis.
+  assign pass_axis = phase_q[2:1] - 2'd1;
+
+  // CLOCK ENABLES
+  assign unit_active[0] = (phase_q == PH_IDLE && run_next) || phase_q == PH_SPREAD;
+  assign unit_active[1] = busy || run_next;
+  assign unit_active[2] = phase_q >= PH_XWAIT && phase_q <= PH_ZPASS;
+  assign unit_active[3] = phase_q >= PH_ZPASS && phase_q <= PH_DRAIN;
+
+  // Each enable stays up two cycles past its phases, so that a unit can finish
+  // the cycles after its done pulse.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active_d1_q <= '0;
+      active_d2_q <= '0;
+    end else begin
+      active_d1_q <= unit_active;
+      active_d2_q <= active_d1_q;
+    end
+  end
+
+  assign unit_enable = unit_active | active_d1_q | active_d2_q | {4{rst}};
+
+  // PARTICLE PORT
+  assign accept = part_valid && part_ready_q;
+  assign closing = accept && part_last;
+  assign rec_ready = phase_q == PH_GATHER ? gather_rec_ready : spread_rec_ready;
+  assign pop = slot_valid_q[0] && rec_ready;
+
+  // The window follows a CTRL write in the same cycle, so that part_ready is never
+  // high in IDLE with RUN clear.
+  assign window = ((phase_q == PH_IDLE && run_next) || phase_q == PH_SPREAD || phase_q == PH_GATHER) && !pass_closed_q;
+
+  // part_ready is registered, so it is raised only if the buffer keeps room for one
+  // more record after this cycle.
+  assign held_after = 2'(slot_valid_q[0]) + 2'(slot_valid_q[1]) + 2'(accept) - 2'(pop);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      part_ready_q <= 1'b0;
+      pass_closed_q <= 1'b0;
+    end else begin
+      part_ready_q <= window && !closing && held_after <= 2'd1 && !table_hold;
+      if (closing) begin
+        pass_closed_q <= 1'b1;
+      end else if (phase_next != phase_q && (phase_next == PH_GATHER || phase_next == PH_IDLE)) begin
+        pass_closed_q <= 1'b0;
+      end
+    end
+  end
+
+  // RECORD BUFFER
+  // An empty slot samples the port every cycle, so the port data needs no enable.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_valid_q <= '0;
+    end else if (pop) begin
+      slot_valid_q <= {slot_valid_q[1] && accept, slot_valid_q[1] || accept};
+    end else if (slot_valid_q[0]) begin
+      slot_valid_q[1] <= slot_valid_q[1] || accept;
+    end else begin
+      slot_valid_q[0] <= accept;
+    end
+    assert (rst || !(accept && slot_valid_q[1] && !pop));
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop || !slot_valid_q[0]) begin
+      slot_record_q[0] <= slot_valid_q[1] ? slot_record_q[1] : {part_last, part_data};
+    end
+    if (pop || !slot_valid_q[1]) begin
+      slot_record_q[1] <= {part_last, part_data};
+    end
+  end
+
+  // PARTICLE COUNTS
+  assign count_step = pass_count_q + 10'(!(&pass_count_q));
+  assign count_err = accept && (count_step > 10'(MAX_PARTICLES) ||
+                     (part_last && phase_q == PH_GATHER && count_step != spread_count_q));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pass_count_q <= '0;
+      spread_count_q <= '0;
+    end else if (accept) begin
+      pass_count_q <= part_last ? '0 : count_step;
+      if (part_last && phase_q != PH_GATHER) begin
+        spread_count_q <= count_step;
+      end
+    end
+  end
+
+  // EVALUATION COUNTERS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cycle_count_q <= '0;
+      eval_count_q <= '0;
+      eval_cycles_q <= '0;
+    end else begin
+      if (phase_q == PH_IDLE && accept) begin
+        cycle_count_q <= 32'd1;
+      end else if (busy) begin
+        cycle_count_q <= cycle_count_q + 32'd1;
+      end
+      if (eval_complete) begin
+        eval_count_q <= eval_count_q + 32'd1;
+        eval_cycles_q <= cycle_count_q + 32'd1;
+      end
+    end
+  end
+
+  // REQUEST SYNCHRONIZER
+  gse_sync u_req_sync (
+    .clk(clk),
+    .rst(rst_fabric),
+    .d(ahb_req),
+    .q(req_sync)
+  );
+
+  // ACCESS DECODE
+  assign register_index = req_addr_q[9:2];
+  assign register_space = req_addr_q[11:10] == 2'b00;
+  assign table_space = req_addr_q[11] != req_addr_q[10];
+  assign is_coef = register_space && register_index >= 8'h10 && register_index <= 8'h18;
+  assign is_known = is_coef || (register_space && register_index <= 8'h05);
+  assign read_only = register_space && (register_index == 8'h00 || register_index == 8'h02 ||
+                                        register_index == 8'h04 || register_index == 8'h05);
+  assign guarded = table_space || (is_coef && req_write_q);
+  assign table_cycle = table_space && (!req_write_q || req_addr_q[2]);
+
+  // A guarded access in IDLE holds part_ready low and goes ahead in a cycle in which
+  // no record can be accepted. A record accepted first moves the phase to SPREAD,
+  // so the access is refused instead. The buffer is always empty in IDLE.
+  assign deciding = access_q == ACCESS_DECIDE;
+  assign refuse = rst || req_addr_q[1:0] != 2'b00 || !(table_space || is_known) ||
+                  (req_write_q && read_only) || (guarded && busy);
+  assign table_hold = deciding && guarded;
+  assign perform = deciding && !refuse && (!guarded || !part_ready_q);
+
+  assign register_write = perform && req_write_q;
+  assign write_ctrl = register_write && register_space && register_index == 8'h01;
+  assign write_flags = register_write && register_space && register_index == 8'h03;
+  assign write_coef = register_write && is_coef;
+  assign write_staging = register_write && table_space && !req_addr_q[2];
+
+  always_comb begin
+    case (register_index)
+      8'h00:   register_value = DEVICE_ID;
+      8'h01:   register_value = {31'b0, run_q};
+      8'h02:   register_value = {23'b0, parity_q, phase_q, 3'b0, busy};
+      8'h03:   register_value = {26'b0, flags_q};
+      8'h04:   register_value = eval_count_q;
+      8'h05:   register_value = eval_cycles_q;
+      default: register_value = is_coef ? {16'b0, coef_q[register_index[3:0]]} : '0;
+    endcase
+  end
+
+  assign table_row = req_addr_q[11] ? dtab_rd : vtab_rd;
+  assign table_word = req_addr_q[2] ? table_row[63:32] : table_row[31:0];
+
+  // ACCESS HANDSHAKE
+  // Reset by the fabric reset alone, so that it keeps refusing requests
+  // while the core is in reset.
+  assign capture = access_q == ACCESS_IDLE && req_sync;
+
+  always_ff @(posedge clk) begin
+    if (rst_fabric) begin
+      access_q <= ACCESS_IDLE;
+      ack_q <= 1'b0;
+    end else begin
+      case (access_q)
+        ACCESS_IDLE: begin
+          if (req_sync) begin
+            access_q <= ACCESS_DECIDE;
+          end
+        end
+        ACCESS_DECIDE: begin
+          if (refuse || (perform && !table_cycle)) begin
+            access_q <= ACCESS_ACK;
+            ack_q <= 1'b1;
+          end else if (perform) begin
+            access_q <= ACCESS_TABLE;
+          end
+        end
+        ACCESS_TABLE: begin
+          access_q <= ACCESS_RETURN;
+        end
+        ACCESS_RETURN: begin
+          access_q <= ACCESS_ACK;
+          ack_q <= 1'b1;
+        end
+        ACCESS_ACK: begin
+          if (!req_sync) begin
+            access_q <= ACCESS_IDLE;
+            ack_q <= 1'b0;
+          end
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      req_write_q <= ahb_req_write;
+      req_addr_q <= ahb_req_addr;
+      req_wdata_q <= ahb_req_wdata;
+    end
+    if (deciding) begin
+      ack_error_q <= refuse;
+      ack_rdata_q <= refuse ? '0 : register_value;
+    end
+    if (access_q == ACCESS_RETURN) begin
+      ack_rdata_q <= table_word;
+    end
+  end
+
+  // REGISTER WRITES
+  assign run_next = write_ctrl ? req_wdata_q[0] : run_q;
+  assign flag_clear = write_flags ? req_wdata_q[5:0] : '0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      run_q <= 1'b0;
+      flags_q <= '0;
+      coef_q <= '0;
+    end else begin
+      run_q <= run_next;
+      flags_q <= (flags_q & ~flag_clear) | {count_err, proto_err, gather_sat, conv_sat, shell_sat, spread_sat};
+      if (write_coef) begin
+        coef_q[register_index[3:0]] <= req_wdata_q[15:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_staging) begin
+      staging_q <= req_wdata_q;
+    end
+  end
+
+  // TABLE PINS
+  assign value_strobe = access_q == ACCESS_TABLE && !req_addr_q[11];
+  assign deriv_strobe = access_q == ACCESS_TABLE && req_addr_q[11];
+  assign gather_tables = phase_q == PH_GATHER || phase_q == PH_DRAIN;
+
+  assign vtab_ce = value_strobe || (gather_tables ? gather_vtab_re : spread_vtab_re);
+  assign vtab_we = value_strobe && req_write_q;
+  assign vtab_addr = value_strobe ? req_addr_q[9:3] : gather_tables ? gather_vtab_addr : spread_vtab_addr;
+  assign vtab_wdata = {req_wdata_q, staging_q};
+
+  assign dtab_ce = deriv_strobe || (gather_tables && gather_dtab_re);
+  assign dtab_we = deriv_strobe && req_write_q;
+  assign dtab_addr = deriv_strobe ? req_addr_q[9:3] : gather_dtab_addr;
+  assign dtab_wdata = {req_wdata_q, staging_q};
+
+  // OUTPUTS
+  assign part_ready = part_ready_q;
+  assign rec_valid = slot_valid_q[0];
+  assign rec_data = slot_record_q[0][63:0];
+  assign rec_last = slot_record_q[0][64];
+  assign phase = phase_q;
+  assign pass_start = pass_start_q;
+  assign gather_start = gather_start_q;
+  assign clear_start = clear_start_q;
+  assign eval_end = eval_end_q;
+  assign parity = parity_q;
+  assign coef = coef_q;
+  assign spread_clk_en = unit_enable[0];
+  assign port_clk_en = unit_enable[1];
+  assign conv_clk_en = unit_enable[2];
+  assign gather_clk_en = unit_enable[3];
+  assign ahb_ack = ack_q;
+  assign ahb_ack_error = ack_error_q;
+  assign ahb_ack_rdata = ack_rdata_q;
+
+endmodule
