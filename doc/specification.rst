@@ -343,8 +343,10 @@ headers are unexpected:
   that beat).
 
 A token counter that would pass 3 also sets PROTO_ERR, and the token is lost.
-A data message that was expected but turned out bad is marked as received so
-that the evaluation completes. Its region is then incomplete and the forces of
+A data message whose type, origin and parity were expected, but whose count
+or ``last`` is wrong, is marked as received so that the evaluation completes.
+A message with the wrong parity, an unknown origin or no READY behind it is
+not expected, and it changes nothing but the flag. Its region is then incomplete and the forces of
 that evaluation are not defined. The following evaluation is exact, because the
 clear rewrites every row.
 
