@@ -4,7 +4,8 @@ Interface
 Every data port is registered inside the engine, and no input reaches an
 output without a register between them. On every valid/ready stream a beat
 moves in a cycle where both valid and ready are high, and valid and data never
-depend on ready. No port accepts a transfer while the logic behind it is in
+depend on ready. Once valid is high, it stays high and the data stays
+unchanged until the beat moves. No port accepts a transfer while the logic behind it is in
 reset.
 
 Ports
