@@ -87,6 +87,26 @@ address       name          access  contents
 0x800..0xBFC  DERIV_TABLE   RW      entry ``p`` at 0x800 + 8p, likewise
 ============  ============  ======  =================================================
 
+Unused register bits read as zero. EVAL_COUNT and EVAL_CYCLES read zero after
+a core reset. The phase code in STATUS is one of these:
+
+======  ==========================================================
+code    phase
+======  ==========================================================
+0       IDLE
+1       SPREAD
+2       shell sums and x planes
+3       x pass
+4       y planes
+5       y pass
+6       z planes
+7       z pass
+8       gather
+9       final shell still arriving after the last force
+10      clear
+11      clear after a core reset
+======  ==========================================================
+
 BUSY is set in every phase but IDLE, including the clear after a core reset.
 A table entry is written by writing its low word, which is held, and then its
 high word, which writes the whole entry. Table reads return the addressed

@@ -1,0 +1,1236 @@
+module gse_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // REGISTER MAP
+  localparam logic [11:0] ID_ADDR = 12'h000;
+  localparam logic [11:0] CTRL_ADDR = 12'h004;
+  localparam logic [11:0] STATUS_ADDR = 12'h008;
+  localparam logic [11:0] FLAGS_ADDR = 12'h00C;
+  localparam logic [11:0] EVAL_COUNT_ADDR = 12'h010;
+  localparam logic [11:0] EVAL_CYCLES_ADDR = 12'h014;
+  localparam logic [11:0] COEF_ADDR = 12'h040;
+  localparam logic [11:0] VALUE_TABLE_ADDR = 12'h400;
+  localparam logic [11:0] DERIV_TABLE_ADDR = 12'h800;
+  localparam logic [31:0] ID_VALUE = 32'h4753_4531;
+
+  // FLAGS
+  localparam logic [5:0] SATURATION = 6'h0F;
+  localparam logic [5:0] PROTO_ERR = 6'h10;
+  localparam logic [5:0] COUNT_ERR = 6'h20;
+
+  // HALO TYPES
+  localparam logic [1:0] READY = 2'd0;
+  localparam logic [1:0] SHELL_SUM = 2'd1;
+  localparam logic [1:0] PLANE = 2'd2;
+  localparam logic [1:0] FINAL = 2'd3;
+
+  localparam int IDLE_LIMIT = 30000;
+  localparam real HCLK_HALF_NS = 1.0;
+  localparam real HCLK_OFFSET_NS = 0.37;
+
+  // SETTINGS
+  function automatic real period_from_plusargs();
+    real value;
+    if (!$value$plusargs("period_ns=%f", value)) value = 1.0;
+    return value;
+  endfunction
+
+  function automatic logic [31:0] seed_from_plusargs();
+    int value;
+    if (!$value$plusargs("seed=%d", value)) value = 1;
+    return value;
+  endfunction
+
+  real         period_ns = period_from_plusargs();
+  logic [31:0] seed = seed_from_plusargs();
+
+  // CLOCKS
+  logic   clk = 1'b0;
+  logic   hclk = 1'b0;
+  longint cycle = 0;
+
+  initial forever #(period_ns / 2.0) clk = ~clk;
+
+  initial begin
+    #(HCLK_OFFSET_NS);
+    forever #(HCLK_HALF_NS) hclk = ~hclk;
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // DUT PORTS
+  logic         rst_n = 1'b0;
+  logic         model_reset = 1'b1;    // source, sink and network follow rst_n
+  logic         part_valid;
+  logic         part_ready;
+  logic [63:0]  part_data;
+  logic         part_last;
+  logic         force_valid;
+  logic         force_ready;
+  logic [95:0]  force_data;
+  logic         force_last;
+  logic         halo_tx_valid;
+  logic         halo_tx_ready;
+  logic [127:0] halo_tx_data;
+  logic         halo_tx_last;
+  logic         halo_rx_valid;
+  logic         halo_rx_ready;
+  logic [127:0] halo_rx_data;
+  logic         halo_rx_last;
+  logic [287:0] bcast_in;
+  logic [287:0] bcast_out;
+  logic         ahb_hresetn;
+  logic         ahb_hsel;
+  logic [11:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hready;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic [7:0]   scan_out;
+
+  // BENCH CONTROLS
+  logic stall_source = 1'b0;
+  logic stall_sink = 1'b0;
+  logic stall_network = 1'b0;
+  logic reorder = 1'b0;
+
+  gse dut (
+    .clk           (clk),
+    .hclk          (hclk),
+    .rst_n         (rst_n),
+    .part_valid    (part_valid),
+    .part_ready    (part_ready),
+    .part_data     (part_data),
+    .part_last     (part_last),
+    .force_valid   (force_valid),
+    .force_ready   (force_ready),
+    .force_data    (force_data),
+    .force_last    (force_last),
+    .halo_tx_valid (halo_tx_valid),
+    .halo_tx_ready (halo_tx_ready),
+    .halo_tx_data  (halo_tx_data),
+    .halo_tx_last  (halo_tx_last),
+    .halo_rx_valid (halo_rx_valid),
+    .halo_rx_ready (halo_rx_ready),
+    .halo_rx_data  (halo_rx_data),
+    .halo_rx_last  (halo_rx_last),
+    .bcast_in      (bcast_in),
+    .bcast_out     (bcast_out),
+    .ahb_hresetn   (ahb_hresetn),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .test_mode     (1'b0),
+    .scan_en       (1'b0),
+    .scan_in       (8'd0),
+    .scan_out      (scan_out)
+  );
+
+  gse_tb_particle_source u_source (
+    .clk        (clk),
+    .reset      (model_reset),
+    .cycle      (cycle),
+    .seed       (seed ^ 32'h5a17_0001),
+    .stall      (stall_source),
+    .part_valid (part_valid),
+    .part_ready (part_ready),
+    .part_data  (part_data),
+    .part_last  (part_last)
+  );
+
+  gse_tb_force_checker u_sink (
+    .clk         (clk),
+    .reset       (model_reset),
+    .cycle       (cycle),
+    .seed        (seed ^ 32'h3c0f_0002),
+    .stall       (stall_sink),
+    .force_valid (force_valid),
+    .force_ready (force_ready),
+    .force_data  (force_data),
+    .force_last  (force_last)
+  );
+
+  gse_tb_halo_network u_network (
+    .clk           (clk),
+    .reset         (model_reset),
+    .cycle         (cycle),
+    .seed          (seed ^ 32'h0ff1_0003),
+    .evaluation    (u_source.spread_passes),
+    .reorder       (reorder),
+    .stall         (stall_network),
+    .halo_tx_ready (halo_tx_ready),
+    .halo_tx_valid (halo_tx_valid),
+    .halo_tx_data  (halo_tx_data),
+    .halo_tx_last  (halo_tx_last),
+    .halo_rx_valid (halo_rx_valid),
+    .halo_rx_ready (halo_rx_ready),
+    .halo_rx_data  (halo_rx_data),
+    .halo_rx_last  (halo_rx_last)
+  );
+
+  gse_tb_ahb_master u_master (
+    .hclk          (hclk),
+    .ahb_hresetn   (ahb_hresetn),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp)
+  );
+
+  gse_tb_broadcast u_broadcast (
+    .clk       (clk),
+    .seed      (seed ^ 32'h6b2d_0004),
+    .bcast_in  (bcast_in),
+    .bcast_out (bcast_out)
+  );
+
+  // RESULTS
+  int     errors = 0;
+  string  first_error = "";
+  logic   finished = 1'b0;
+  longint cycle_limit = 400000;
+
+  function automatic void report(input string text);
+    errors++;
+    if (errors == 1) first_error = text;
+    if (errors <= 30) $display("ERROR: cycle %0d: %s", cycle, text);
+  endfunction
+
+  task automatic finish_run();
+    int total;
+
+    // A second caller, and the caller that ends the run, are parked so that
+    // nothing is printed after the verdict.
+    if (finished) wait (!finished);
+    finished = 1'b1;
+    #(0.25);
+    total = errors + u_source.errors + u_sink.errors + u_network.errors + u_master.errors + u_broadcast.errors;
+    $display("gse_tb: %0d clk cycles, %0d forces, %0d halo messages delivered", cycle, u_sink.received,
+             u_network.delivered);
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors (bench %0d, source %0d, forces %0d, halo %0d, ahb %0d, broadcast %0d)", total,
+               errors, u_source.errors, u_sink.errors, u_network.errors, u_master.errors, u_broadcast.errors);
+      if (errors > 0) $display("BENCH FAIL: %s", first_error);
+      if (u_source.errors > 0) $display("BENCH FAIL: %s", u_source.first_error);
+      if (u_sink.errors > 0) $display("BENCH FAIL: %s", u_sink.first_error);
+      if (u_network.errors > 0) $display("BENCH FAIL: %s", u_network.first_error);
+      if (u_master.errors > 0) $display("BENCH FAIL: %s", u_master.first_error);
+      if (u_broadcast.errors > 0) $display("BENCH FAIL: %s", u_broadcast.first_error);
+    end
+    $finish;
+    wait (!finished);
+  endtask
+
+  // WATCHDOG
+  // A stream that is owed data and moves nothing for IDLE_LIMIT cycles, or a
+  // run longer than its cycle limit, ends the run.
+  int idle_cycles = 0;
+
+  always @(posedge clk) begin
+    if ((part_valid && part_ready) || (force_valid && force_ready) || (halo_tx_valid && halo_tx_ready) ||
+        (halo_rx_valid && halo_rx_ready) || (u_source.pending() == 0 && u_sink.pending_count == 0)) begin
+      idle_cycles <= 0;
+    end else begin
+      idle_cycles <= idle_cycles + 1;
+    end
+    if (!finished && idle_cycles == IDLE_LIMIT) begin
+      report($sformatf("watchdog: no stream has moved for %0d cycles, %0d records and %0d forces owed", IDLE_LIMIT,
+                       u_source.pending(), u_sink.pending_count));
+      finish_run();
+    end
+    if (!finished && cycle == cycle_limit) begin
+      report($sformatf("watchdog: run limit of %0d cycles reached", cycle_limit));
+      finish_run();
+    end
+  end
+
+  // RESET MONITOR
+  int   reset_edges = 0;      // rising clk edges since rst_n fell
+  int   release_edges = 0;    // rising clk edges since rst_n rose
+  logic powered_up = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_edges <= reset_edges + 1;
+      release_edges <= 0;
+    end else begin
+      reset_edges <= 0;
+      release_edges <= release_edges + 1;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (!rst_n && reset_edges >= 3 && {part_ready, force_valid, halo_tx_valid, halo_rx_ready} !== 4'b0000) begin
+      report($sformatf("%0d cycles into the core reset: part_ready %b force_valid %b halo_tx_valid %b halo_rx_ready %b",
+                       reset_edges, part_ready, force_valid, halo_tx_valid, halo_rx_ready));
+    end
+    if (rst_n && release_edges < 256 && part_ready !== 1'b0) begin
+      report($sformatf("part_ready high %0d cycles after the core reset, before the clear", release_edges));
+    end
+    if (powered_up && rst_n && (^{part_ready, force_valid, halo_tx_valid, halo_rx_ready}) === 1'bx) begin
+      report("control output unknown after reset");
+    end
+    if (powered_up && ahb_hresetn && (^{ahb_hreadyout, ahb_hresp}) === 1'bx) begin
+      report("hreadyout or hresp unknown after reset");
+    end
+  end
+
+  // EVALUATIONS
+  int   evaluations_queued = 0;     // since the core reset
+
+  // CASE DATA
+  logic [63:0] value_table [128];
+  logic [63:0] deriv_table [128];
+  logic [15:0] coef [9];
+  logic [63:0] particles [1024];
+  logic [95:0] forces [1024];
+  logic [31:0] meta [2];
+  int          record_count;
+  logic [5:0]  expected_flags;
+  string       case_name;
+
+  // loaded into the engine
+  logic [63:0] loaded_value [128];
+  logic [63:0] loaded_deriv [128];
+  logic [15:0] loaded_coef [9];
+  logic        tables_loaded = 1'b0;
+  logic        coef_loaded = 1'b0;
+  logic        run_set = 1'b0;
+
+  task automatic load_case(input string name);
+    string folder;
+
+    folder = {"tests/cases/", name, "/"};
+    case_name = name;
+    meta[0] = 32'hffff_ffff;
+    meta[1] = 32'hffff_ffff;
+    $readmemh({folder, "value_table.hex"}, value_table);
+    $readmemh({folder, "deriv_table.hex"}, deriv_table);
+    $readmemh({folder, "coef.hex"}, coef);
+    $readmemh({folder, "particles.hex"}, particles);
+    $readmemh({folder, "forces.hex"}, forces);
+    $readmemh({folder, "meta.hex"}, meta);
+    record_count = int'(meta[0]);
+    expected_flags = meta[1][5:0];
+    if (meta[0] == 32'hffff_ffff || meta[1] == 32'hffff_ffff || record_count < 1 || record_count > 1024 ||
+        meta[1][31:6] != 0 || (^{meta[0], meta[1]}) === 1'bx) begin
+      report($sformatf("case %s is missing or its meta.hex is not readable", name));
+      finish_run();
+    end
+    if ((^{particles[record_count - 1], forces[record_count - 1], value_table[127], deriv_table[127], coef[8]}) ===
+        1'bx) begin
+      report($sformatf("case %s has fewer lines than its record count", name));
+      finish_run();
+    end
+    $display("gse_tb: case %s, %0d records, expected flags %h", name, record_count, expected_flags);
+  endtask
+
+  function automatic logic same_setup();
+    if (!tables_loaded || !coef_loaded) return 1'b0;
+    for (int entry = 0; entry < 128; entry++) begin
+      if (loaded_value[entry] != value_table[entry] || loaded_deriv[entry] != deriv_table[entry]) return 1'b0;
+    end
+    for (int index = 0; index < 9; index++) begin
+      if (loaded_coef[index] != coef[index]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // AHB ACCESS
+  task automatic ahb_access(input logic write, input logic [11:0] address, input logic [2:0] size,
+                            input logic [31:0] wdata, output logic [31:0] rdata, output logic error);
+    logic aborted;
+
+    u_master.transfer(write, address, size, wdata, rdata, error, aborted, 1'b0);
+    if (aborted) report($sformatf("access to %h abandoned by a fabric reset", address));
+  endtask
+
+  task automatic ahb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] rdata;
+    logic error;
+
+    ahb_access(1'b1, address, 3'd2, data, rdata, error);
+    if (error) report($sformatf("write of %h to %h got ERROR", data, address));
+  endtask
+
+  task automatic ahb_write_error(input logic [11:0] address, input logic [31:0] data, input logic [2:0] size);
+    logic [31:0] rdata;
+    logic error;
+
+    ahb_access(1'b1, address, size, data, rdata, error);
+    if (!error) report($sformatf("write of %h to %h, size %0d, got OKAY, expected ERROR", data, address, size));
+  endtask
+
+  task automatic ahb_read(input logic [11:0] address, output logic [31:0] data);
+    logic error;
+
+    ahb_access(1'b0, address, 3'd2, '0, data, error);
+    if (error) report($sformatf("read of %h got ERROR", address));
+  endtask
+
+  task automatic ahb_read_error(input logic [11:0] address, input logic [2:0] size);
+    logic [31:0] rdata;
+    logic error;
+
+    ahb_access(1'b0, address, size, '0, rdata, error);
+    if (!error) report($sformatf("read of %h, size %0d, got OKAY with %h, expected ERROR", address, size, rdata));
+  endtask
+
+  task automatic ahb_expect(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask);
+    logic [31:0] value;
+
+    ahb_read(address, value);
+    if ((value & mask) !== (expected & mask)) begin
+      report($sformatf("read of %h returned %h, expected %h under mask %h", address, value, expected, mask));
+    end
+  endtask
+
+  // PROGRAMMING
+  task automatic program_tables();
+    for (int entry = 0; entry < 128; entry++) begin
+      ahb_write(VALUE_TABLE_ADDR + 12'(8 * entry), value_table[entry][31:0]);
+      ahb_write(VALUE_TABLE_ADDR + 12'(8 * entry + 4), value_table[entry][63:32]);
+      loaded_value[entry] = value_table[entry];
+    end
+    for (int entry = 0; entry < 128; entry++) begin
+      ahb_write(DERIV_TABLE_ADDR + 12'(8 * entry), deriv_table[entry][31:0]);
+      ahb_write(DERIV_TABLE_ADDR + 12'(8 * entry + 4), deriv_table[entry][63:32]);
+      loaded_deriv[entry] = deriv_table[entry];
+    end
+    tables_loaded = 1'b1;
+  endtask
+
+  task automatic program_coefficients();
+    for (int index = 0; index < 9; index++) begin
+      ahb_write(COEF_ADDR + 12'(4 * index), {16'd0, coef[index]});
+      loaded_coef[index] = coef[index];
+    end
+    coef_loaded = 1'b1;
+  endtask
+
+  task automatic set_run();
+    ahb_write(CTRL_ADDR, 32'd1);
+    run_set = 1'b1;
+  endtask
+
+  task automatic wait_idle();
+    logic [31:0] value;
+    int polls;
+
+    polls = 0;
+    do begin
+      ahb_read(STATUS_ADDR, value);
+      polls++;
+    end while (value[0] && polls < 4000);
+    if (value[0]) report("STATUS.BUSY did not clear");
+  endtask
+
+  // CORE RESET
+  // The bench's source, sink and network are reset with the engine, as the
+  // chip resets all of them together. The reset falls between clock edges
+  // and is held over one edge more than asked, so that it is low for the
+  // full time.
+  task automatic core_reset(input int low_cycles);
+    #(0.3);
+    rst_n = 1'b0;
+    model_reset = 1'b1;
+    evaluations_queued = 0;
+    run_set = 1'b0;
+    coef_loaded = 1'b0;
+    repeat (low_cycles + 1) @(posedge clk);
+    #(0.2);
+    rst_n = 1'b1;
+    model_reset = 1'b0;
+    $display("gse_tb: core reset for %0d cycles ends at cycle %0d", low_cycles, cycle);
+  endtask
+
+  task automatic power_up();
+    rst_n = 1'b0;
+    model_reset = 1'b1;
+    repeat (20) @(posedge clk);
+    #(0.2);
+    rst_n = 1'b1;
+    model_reset = 1'b0;
+    u_master.release_reset();
+    repeat (4) @(posedge clk);
+    powered_up = 1'b1;
+  endtask
+
+  // EVALUATIONS
+  int   ready_before [4];
+  int   data_before [4];
+  logic stop_polling = 1'b0;
+
+  task automatic queue_evaluation(input int gather_count, input logic check);
+    for (int index = 0; index < record_count; index++) begin
+      u_source.push(particles[index], index == record_count - 1, 1'b0);
+    end
+    for (int index = 0; index < gather_count; index++) begin
+      u_source.push(particles[index], index == gather_count - 1, 1'b1);
+      u_sink.expect_force(forces[index], index == gather_count - 1, check);
+    end
+    evaluations_queued++;
+  endtask
+
+  task automatic wait_streams();
+    while (u_sink.pending_count != 0 || u_source.pending() != 0) @(negedge clk);
+  endtask
+
+  task automatic wait_evaluation();
+    logic [31:0] value;
+    int polls;
+
+    wait_streams();
+    polls = 0;
+    do begin
+      ahb_read(EVAL_COUNT_ADDR, value);
+      polls++;
+    end while (value < evaluations_queued && polls < 4000);
+    if (value != evaluations_queued) begin
+      report($sformatf("EVAL_COUNT is %0d after %0d evaluations", value, evaluations_queued));
+    end
+    $display("gse_tb: evaluation %0d (%s) complete at cycle %0d", evaluations_queued, case_name, cycle);
+  endtask
+
+  task automatic check_flags(input logic [5:0] expected, input logic [5:0] mask);
+    logic [31:0] value;
+
+    ahb_read(FLAGS_ADDR, value);
+    if ((value[5:0] & mask) !== (expected & mask)) begin
+      report($sformatf("FLAGS %h after %s, expected %h under mask %h", value[5:0], case_name, expected, mask));
+    end
+    ahb_write(FLAGS_ADDR, 32'h3f);
+    ahb_expect(FLAGS_ADDR, 32'h0, 32'h3f);
+  endtask
+
+  task automatic snapshot_messages();
+    for (int kind = 0; kind < 4; kind++) begin
+      ready_before[kind] = u_network.sent_ready[kind];
+      data_before[kind] = u_network.sent_data[kind];
+    end
+  endtask
+
+  // Every evaluation sends READY and data of each type to 26, 6 and 26 neighbors.
+  task automatic check_messages(input int evaluations);
+    int expected [4];
+
+    expected[0] = 0;
+    expected[1] = 26 * evaluations;
+    expected[2] = 6 * evaluations;
+    expected[3] = 26 * evaluations;
+    for (int kind = 1; kind < 4; kind++) begin
+      if (u_network.sent_ready[kind] - ready_before[kind] != expected[kind] ||
+          u_network.sent_data[kind] - data_before[kind] != expected[kind]) begin
+        report($sformatf("%s: %0d READY and %0d data messages of type %0d sent, expected %0d each", case_name,
+                         u_network.sent_ready[kind] - ready_before[kind], u_network.sent_data[kind] - data_before[kind],
+                         kind, expected[kind]));
+      end
+    end
+    if (u_network.sent_ready[0] != ready_before[0]) report("READY sent that grants type 0");
+  endtask
+
+  task automatic check_status_idle();
+    logic [31:0] value;
+
+    ahb_read(STATUS_ADDR, value);
+    if (value[0] || value[8] != evaluations_queued[0]) begin
+      report($sformatf("STATUS %h after %0d evaluations, expected BUSY 0 and parity %0d", value, evaluations_queued,
+                       evaluations_queued[0]));
+    end
+  endtask
+
+  task automatic evaluate_case(input string name);
+    load_case(name);
+    if (!same_setup()) begin
+      program_tables();
+      program_coefficients();
+    end
+    if (!run_set) set_run();
+    snapshot_messages();
+    queue_evaluation(record_count, 1'b1);
+    wait_evaluation();
+    check_flags(expected_flags, 6'h3f);
+    check_messages(1);
+    check_status_idle();
+  endtask
+
+  task automatic check_drained();
+    if (u_source.pending() != 0 || u_sink.pending_count != 0 || u_network.messages_waiting() != 0) begin
+      report($sformatf("at the end %0d records, %0d forces and %0d halo messages are left", u_source.pending(),
+                       u_sink.pending_count, u_network.messages_waiting()));
+    end
+  endtask
+
+  // STATUS POLLING
+  longint phase_cycles [16];
+
+  task automatic poll_status();
+    logic [31:0] value;
+    logic [3:0]  code;
+    longint      since;
+
+    for (int index = 0; index < 16; index++) phase_cycles[index] = 0;
+    ahb_read(STATUS_ADDR, value);
+    code = value[7:4];
+    since = cycle;
+    while (!stop_polling) begin
+      ahb_read(STATUS_ADDR, value);
+      phase_cycles[code] += cycle - since;
+      code = value[7:4];
+      since = cycle;
+    end
+  endtask
+
+  // WORKLOAD
+  task automatic run_workload();
+    string       names [4];
+    logic [5:0]  all_flags;
+    logic [31:0] value;
+    longint      spread;
+    longint      exchange;
+    longint      passes;
+    longint      gather;
+    longint      restart;
+    longint      interval;
+    int          slot;
+
+    names[0] = "workload_0";
+    names[1] = "workload_1";
+    names[2] = "workload_2";
+    names[3] = "workload_3";
+    cycle_limit = 400000;
+    power_up();
+    wait_idle();
+    all_flags = 6'h00;
+    snapshot_messages();
+    for (int index = 0; index < 4; index++) begin
+      load_case(names[index]);
+      if (index == 0) begin
+        program_tables();
+        program_coefficients();
+        set_run();
+      end else if (!same_setup()) begin
+        report($sformatf("%s has other tables or coefficients than %s, so it cannot run back to back", names[index],
+                         names[0]));
+      end
+      if (record_count != 512) report($sformatf("%s has %0d records, not 512", names[index], record_count));
+      all_flags |= expected_flags;
+      queue_evaluation(record_count, 1'b1);
+    end
+
+    stop_polling = 1'b0;
+    fork
+      poll_status();
+      begin
+        wait_streams();
+        stop_polling = 1'b1;
+      end
+    join
+    wait_evaluation();
+    check_flags(all_flags, 6'h3f);
+    check_messages(4);
+    ahb_read(EVAL_CYCLES_ADDR, value);
+    $display("EVAL_CYCLES of the last evaluation: %0d", value);
+
+    // phases from port activity
+    spread = 0;
+    exchange = 0;
+    passes = 0;
+    gather = 0;
+    restart = 0;
+    for (slot = 0; slot < 4; slot++) begin
+      spread += u_source.spread_end[slot] - u_source.spread_first[slot];
+      exchange += u_network.last_delivered[slot][1] - u_source.spread_end[slot];
+      passes += u_source.gather_first[slot] - u_network.last_delivered[slot][1];
+      gather += u_sink.last_force[slot] - u_source.gather_first[slot];
+      if (slot < 3) restart += u_source.spread_first[slot + 1] - u_sink.last_force[slot];
+      $display("evaluation %0d: spread from %0d, shell sums %0d..%0d, x planes %0d..%0d, y planes %0d..%0d, z planes %0d..%0d, final %0d..%0d, gather from %0d, last force %0d",
+               slot, u_source.spread_first[slot], u_network.first_sent[slot][1], u_network.last_delivered[slot][1],
+               u_network.first_sent[slot][2], u_network.last_delivered[slot][2], u_network.first_sent[slot][3],
+               u_network.last_delivered[slot][3], u_network.first_sent[slot][4], u_network.last_delivered[slot][4],
+               u_network.first_sent[slot][5], u_network.last_delivered[slot][5], u_source.gather_first[slot],
+               u_sink.last_force[slot]);
+    end
+    $display("phase spread, first to last record: %0d cycles", spread / 4);
+    $display("phase spread end to last shell sum delivered: %0d cycles", exchange / 4);
+    $display("phase planes and passes, to the first gather record: %0d cycles", passes / 4);
+    $display("phase gather, first record to last force: %0d cycles", gather / 4);
+    $display("phase clear and restart, last force to next spread: %0d cycles", restart / 3);
+    for (int code = 0; code < 16; code++) begin
+      if (phase_cycles[code] != 0) $display("STATUS phase code %0d: %0d cycles per evaluation", code, phase_cycles[code] / 4);
+    end
+
+    if (u_source.spread_passes != 4 || u_source.spread_first[3] <= u_source.spread_first[0]) begin
+      report("eval_cycles cannot be measured");
+    end else begin
+      interval = u_source.spread_first[3] - u_source.spread_first[0];
+      $display("FIGURE eval_cycles %0d", (interval + 1) / 3);
+    end
+  endtask
+
+  // STALLS
+  task automatic run_stalls();
+    cycle_limit = 300000;
+    stall_source = 1'b1;
+    stall_sink = 1'b1;
+    stall_network = 1'b1;
+    reorder = 1'b1;
+    u_network.log_delivery = 1'b1;
+    power_up();
+    wait_idle();
+    evaluate_case("small_0");
+    evaluate_case("small_1");
+  endtask
+
+  // HOLDREADY
+  // The READY(PLANE) sent toward +x grants the x plane sent toward -x, and the
+  // x pass may not start before that plane has gone out.
+  task automatic run_holdready();
+    longint release_cycle;
+
+    cycle_limit = 300000;
+    power_up();
+    wait_idle();
+    u_network.hold_armed = 1'b1;
+    u_network.hold_kind = PLANE;
+    u_network.hold_direction = 5'd22;
+    u_network.hold_cycles = 4000;
+    evaluate_case("small_0");
+    release_cycle = u_network.hold_until;
+    if (u_network.hold_armed) report("no READY(PLANE) toward +x was seen");
+    if (u_source.gather_first[0] < release_cycle + 3 * 4096) begin
+      report($sformatf("gather started at cycle %0d, before the held plane could have been filtered (%0d)",
+                       u_source.gather_first[0], release_cycle + 3 * 4096));
+    end
+
+    u_network.hold_armed = 1'b1;
+    u_network.hold_kind = FINAL;
+    u_network.hold_direction = 5'd26;
+    u_network.hold_cycles = 3000;
+    evaluate_case("small_1");
+    release_cycle = u_network.hold_until;
+    if (u_network.hold_armed) report("no READY(FINAL) toward 26 was seen");
+    if (cycle < release_cycle + 256) report("the evaluation completed before the held FINAL could go out");
+  endtask
+
+  // EMPTY
+  task automatic run_empty();
+    cycle_limit = 300000;
+    power_up();
+    wait_idle();
+    evaluate_case("small_0");
+    evaluate_case("empty");
+    if (record_count != 1 || particles[0][63:48] != 16'd0 || forces[0] != 96'd0) begin
+      report("the empty case is not one record of zero charge with a zero force");
+    end
+    evaluate_case("small_1");
+  endtask
+
+  // SATURATION
+  task automatic run_saturation();
+    cycle_limit = 300000;
+    reorder = 1'b1;
+    u_network.log_delivery = 1'b1;
+    power_up();
+    wait_idle();
+    evaluate_case("saturation");
+    if (expected_flags != SATURATION) $display("gse_tb: note: the saturation case sets flags %h", expected_flags);
+  endtask
+
+  // HALO ERRORS
+  function automatic logic [127:0] header(input logic [1:0] kind, input logic [1:0] sub, input int direction,
+                                          input logic parity, input int count);
+    return {106'd0, 12'(count), parity, 5'(direction), sub, kind};
+  endfunction
+
+  // Each malformed message is checked alone: PROTO_ERR must be set once it has
+  // been delivered, and is then cleared for the next one.
+  int injections = 0;
+
+  task automatic check_protocol_error(input string what);
+    logic [31:0] value;
+
+    repeat (40) @(negedge clk);
+    ahb_read(FLAGS_ADDR, value);
+    if (!value[4]) report($sformatf("no PROTO_ERR after %s", what));
+    ahb_write(FLAGS_ADDR, {26'd0, PROTO_ERR});
+    ahb_expect(FLAGS_ADDR, 32'h0, {26'd0, PROTO_ERR});
+  endtask
+
+  task automatic junk(input logic [1:0] kind, input logic [1:0] sub, input int direction, input int count,
+                      input int data_beats, input string what);
+    u_network.inject(header(kind, sub, direction, ~u_source.spread_passes[0], count), data_beats);
+    injections++;
+    while (u_network.injected_delivered < injections) @(negedge clk);
+    check_protocol_error(what);
+  endtask
+
+  task automatic run_halo_errors();
+    cycle_limit = 300000;
+    power_up();
+    wait_idle();
+
+    // malformed messages among real ones, results exact
+    load_case("small_0");
+    program_tables();
+    program_coefficients();
+    set_run();
+    snapshot_messages();
+    u_network.parity_copy_armed = 1'b1;
+    u_network.parity_copy_type = SHELL_SUM;
+    u_network.duplicate_armed = 1'b1;
+    u_network.duplicate_type = FINAL;
+    queue_evaluation(record_count, 1'b1);
+    while (u_source.spread_passes == 0) @(negedge clk);
+    ahb_expect(FLAGS_ADDR, 32'h0, 32'h3f);
+    junk(FINAL, 2'd0, 5, u_network.region_beats(FINAL, 5), u_network.region_beats(FINAL, 5),
+         "a FINAL before READY(FINAL) was sent");
+    junk(READY, 2'd0, 4, 0, 0, "a READY with sub 0");
+    junk(READY, 2'd1, 13, 0, 0, "a READY toward direction 13");
+    junk(READY, 2'd1, 27, 0, 0, "a READY toward direction 27");
+    junk(SHELL_SUM, 2'd0, 31, 3, 3, "a SHELL_SUM toward direction 31");
+    junk(SHELL_SUM, 2'd0, 30, 10, 3, "a junk message cut off early");
+    while (u_network.parity_copy_armed) @(negedge clk);
+    injections++;
+    while (u_network.injected_delivered < injections) @(negedge clk);
+    check_protocol_error("a SHELL_SUM with the wrong parity");
+    junk(PLANE, 2'd0, 16, u_network.region_beats(PLANE, 22), 4, "an x PLANE from a y face");
+    junk(PLANE, 2'd3, 22, u_network.region_beats(PLANE, 22), 2, "a PLANE of axis 3");
+    junk(READY, 2'd2, 10, 2, 2, "a READY with a nonzero count");
+    while (u_network.captured < 60) @(negedge clk);
+    junk(SHELL_SUM, 2'd0, 1, u_network.region_beats(SHELL_SUM, 1), u_network.region_beats(SHELL_SUM, 1),
+         "a SHELL_SUM already received");
+    while (u_network.duplicate_armed) @(negedge clk);
+    injections++;
+    while (u_network.injected_delivered < injections) @(negedge clk);
+    check_protocol_error("a FINAL already received");
+    wait_evaluation();
+    check_flags(expected_flags, 6'h3f);
+    check_messages(1);
+
+    // one real message miscounted and one cut off, forces not defined
+    snapshot_messages();
+    u_network.count_armed = 1'b1;
+    u_network.count_type = SHELL_SUM;
+    u_network.cut_armed = 1'b1;
+    u_network.cut_type = FINAL;
+    u_network.cut_after = 2;
+    queue_evaluation(record_count, 1'b0);
+    while (u_network.marked_delivered < 1) @(negedge clk);
+    check_protocol_error("a SHELL_SUM with a wrong count");
+    while (u_network.marked_delivered < 2) @(negedge clk);
+    check_protocol_error("a FINAL cut off early");
+    wait_evaluation();
+    check_flags(6'h00, PROTO_ERR | COUNT_ERR);
+    check_messages(1);
+
+    // clean
+    evaluate_case("small_1");
+  endtask
+
+  // CORE RESET
+  task automatic check_after_core_reset();
+    ahb_expect(CTRL_ADDR, 32'h0, 32'h1);
+    ahb_expect(FLAGS_ADDR, 32'h0, 32'h3f);
+    ahb_expect(EVAL_COUNT_ADDR, 32'h0, 32'hffff_ffff);
+    ahb_expect(STATUS_ADDR, 32'h0, 32'h101);
+    for (int index = 0; index < 9; index++) ahb_expect(COEF_ADDR + 12'(4 * index), 32'h0, 32'hffff);
+  endtask
+
+  task automatic check_table_entry(input int entry);
+    ahb_expect(VALUE_TABLE_ADDR + 12'(8 * entry), loaded_value[entry][31:0], 32'hffff_ffff);
+    ahb_expect(VALUE_TABLE_ADDR + 12'(8 * entry + 4), loaded_value[entry][63:32], 32'hffff_ffff);
+    ahb_expect(DERIV_TABLE_ADDR + 12'(8 * entry), loaded_deriv[entry][31:0], 32'hffff_ffff);
+    ahb_expect(DERIV_TABLE_ADDR + 12'(8 * entry + 4), loaded_deriv[entry][63:32], 32'hffff_ffff);
+  endtask
+
+  // An access whose address phase starts 4 hclk cycles or more inside the
+  // reset must get ERROR. Near either edge of the reset both outcomes are
+  // allowed, but an ERROR must not have been performed.
+  real fall_time;
+  real rise_time;
+  int  reset_accesses = 0;
+  int  reset_errors = 0;
+
+  task automatic access_in_reset(input logic write, input logic [11:0] address, input logic [31:0] data,
+                                 output logic error);
+    logic [31:0] rdata;
+    real start;
+
+    ahb_access(write, address, 3'd2, data, rdata, error);
+    start = u_master.address_time;
+    reset_accesses++;
+    if (error) reset_errors++;
+    if (start >= fall_time + 8.0 && (rst_n == 1'b0 || start <= rise_time - 8.0) && !error) begin
+      report($sformatf("access to %h at %0.1f ns, inside the core reset, got OKAY", address, start));
+    end
+  endtask
+
+  task automatic reset_with_accesses();
+    logic        error;
+    logic        run_written;
+    logic [31:0] value;
+
+    fork
+      begin
+        #(0.3);
+        fall_time = $realtime;
+        rise_time = fall_time + 1.0e9;
+        rst_n = 1'b0;
+        model_reset = 1'b1;
+        evaluations_queued = 0;
+        run_set = 1'b0;
+        coef_loaded = 1'b0;
+        repeat (200) @(posedge clk);
+        #(0.2);
+        rise_time = $realtime;
+        rst_n = 1'b1;
+        model_reset = 1'b0;
+        $display("gse_tb: core reset inside a halo message ends at cycle %0d", cycle);
+      end
+      begin
+        #(0.4);
+        repeat (5) @(posedge hclk);
+        while ($realtime < fall_time + 200.0 * period_ns - 30.0) begin
+          access_in_reset(1'b0, ID_ADDR, '0, error);
+          access_in_reset(1'b1, CTRL_ADDR, 32'h1, error);
+          access_in_reset(1'b1, COEF_ADDR, 32'h1234, error);
+          access_in_reset(1'b1, VALUE_TABLE_ADDR + 12'(8 * 9), 32'hdead_beef, error);
+          access_in_reset(1'b1, VALUE_TABLE_ADDR + 12'(8 * 9 + 4), 32'h0bad_cafe, error);
+        end
+
+        $display("gse_tb: %0d accesses inside the core reset, %0d with ERROR", reset_accesses, reset_errors);
+
+        // first hclk cycle after the reset
+        wait (rst_n == 1'b1);
+        access_in_reset(1'b1, CTRL_ADDR, 32'h1, error);
+        run_written = !error;
+        if (error) $display("gse_tb: CTRL write %0.1f ns after the core reset got ERROR", u_master.address_time - rise_time);
+        else $display("gse_tb: CTRL write %0.1f ns after the core reset got OKAY", u_master.address_time - rise_time);
+        repeat (4) @(posedge hclk);
+        ahb_read(CTRL_ADDR, value);
+        if (value[0] !== run_written) begin
+          report($sformatf("CTRL.RUN is %0d after a first write that got %s", value[0], error ? "ERROR" : "OKAY"));
+        end
+        run_set = run_written;
+        ahb_read(STATUS_ADDR, value);
+        if (!value[0]) report("STATUS.BUSY clear during the clear after the core reset");
+        ahb_write_error(VALUE_TABLE_ADDR + 12'(8 * 9), 32'hdead_beef, 3'd2);
+        ahb_write_error(COEF_ADDR, 32'h1234, 3'd2);
+      end
+    join
+  endtask
+
+  task automatic run_core_reset();
+    cycle_limit = 300000;
+    power_up();
+    wait_idle();
+    load_case("small_0");
+    program_tables();
+
+    // idle reset, clock gates closed
+    repeat (100) @(negedge clk);
+    core_reset(8);
+    repeat (6) @(posedge hclk);
+    wait_idle();
+    check_table_entry(0);
+    check_table_entry(127);
+    program_coefficients();
+    set_run();
+
+    // reset in the middle of the spread
+    queue_evaluation(record_count, 1'b1);
+    while (u_source.accepted < record_count / 2) @(negedge clk);
+    core_reset(8);
+    repeat (6) @(posedge hclk);
+    wait_idle();
+    check_after_core_reset();
+
+    // reset inside a halo message
+    program_coefficients();
+    set_run();
+    queue_evaluation(record_count, 1'b1);
+    while (!(u_network.tx_inside_message() && u_network.rx_inside_message())) @(negedge clk);
+    $display("gse_tb: core reset at cycle %0d inside a halo message", cycle);
+    reset_with_accesses();
+    wait_idle();
+    check_table_entry(9);
+    for (int index = 0; index < 9; index++) ahb_expect(COEF_ADDR + 12'(4 * index), 32'h0, 32'hffff);
+
+    // exact evaluation
+    program_coefficients();
+    if (!run_set) set_run();
+    snapshot_messages();
+    queue_evaluation(record_count, 1'b1);
+    wait_evaluation();
+    check_flags(expected_flags, 6'h3f);
+    check_messages(1);
+  endtask
+
+  // FABRIC RESET
+  // The access is opened, the fabric reset falls while its handshake is
+  // in flight, and the first access after the release goes out in the first
+  // address phase.
+  task automatic fabric_reset_in_access(input logic write, input logic [11:0] address, input logic [31:0] data,
+                                        input real delay_ns, input int low_cycles, input logic next_write,
+                                        input logic [11:0] next_address, input logic [31:0] next_data,
+                                        input logic [31:0] next_expected);
+    logic [31:0] rdata;
+    logic        error;
+    logic        aborted;
+
+    fork
+      u_master.transfer(write, address, 3'd2, data, rdata, error, aborted, 1'b0);
+      begin
+        wait (ahb_htrans == 2'b10);
+        #(delay_ns);
+        u_master.assert_reset();
+      end
+    join
+    if (!aborted) report($sformatf("access to %h completed before the fabric reset fell", address));
+    $display("gse_tb: fabric reset at cycle %0d with the access to %h open", cycle, address);
+    repeat (low_cycles) @(posedge hclk);
+    u_master.release_reset();
+    u_master.transfer(next_write, next_address, 3'd2, next_data, rdata, error, aborted, 1'b1);
+    if (error || aborted) report($sformatf("first access after the fabric reset, to %h, failed", next_address));
+    if (!next_write && rdata !== next_expected) begin
+      report($sformatf("first read after the fabric reset returned %h from %h, expected %h", rdata, next_address,
+                       next_expected));
+    end
+  endtask
+
+  task automatic run_fabric_reset();
+    cycle_limit = 300000;
+    power_up();
+    wait_idle();
+    load_case("small_0");
+    program_tables();
+    program_coefficients();
+    set_run();
+    snapshot_messages();
+    queue_evaluation(record_count, 1'b1);
+
+    // in the spread, a write open
+    while (u_source.accepted < 3) @(negedge clk);
+    fabric_reset_in_access(1'b1, CTRL_ADDR, 32'h1, 3.0, 5, 1'b1, CTRL_ADDR, 32'h0, 32'h0);
+    ahb_expect(CTRL_ADDR, 32'h0, 32'h1);
+    ahb_write(CTRL_ADDR, 32'h1);
+    ahb_expect(CTRL_ADDR, 32'h1, 32'h1);
+
+    // in the passes, a read open
+    while (u_source.spread_passes == 0 || u_source.in_spread) @(negedge clk);
+    repeat (3000) @(negedge clk);
+    fabric_reset_in_access(1'b0, STATUS_ADDR, 32'h0, 1.2, 5, 1'b0, ID_ADDR, 32'h0, ID_VALUE);
+
+    // in the gather
+    while (u_source.gather_passes == 0) @(negedge clk);
+    repeat (100) @(negedge clk);
+    fabric_reset_in_access(1'b0, FLAGS_ADDR, 32'h0, 5.0, 6, 1'b0, CTRL_ADDR, 32'h0, 32'h1);
+
+    wait_evaluation();
+    check_flags(expected_flags, 6'h3f);
+    check_messages(1);
+    for (int index = 0; index < 9; index++) ahb_expect(COEF_ADDR + 12'(4 * index), {16'd0, coef[index]}, 32'hffff);
+    check_table_entry(0);
+    check_status_idle();
+  endtask
+
+  // EDGES
+  task automatic run_edges();
+    cycle_limit = 300000;
+    power_up();
+    wait_idle();
+    evaluate_case("single");
+    if (record_count != 1) report("the single case does not have one record");
+    evaluate_case("edges");
+  endtask
+
+  // BOUNDARY
+  task automatic run_boundary();
+    cycle_limit = 300000;
+    power_up();
+    wait_idle();
+    evaluate_case("boundary");
+    $display("gse_tb: spread fill gap %0d cycles, longest gap after it %0d cycles", u_source.fill_gap,
+             u_source.longest_spread_gap);
+  endtask
+
+  // REGISTERS
+  task automatic check_error_responses();
+    logic [2:0] sizes [3];
+
+    sizes[0] = 3'd0;
+    sizes[1] = 3'd1;
+    sizes[2] = 3'd3;
+    for (int index = 0; index < 3; index++) begin
+      ahb_read_error(ID_ADDR, sizes[index]);
+      ahb_write_error(CTRL_ADDR, 32'h1, sizes[index]);
+      ahb_write_error(COEF_ADDR, 32'h7777, sizes[index]);
+    end
+    ahb_read_error(12'h001, 3'd2);
+    ahb_read_error(12'h002, 3'd2);
+    ahb_read_error(12'h407, 3'd2);
+    ahb_write_error(12'h005, 32'h1, 3'd2);
+    ahb_write_error(12'h042, 32'h7777, 3'd2);
+    ahb_read_error(12'h018, 3'd2);
+    ahb_read_error(12'h020, 3'd2);
+    ahb_read_error(12'h03C, 3'd2);
+    ahb_read_error(12'h064, 3'd2);
+    ahb_read_error(12'h100, 3'd2);
+    ahb_read_error(12'h3FC, 3'd2);
+    ahb_read_error(12'hC00, 3'd2);
+    ahb_read_error(12'hFFC, 3'd2);
+    ahb_write_error(12'h018, 32'h1, 3'd2);
+    ahb_write_error(12'h064, 32'h1, 3'd2);
+    ahb_write_error(ID_ADDR, 32'h0, 3'd2);
+    ahb_write_error(STATUS_ADDR, 32'h1, 3'd2);
+    ahb_write_error(EVAL_COUNT_ADDR, 32'h5, 3'd2);
+    ahb_write_error(EVAL_CYCLES_ADDR, 32'h5, 3'd2);
+    ahb_expect(ID_ADDR, ID_VALUE, 32'hffff_ffff);
+    ahb_expect(CTRL_ADDR, 32'h0, 32'h1);
+    ahb_expect(COEF_ADDR, 32'h0, 32'hffff);
+    ahb_expect(EVAL_COUNT_ADDR, 32'h0, 32'hffff_ffff);
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] value;
+    logic [63:0] entry_value;
+    int          short_count;
+
+    cycle_limit = 400000;
+    power_up();
+    wait_idle();
+
+    // map after reset
+    ahb_expect(ID_ADDR, ID_VALUE, 32'hffff_ffff);
+    ahb_expect(CTRL_ADDR, 32'h0, 32'h1);
+    ahb_expect(STATUS_ADDR, 32'h0, 32'h101);
+    ahb_expect(FLAGS_ADDR, 32'h0, 32'h3f);
+    ahb_expect(EVAL_COUNT_ADDR, 32'h0, 32'hffff_ffff);
+    ahb_write(CTRL_ADDR, 32'h1);
+    ahb_expect(CTRL_ADDR, 32'h1, 32'h1);
+    ahb_write(CTRL_ADDR, 32'h0);
+    ahb_expect(CTRL_ADDR, 32'h0, 32'h1);
+    ahb_write(FLAGS_ADDR, 32'h3f);
+    ahb_expect(FLAGS_ADDR, 32'h0, 32'h3f);
+    for (int index = 0; index < 9; index++) ahb_write(COEF_ADDR + 12'(4 * index), 32'h8001 + 32'(index * 32'h1111));
+    for (int index = 0; index < 9; index++) begin
+      ahb_expect(COEF_ADDR + 12'(4 * index), 32'h8001 + 32'(index * 32'h1111), 32'hffff);
+    end
+    for (int index = 0; index < 9; index++) ahb_write(COEF_ADDR + 12'(4 * index), 32'h0);
+    check_error_responses();
+
+    // tables, and the low word held until the high word
+    load_case("small_0");
+    program_tables();
+    for (int entry = 0; entry < 128; entry++) check_table_entry(entry);
+    entry_value = ~loaded_value[3];
+    ahb_write(VALUE_TABLE_ADDR + 12'(8 * 3), entry_value[31:0]);
+    ahb_expect(VALUE_TABLE_ADDR + 12'(8 * 3), loaded_value[3][31:0], 32'hffff_ffff);
+    ahb_write(VALUE_TABLE_ADDR + 12'(8 * 3 + 4), entry_value[63:32]);
+    ahb_expect(VALUE_TABLE_ADDR + 12'(8 * 3), entry_value[31:0], 32'hffff_ffff);
+    ahb_expect(VALUE_TABLE_ADDR + 12'(8 * 3 + 4), entry_value[63:32], 32'hffff_ffff);
+    ahb_write(VALUE_TABLE_ADDR + 12'(8 * 3), loaded_value[3][31:0]);
+    ahb_write(VALUE_TABLE_ADDR + 12'(8 * 3 + 4), loaded_value[3][63:32]);
+    check_table_entry(3);
+    program_coefficients();
+    set_run();
+
+    // short gather pass, accesses while BUSY
+    short_count = record_count > 4 ? record_count - 3 : 1;
+    snapshot_messages();
+    queue_evaluation(short_count, 1'b1);
+    while (u_source.spread_passes == 0) @(negedge clk);
+    ahb_expect(STATUS_ADDR, 32'h1, 32'h1);
+    ahb_write_error(VALUE_TABLE_ADDR + 12'(8 * 5), ~loaded_value[5][31:0], 3'd2);
+    ahb_write_error(VALUE_TABLE_ADDR + 12'(8 * 5 + 4), ~loaded_value[5][63:32], 3'd2);
+    ahb_write_error(DERIV_TABLE_ADDR + 12'(8 * 6 + 4), ~loaded_deriv[6][63:32], 3'd2);
+    ahb_read_error(VALUE_TABLE_ADDR + 12'(8 * 5), 3'd2);
+    ahb_read_error(DERIV_TABLE_ADDR + 12'(8 * 6 + 4), 3'd2);
+    ahb_write_error(COEF_ADDR + 12'd8, 32'h4321, 3'd2);
+    ahb_expect(COEF_ADDR + 12'd8, {16'd0, coef[2]}, 32'hffff);
+    ahb_write(CTRL_ADDR, 32'h1);
+    wait_evaluation();
+
+    // FLAGS write one to clear
+    ahb_read(FLAGS_ADDR, value);
+    if (value[5:0] !== (expected_flags | COUNT_ERR)) begin
+      report($sformatf("FLAGS %h after a short gather pass, expected %h", value[5:0], expected_flags | COUNT_ERR));
+    end
+    ahb_write(FLAGS_ADDR, 32'h0);
+    ahb_expect(FLAGS_ADDR, {26'd0, expected_flags | COUNT_ERR}, 32'h3f);
+    ahb_write(FLAGS_ADDR, {26'd0, COUNT_ERR});
+    ahb_expect(FLAGS_ADDR, {26'd0, expected_flags}, 32'h3f);
+    ahb_write(FLAGS_ADDR, 32'h3f);
+    ahb_expect(FLAGS_ADDR, 32'h0, 32'h3f);
+    check_messages(1);
+    check_status_idle();
+    check_table_entry(5);
+    check_table_entry(6);
+    ahb_expect(EVAL_COUNT_ADDR, 32'd1, 32'hffff_ffff);
+    ahb_read(EVAL_CYCLES_ADDR, value);
+    if (value < u_sink.last_force[0] - u_source.spread_first[0] || value > cycle - u_source.spread_first[0]) begin
+      report($sformatf("EVAL_CYCLES %0d outside %0d..%0d", value, u_sink.last_force[0] - u_source.spread_first[0],
+                       cycle - u_source.spread_first[0]));
+    end
+
+    // more than 512 records
+    load_case("over_513");
+    if (record_count <= 512) report("the over_513 case has 512 records or fewer");
+    if (!same_setup()) begin
+      program_tables();
+      program_coefficients();
+    end
+    snapshot_messages();
+    queue_evaluation(record_count, 1'b1);
+    wait_evaluation();
+    check_flags(expected_flags | COUNT_ERR, 6'h3f);
+    check_messages(1);
+    check_status_idle();
+  endtask
+
+  // RUN SELECTION
+  initial begin
+    string test;
+
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    $display("gse_tb: test %s, seed %0d, clk period %0.3f ns", test, seed, period_ns);
+    if (test == "workload") run_workload();
+    else if (test == "stalls") run_stalls();
+    else if (test == "holdready") run_holdready();
+    else if (test == "empty") run_empty();
+    else if (test == "saturation") run_saturation();
+    else if (test == "halo_errors") run_halo_errors();
+    else if (test == "core_reset") run_core_reset();
+    else if (test == "fabric_reset") run_fabric_reset();
+    else if (test == "edges") run_edges();
+    else if (test == "registers") run_registers();
+    else if (test == "boundary") run_boundary();
+    else report($sformatf("unknown test %s", test));
+    repeat (20) @(negedge clk);
+    check_drained();
+    finish_run();
+  end
+
+endmodule
