@@ -183,3 +183,28 @@ registers         register map after reset, ERROR responses, the held low
                   COUNT_ERR
 boundary          particle pairs that would stall a naive start rule
 ================  ============================================================
+
+Four-state reset check
+----------------------
+
+The main bench runs in Verilator, which has no X, so we also run a short
+four-state simulation in Icarus Verilog (``tb/gse_xcheck_tb.sv``). The design
+starts with every flip-flop and SRAM word unknown, both clocks run on
+unrelated phases and every input is driven to a known value. ``rst_n`` and
+``ahb_hresetn`` are held low for 16 ``clk`` cycles, with ``scan_en`` and
+``test_mode`` at 0, so the clock gates open only when the engine opens them.
+The clock gates use the ICG model of the PDK.
+
+For 2,000 ``clk`` cycles after the release, the bench checks at every ``clk``
+edge that ``part_ready``, ``force_valid``, ``force_last``, ``halo_tx_valid``,
+``halo_tx_last``, ``halo_rx_ready``, ``ahb_hreadyout``, ``ahb_hresp`` and
+``scan_out`` are 0 or 1. This covers the 256-cycle clear after the core
+reset. After the clear it reads ID and STATUS over AHB and expects known read
+data, the ID value and BUSY low. The data outputs are not checked, because
+they may be unknown while their valid is low, and ``bcast_out`` has no reset.
+
+``scripts/xcheck.sh`` builds and runs the check in ``build/xcheck/`` in a few
+seconds and ends with a PASS or FAIL line. To see the check fail, run
+``scripts/xcheck.sh --expect-fail tests/cases/xcheck_unreset.patch``. It
+applies the patch (the reset of RUN removed) to a copy of the RTL and passes
+only if the check reports an unknown output.
