@@ -53,6 +53,7 @@ module gse
   // RESETS AND TEST
   logic rst;
   logic rst_fabric;
+  logic fabric_reset_q;               // ahb_hresetn registered on hclk
   logic test_en;
 
   // SEQUENCE
@@ -146,7 +147,7 @@ module gse
 
   gse_reset_sync u_fabric_reset_sync (
     .clk(clk),
-    .rst_n_in(ahb_hresetn),
+    .rst_n_in(!fabric_reset_q),
     .test_mode(test_mode),
     .rst(rst_fabric)
   );
@@ -238,7 +239,8 @@ module gse
     .ahb_req_wdata(ahb_req_wdata),
     .ahb_ack(ahb_ack),
     .ahb_ack_error(ahb_ack_error),
-    .ahb_ack_rdata(ahb_ack_rdata)
+    .ahb_ack_rdata(ahb_ack_rdata),
+    .fabric_reset_q(fabric_reset_q)
   );
 
   // WEIGHT TABLES

@@ -22,7 +22,10 @@ module gse_ahb (
   output logic [31:0] ahb_req_wdata,
   input  logic        ahb_ack,
   input  logic        ahb_ack_error,
-  input  logic [31:0] ahb_ack_rdata
+  input  logic [31:0] ahb_ack_rdata,
+
+  // CORE SIDE RESET
+  output logic        fabric_reset_q
 );
 
   typedef enum logic [2:0] {
@@ -48,6 +51,13 @@ module gse_ahb (
 
   // The fabric reset is released synchronously to hclk, so it needs no synchronizer here.
   assign reset = !ahb_hresetn;
+
+  // The copy of the reset for the core side is taken from a flip-flop, so that
+  // its crossing into clk starts at a register and not at the input pin, whose
+  // budget would use up the crossing bound.
+  always_ff @(posedge hclk) begin
+    fabric_reset_q <= reset;
+  end
 
   // ACKNOWLEDGE SYNCHRONIZER
   // Left out of the fabric reset, so that an acknowledge the core side still

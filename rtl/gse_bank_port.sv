@@ -40,6 +40,8 @@ module gse_bank_port
   endfunction
 
   // LANE SELECT
+  // Data is selected by the lane hit alone, and the mask is applied in A, because the hit
+  // arrives late from the lane mux and already drives the whole row.
   logic [5:0] lane_hit;
   logic       lane_any;
   logic [2:0] hit_count;
@@ -50,8 +52,6 @@ module gse_bank_port
   logic [ROW_BITS-1:0] lane_data;
   logic                lane_east;
   logic                lane_index;
-  logic [3:0]          west_take [LANES];
-  logic [3:0]          east_take [LANES];
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
@@ -65,12 +65,6 @@ module gse_bank_port
       hit_count = hit_count + 3'(lane_hit[i]);
     end
 
-    // One-hot AND-OR, so that an idle cycle loads zeros. Data is kept only where the op changes the
-    // row, so the A register already holds the addend.
-    for (int l = 0; l < LANES; l++) begin
-      west_take[l] = west_req[l].mask & {4{lane_hit[l] && west_req[l].op != OP_READ}};
-      east_take[l] = east_upd[l].mask & {4{lane_hit[2 + l] && east_upd[l].op != OP_READ}};
-    end
     lane_op = '0;
     lane_mask = '0;
     lane_addr = '0;
@@ -83,8 +77,8 @@ module gse_bank_port
       lane_addr |= {8{lane_hit[l]}} & west_req[l].addr;
       lane_addr |= {8{lane_hit[2 + l]}} & east_upd[l].addr;
       lane_addr |= {8{lane_hit[4 + l]}} & east_rd[l].addr;
-      lane_data |= value_mask(west_take[l]) & west_req[l].data;
-      lane_data |= value_mask(east_take[l]) & east_upd[l].data;
+      lane_data |= {ROW_BITS{lane_hit[l]}} & west_req[l].data;
+      lane_data |= {ROW_BITS{lane_hit[2 + l]}} & east_upd[l].data;
     end
     lane_east = |lane_hit[5:2];
     lane_index = lane_hit[1] | lane_hit[3] | lane_hit[5];
@@ -139,12 +133,14 @@ module gse_bank_port
   logic [7:0]          b_addr;
   logic                c_write;
   logic [7:0]          c_addr;
+  logic [ROW_BITS-1:0] row_c_sat;
 
   logic                a_needs_row;
   logic                a_hit_b;
   logic                a_hit_c;
   logic                a_sram_read;
   logic [3:0]          a_keep;
+  logic [3:0]          a_change;
 
   always_comb begin
     a_needs_row = a_valid && (a_op != OP_WRITE || a_mask != 4'hf);
@@ -155,15 +151,17 @@ module gse_bank_port
     // A WRITE drops the old value where it is masked and adds its data onto zero, so only an ADD can clamp
     for (int v = 0; v < ROW_VALUES; v++) begin
       a_keep[v] = a_needs_row && !(a_op == OP_WRITE && a_mask[v]);
+      a_change[v] = a_mask[v] && a_op != OP_READ;
     end
   end
 
   // STAGE B
+  // The row two ops ahead is in C now, so it is selected here and enters B already masked.
   logic                b_read;
   logic [ROW_BITS-1:0] b_addend;
+  logic [ROW_BITS-1:0] b_last;
   logic [3:0]          b_take_sram;
   logic [3:0]          b_take_c;
-  logic [3:0]          b_take_last;
   logic                b_east;
   logic                b_lane;
   logic                b_clear_last;
@@ -179,77 +177,120 @@ module gse_bank_port
     b_write <= a_op == OP_ADD || a_op == OP_WRITE;
     b_read <= a_op == OP_READ;
     b_addr <= a_addr;
-    b_addend <= a_data;
+    b_addend <= a_data & value_mask(a_change);
+    b_last <= row_c_sat & value_mask(a_keep & {4{!a_hit_b && a_hit_c}});
     b_take_sram <= a_keep & {4{!a_hit_b && !a_hit_c}};
     b_take_c <= a_keep & {4{a_hit_b}};
-    b_take_last <= a_keep & {4{!a_hit_b && a_hit_c}};
     b_east <= a_east;
     b_lane <= a_lane;
   end
 
-  // Add with saturation
-  logic [ROW_BITS-1:0] sram_rdata;
-  logic [ROW_BITS-1:0] row_c;
-  logic [ROW_BITS-1:0] row_last;
-  logic [ROW_BITS-1:0] b_new;
-  logic [3:0]          b_clamp;
+  // Add
+  // B adds the two halves of each value apart, the upper half once for each carry in, and C picks
+  // the upper half and clamps. The carry across the halves and the clamp thus stay out of B, where
+  // the SRAM output arrives late.
+  localparam int HALF = VALUE_BITS / 2;
+
+  logic [ROW_BITS-1:0]                  sram_rdata;
+  logic [ROW_VALUES-1:0][HALF-1:0]      b_low;
+  logic [ROW_VALUES-1:0]                b_carry;
+  logic [ROW_VALUES-1:0][HALF-1:0]      b_high;
+  logic [ROW_VALUES-1:0][HALF-1:0]      b_high_carry;      // upper half plus one
+  logic [ROW_VALUES-1:0]                b_clamp_max;
+  logic [ROW_VALUES-1:0]                b_clamp_min;
 
   always_comb begin
     for (int v = 0; v < ROW_VALUES; v++) begin
       logic [VALUE_BITS-1:0] old_value;
       logic [VALUE_BITS-1:0] addend;
-      logic [VALUE_BITS:0]   sum;
+      logic [HALF:0]         low;
+      logic [HALF-1:0]       high;
+      logic [HALF-1:0]       high_carry;
+      logic                  sign;
 
       old_value = sram_rdata[v*VALUE_BITS +: VALUE_BITS] & {VALUE_BITS{b_take_sram[v]}}
-                | row_c[v*VALUE_BITS +: VALUE_BITS] & {VALUE_BITS{b_take_c[v]}}
-                | row_last[v*VALUE_BITS +: VALUE_BITS] & {VALUE_BITS{b_take_last[v]}};
+                | row_c_sat[v*VALUE_BITS +: VALUE_BITS] & {VALUE_BITS{b_take_c[v]}}
+                | b_last[v*VALUE_BITS +: VALUE_BITS];
       addend = b_addend[v*VALUE_BITS +: VALUE_BITS];
-      sum = {old_value[VALUE_BITS-1], old_value} + {addend[VALUE_BITS-1], addend};
 
-      b_clamp[v] = sum[VALUE_BITS] != sum[VALUE_BITS-1];
-      if (b_clamp[v]) begin
-        b_new[v*VALUE_BITS +: VALUE_BITS] = {sum[VALUE_BITS], {(VALUE_BITS - 1){!sum[VALUE_BITS]}}};
-      end else begin
-        b_new[v*VALUE_BITS +: VALUE_BITS] = sum[VALUE_BITS-1:0];
-      end
+      low = {1'b0, old_value[HALF-1:0]} + {1'b0, addend[HALF-1:0]};
+      high = old_value[VALUE_BITS-1:HALF] + addend[VALUE_BITS-1:HALF];
+      high_carry = old_value[VALUE_BITS-1:HALF] + addend[VALUE_BITS-1:HALF] + HALF'(1);
+      b_low[v] = low[HALF-1:0];
+      b_carry[v] = low[HALF];
+      b_high[v] = high;
+      b_high_carry[v] = high_carry;
+
+      sign = low[HALF] ? high_carry[HALF-1] : high[HALF-1];
+      b_clamp_max[v] = !old_value[VALUE_BITS-1] && !addend[VALUE_BITS-1] && sign;
+      b_clamp_min[v] = old_value[VALUE_BITS-1] && addend[VALUE_BITS-1] && !sign;
     end
   end
 
   // STAGE C
-  // The saturation pulses leave from flops one cycle after B, because they run to the control unit
-  // and the adder output has no time left for that wire.
-  logic c_read;
-  logic c_east;
-  logic c_lane;
-  logic c_clear_last;
+  logic                            c_valid;
+  logic                            c_read;
+  logic                            c_east;
+  logic                            c_clear_last;
+  logic [ROW_VALUES-1:0][HALF-1:0] c_low;
+  logic [ROW_VALUES-1:0]           c_carry;
+  logic [ROW_VALUES-1:0][HALF-1:0] c_high;
+  logic [ROW_VALUES-1:0][HALF-1:0] c_high_carry;
+  logic [ROW_VALUES-1:0]           c_clamp_max;
+  logic [ROW_VALUES-1:0]           c_clamp_min;
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
+      c_valid <= 1'b0;
       c_write <= 1'b0;
       c_read <= 1'b0;
+      west_rvalid <= '0;
+      east_rvalid <= '0;
       c_clear_last <= 1'b0;
       clear_done <= 1'b0;
       sat_west <= 1'b0;
       sat_east <= 1'b0;
     end else begin
+      c_valid <= b_valid;
       c_write <= b_valid && b_write;
       c_read <= b_valid && b_read;
+      west_rvalid <= {2{b_valid && b_read && !b_east}} & {b_lane, !b_lane};
+      east_rvalid <= {2{b_valid && b_read && b_east}} & {b_lane, !b_lane};
       c_clear_last <= b_clear_last;
       clear_done <= c_clear_last;
-      sat_west <= b_valid && !b_east && |b_clamp;
-      sat_east <= b_valid && b_east && |b_clamp;
+      sat_west <= c_valid && !c_east && |{c_clamp_max, c_clamp_min};
+      sat_east <= c_valid && c_east && |{c_clamp_max, c_clamp_min};
     end
     c_addr <= b_addr;
     c_east <= b_east;
-    c_lane <= b_lane;
-    row_c <= b_new;
-    row_last <= row_c;
+    c_low <= b_low;
+    c_carry <= b_carry;
+    c_high <= b_high;
+    c_high_carry <= b_high_carry;
+    c_clamp_max <= b_clamp_max;
+    c_clamp_min <= b_clamp_min;
   end
 
-  // A READ adds zero, so the C register also holds the returned row
-  assign rdata = row_c & {ROW_BITS{c_read}};
-  assign west_rvalid = {c_read && !c_east && c_lane, c_read && !c_east && !c_lane};
-  assign east_rvalid = {c_read && c_east && c_lane, c_read && c_east && !c_lane};
+  // Upper half and saturation
+  logic [ROW_BITS-1:0] read_row;
+
+  always_comb begin
+    for (int v = 0; v < ROW_VALUES; v++) begin
+      logic [VALUE_BITS-1:0] value;
+      read_row[v*VALUE_BITS +: VALUE_BITS] = {c_high[v], c_low[v]};
+      value = {c_carry[v] ? c_high_carry[v] : c_high[v], c_low[v]};
+      if (c_clamp_max[v]) begin
+        value = 32'h7fff_ffff;
+      end
+      if (c_clamp_min[v]) begin
+        value = 32'h8000_0000;
+      end
+      row_c_sat[v*VALUE_BITS +: VALUE_BITS] = value;
+    end
+  end
+
+  // A READ adds zero, so its lower half carries nothing and it never clamps
+  assign rdata = read_row & {ROW_BITS{c_read}};
 
   // SRAM
   gse_bank_sram u_sram (
@@ -257,7 +298,7 @@ module gse_bank_port
     .ce(a_sram_read | c_write),
     .we(c_write),
     .addr(c_write ? c_addr : a_addr),
-    .wdata(row_c),
+    .wdata(row_c_sat),
     .rdata(sram_rdata)
   );
 

@@ -16,10 +16,11 @@ module gse_conv
   output logic                       done
 );
 
-  // The front walk runs nine steps ahead of the window walk. A row read at a
-  // front step is presented five cycles later and reaches the window on the
-  // cycle before the window walk arrives at that step.
-  localparam int LEAD = 9;
+  // The front walk runs ten steps ahead of the window walk. A row read at a
+  // front step is planned in the next cycle, presented five cycles after that
+  // and reaches the window on the cycle before the window walk arrives at that
+  // step.
+  localparam int LEAD = 10;
   localparam int READ_DELAY = 5;
   localparam int RETURN_DELAY = READ_DELAY + 3;
 
@@ -38,16 +39,21 @@ module gse_conv
   // PASS SETUP
   logic [1:0]       pass_axis;
   logic             axis_x;
+  logic [2:0]       read_axis;       // one-hot, x in bit 0
   logic [2:0][15:0] pass_coef;
   logic [LEAD-1:0]  start_delay;
 
+  // The read schedule keeps its own one-hot copy of the axis, because
+  // pass_axis also selects the 512 window inputs and is slow after buffering.
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       pass_axis <= '0;
+      read_axis <= '0;
       start_delay <= '0;
     end else begin
       if (start) begin
         pass_axis <= axis;
+        read_axis <= 3'b001 << axis;
       end
       start_delay <= {start_delay[LEAD-2:0], start};
     end
@@ -134,19 +140,17 @@ module gse_conv
   logic [4:0] read_gx;
   logic [4:0] read_gy;
   logic [4:0] read_gz;
-  logic [2:0] read_bank;
-  logic [7:0] read_addr;
 
   always_comb begin
     window_read = front_active && !front_prologue
                && (front_edge ? !front_step[0] : front_step[1:0] == 2'b00);
     next_read = front_active && !front_last_line && front_remaining[0] && front_remaining <= 7'd7
-             && (!axis_x || front_remaining == 7'd5);
+             && (!read_axis[0] || front_remaining == 7'd5);
     next_slot = front_remaining[2:1] ^ 2'b01;
 
     if (next_read) begin
-      read_along = axis_x ? 5'd0 : 5'(next_slot);
-    end else if (axis_x) begin
+      read_along = read_axis[0] ? 5'd0 : 5'(next_slot);
+    end else if (read_axis[0]) begin
       read_along = 5'(front_step[3:2]) + 5'd1;
     end else begin
       read_along = (front_edge ? 5'(front_step[4:1]) : 5'(front_step[5:2])) + 5'd4;
@@ -155,23 +159,58 @@ module gse_conv
     read_gx = {(next_read ? front_next_k : front_k), 2'b00};
     read_gy = next_read ? front_next_gy : front_gy;
     read_gz = next_read ? front_next_gz : front_gz;
-    case (pass_axis)
-      2'd0: read_gx = {read_along[2:0], 2'b00};
-      2'd1: read_gy = read_along;
-      default: read_gz = read_along;
-    endcase
-    read_bank = bank_of(read_gx, read_gy, read_gz);
-    read_addr = addr_of(read_gx, read_gy, read_gz);
+    if (read_axis[0]) begin
+      read_gx = {read_along[2:0], 2'b00};
+    end
+    if (read_axis[1]) begin
+      read_gy = read_along;
+    end
+    if (read_axis[2]) begin
+      read_gz = read_along;
+    end
   end
+
+  // PLANNED READ
+  // The grid position is registered here, so that the bank for the busy
+  // vector and the row address are both formed from flip-flops.
+  logic       planned_window;
+  logic       planned_next;
+  logic       planned_line;
+  logic [1:0] planned_slot;
+  logic [4:0] planned_gx;
+  logic [4:0] planned_gy;
+  logic [4:0] planned_gz;
+  logic       planned_valid;
+  logic [2:0] read_bank;
+  logic [7:0] read_addr;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      planned_window <= 1'b0;
+      planned_next <= 1'b0;
+    end else begin
+      planned_window <= window_read;
+      planned_next <= next_read;
+    end
+    planned_line <= front_step == 6'd0;
+    planned_slot <= next_slot;
+    planned_gx <= read_gx;
+    planned_gy <= read_gy;
+    planned_gz <= read_gz;
+  end
+
+  assign planned_valid = planned_window | planned_next;
+  assign read_bank = bank_of(planned_gx, planned_gy, planned_gz);
+  assign read_addr = addr_of(planned_gx, planned_gy, planned_gz);
 
   // READ PIPE
   logic [READ_DELAY:1]        read_valid;
   logic [READ_DELAY:1][2:0]   read_bank_pipe;
   logic [READ_DELAY:1][7:0]   read_addr_pipe;
-  logic [RETURN_DELAY:1]      load_window;     // row enters the window
-  logic [RETURN_DELAY:1]      load_line;       // and opens a line
-  logic [RETURN_DELAY:1]      load_next;       // row goes to next_rows
-  logic [RETURN_DELAY:1][1:0] load_slot;
+  logic [RETURN_DELAY-1:1]      load_window;     // row enters the window
+  logic [RETURN_DELAY-1:1]      load_line;       // and opens a line
+  logic [RETURN_DELAY-1:1]      load_next;       // row goes to next_rows
+  logic [RETURN_DELAY-1:1][1:0] load_slot;
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
@@ -179,14 +218,14 @@ module gse_conv
       load_window <= '0;
       load_next <= '0;
     end else begin
-      read_valid <= {read_valid[READ_DELAY-1:1], window_read | next_read};
-      load_window <= {load_window[RETURN_DELAY-1:1], window_read};
-      load_next <= {load_next[RETURN_DELAY-1:1], next_read};
+      read_valid <= {read_valid[READ_DELAY-1:1], planned_valid};
+      load_window <= {load_window[RETURN_DELAY-2:1], planned_window};
+      load_next <= {load_next[RETURN_DELAY-2:1], planned_next};
     end
     read_bank_pipe <= {read_bank_pipe[READ_DELAY-1:1], read_bank};
     read_addr_pipe <= {read_addr_pipe[READ_DELAY-1:1], read_addr};
-    load_line <= {load_line[RETURN_DELAY-1:1], front_step == 6'd0};
-    load_slot <= {load_slot[RETURN_DELAY-1:1], next_slot};
+    load_line <= {load_line[RETURN_DELAY-2:1], planned_line};
+    load_slot <= {load_slot[RETURN_DELAY-2:1], planned_slot};
   end
 
   always_comb begin
@@ -204,35 +243,81 @@ module gse_conv
   // line, and both layouts are then read by the same column select.
   row_t         incoming;
   row_t         window [5];
+  row_t         window_in [4];
   row_t         next_rows [4];
-  row_t         shift_source [4];
   value_t [7:0] row_pair;
 
   assign incoming = west_rdata[0];
-  assign row_pair = {incoming, shift_source[3]};
 
+  // WINDOW SELECTS
+  // Each select drives up to 640 window flip-flops. They are decoded a cycle
+  // ahead into registers of their own, so that an arriving row meets a single
+  // buffer tree on each select.
+  logic       fill;            // row enters the window
+  logic       fill_next;       // y and z, a line opens from next_rows
+  logic       fill_above;      // y and z, the window moves up one row
+  logic       pair_next;       // x, a line opens from next_rows[3]
+  logic       pair_above;      // x, window[4] moves down
+  logic       pair_incoming;   // x
+  logic [3:0] fill_slot;       // one-hot next_rows slot
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      fill <= 1'b0;
+      fill_next <= 1'b0;
+      fill_above <= 1'b0;
+      pair_next <= 1'b0;
+      pair_above <= 1'b0;
+      pair_incoming <= 1'b0;
+      fill_slot <= '0;
+    end else begin
+      fill <= load_window[RETURN_DELAY-1];
+      fill_next <= load_window[RETURN_DELAY-1] && !axis_x && load_line[RETURN_DELAY-1];
+      fill_above <= load_window[RETURN_DELAY-1] && !axis_x && !load_line[RETURN_DELAY-1];
+      pair_next <= load_window[RETURN_DELAY-1] && axis_x && load_line[RETURN_DELAY-1];
+      pair_above <= load_window[RETURN_DELAY-1] && axis_x && !load_line[RETURN_DELAY-1];
+      pair_incoming <= load_window[RETURN_DELAY-1] && axis_x;
+      fill_slot <= load_next[RETURN_DELAY-1] ? 4'b0001 << load_slot[RETURN_DELAY-1] : '0;
+    end
+  end
+
+  // WINDOW LOAD
   always_comb begin
+    row_pair = '0;
+    if (pair_next) begin
+      row_pair[3:0] = next_rows[3];
+    end
+    if (pair_above) begin
+      row_pair[3:0] = window[4];
+    end
+    if (pair_incoming) begin
+      row_pair[7:4] = incoming;
+    end
+
     for (int i = 0; i < 4; i++) begin
-      shift_source[i] = load_line[RETURN_DELAY] ? next_rows[i] : window[i + 1];
+      window_in[i] = '0;
+      if (fill_next) begin
+        window_in[i] = next_rows[i];
+      end
+      if (fill_above) begin
+        window_in[i] = window[i + 1];
+      end
+      for (int p = 0; p < ROW_VALUES; p++) begin
+        window_in[i][p] = window_in[i][p] | row_pair[i + p];
+      end
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (load_next[RETURN_DELAY]) begin
-      next_rows[load_slot[RETURN_DELAY]] <= incoming;
+    for (int s = 0; s < 4; s++) begin
+      if (fill_slot[s]) begin
+        next_rows[s] <= incoming;
+      end
     end
-    if (load_window[RETURN_DELAY]) begin
+    if (fill) begin
       window[4] <= incoming;
-      if (axis_x) begin
-        for (int i = 0; i < 4; i++) begin
-          for (int p = 0; p < ROW_VALUES; p++) begin
-            window[i][p] <= row_pair[i + p];
-          end
-        end
-      end else begin
-        for (int i = 0; i < 4; i++) begin
-          window[i] <= shift_source[i];
-        end
+      for (int i = 0; i < 4; i++) begin
+        window[i] <= window_in[i];
       end
     end
   end
@@ -443,7 +528,7 @@ module gse_conv
 
   // BUSY VECTOR
   // A bit covers an op in A or a write in C five cycles later. Reads are
-  // published from the front step, and writes from stage 1 for their A stage
+  // published from the planned read, and writes from stage 1 for their A stage
   // and from stage 3 for their C stage. The A stage of a write uses no SRAM
   // cycle, but marking it keeps a halo op off the port in the cycle the write
   // is presented.
@@ -451,7 +536,7 @@ module gse_conv
     if (rst) begin
       west_busy <= '0;
     end else begin
-      west_busy <= ((window_read | next_read) ? BANKS'(1) << read_bank : '0)
+      west_busy <= (planned_valid ? BANKS'(1) << read_bank : '0)
                  | ((stage_valid[1] && stage_last[1]) ? BANKS'(1) << stage_bank[1] : '0)
                  | ((stage_valid[3] && stage_last[3]) ? BANKS'(1) << stage_bank[3] : '0);
     end

@@ -23,7 +23,9 @@ module gse_conv_walk (
   localparam logic [2:0] K_LAST = 3'd4;
   localparam logic [6:0] PROLOGUE_STEPS = 7'd8;
 
-  logic [1:0] walk_axis;
+  // The axis is held one-hot, so that synthesis does not merge it with the
+  // binary pass axis of gse_conv, which drives the window inputs.
+  logic [2:0] walk_axis;
 
   // LINE ORDER
   // x: gy inner, gz outer. y: k inner, gz outer. z: gy inner, k outer.
@@ -32,35 +34,31 @@ module gse_conv_walk (
     next_k = line_k;
     next_gy = line_gy;
     next_gz = line_gz;
-    case (walk_axis)
-      2'd0: begin
-        last_line = line_gy == HOME_LAST && line_gz == HOME_LAST;
-        if (line_gy == HOME_LAST) begin
-          next_gy = HOME_FIRST;
-          next_gz = line_gz + 5'd1;
-        end else begin
-          next_gy = line_gy + 5'd1;
-        end
+    if (walk_axis[0]) begin
+      last_line = line_gy == HOME_LAST && line_gz == HOME_LAST;
+      if (line_gy == HOME_LAST) begin
+        next_gy = HOME_FIRST;
+        next_gz = line_gz + 5'd1;
+      end else begin
+        next_gy = line_gy + 5'd1;
       end
-      2'd1: begin
-        last_line = line_k == K_LAST && line_gz == HOME_LAST;
-        if (line_k == K_LAST) begin
-          next_k = '0;
-          next_gz = line_gz + 5'd1;
-        end else begin
-          next_k = line_k + 3'd1;
-        end
+    end else if (walk_axis[1]) begin
+      last_line = line_k == K_LAST && line_gz == HOME_LAST;
+      if (line_k == K_LAST) begin
+        next_k = '0;
+        next_gz = line_gz + 5'd1;
+      end else begin
+        next_k = line_k + 3'd1;
       end
-      default: begin
-        last_line = line_gy == HOME_LAST && line_k == K_LAST;
-        if (line_gy == HOME_LAST) begin
-          next_gy = HOME_FIRST;
-          next_k = line_k + 3'd1;
-        end else begin
-          next_gy = line_gy + 5'd1;
-        end
+    end else begin
+      last_line = line_gy == HOME_LAST && line_k == K_LAST;
+      if (line_gy == HOME_LAST) begin
+        next_gy = HOME_FIRST;
+        next_k = line_k + 3'd1;
+      end else begin
+        next_gy = line_gy + 5'd1;
       end
-    endcase
+    end
     last_line = last_line && !prologue;
   end
 
@@ -68,10 +66,10 @@ module gse_conv_walk (
   logic [6:0] length;
 
   always_comb begin
-    edge_line = walk_axis != 2'd0 && (line_k == 3'd0 || line_k == K_LAST);
+    edge_line = !walk_axis[0] && (line_k == 3'd0 || line_k == K_LAST);
     if (prologue) begin
       length = PROLOGUE_STEPS;
-    end else if (walk_axis == 2'd0) begin
+    end else if (walk_axis[0]) begin
       length = 7'd16;
     end else if (edge_line) begin
       length = 7'd32;
@@ -96,7 +94,7 @@ module gse_conv_walk (
     end else if (start) begin
       active <= 1'b1;
       prologue <= 1'b1;
-      walk_axis <= axis;
+      walk_axis <= 3'b001 << axis;
       step <= '0;
       line_k <= axis == 2'd1 ? 3'd7 : 3'd0;
       line_gy <= axis == 2'd1 ? 5'd0 : HOME_FIRST - 5'd1;

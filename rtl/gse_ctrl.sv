@@ -90,6 +90,9 @@ module gse_ctrl
   logic              clear_start_q;
   logic              eval_end_q;
   logic              parity_q;
+  logic              in_idle_q;         // phase_q == PH_IDLE, and so on
+  logic              in_spread_q;
+  logic              in_gather_q;
 
   // CLOCK ENABLES
   logic [3:0]        unit_active;       // gather, conv, port, spread
@@ -129,6 +132,7 @@ module gse_ctrl
   // ACCESS STATE
   typedef enum logic [2:0] {
     ACCESS_IDLE,
+    ACCESS_DECODE,
     ACCESS_DECIDE,
     ACCESS_TABLE,
     ACCESS_RETURN,
@@ -152,8 +156,11 @@ module gse_ctrl
   logic              is_coef;
   logic              is_known;
   logic              read_only;
-  logic              guarded;          // table access or COEF write
-  logic              table_cycle;
+  logic [5:0]        named_select_q;   // one-hot, ID to EVAL_CYCLES by register index
+  logic [8:0]        coef_select_q;    // one-hot, coef[n]
+  logic              invalid_q;        // refused whatever the phase
+  logic              guarded_q;        // table access or COEF write
+  logic              table_cycle_q;
   logic              deciding;
   logic              refuse;
   logic              table_hold;
@@ -161,7 +168,7 @@ module gse_ctrl
   logic              register_write;
   logic              write_ctrl;
   logic              write_flags;
-  logic              write_coef;
+  logic [8:0]        write_coef;
   logic              write_staging;
   logic [31:0]       register_value;
   logic [63:0]       table_row;
@@ -171,7 +178,7 @@ module gse_ctrl
   logic              gather_tables;
 
   // PHASE SEQUENCER
-  assign busy = phase_q != PH_IDLE;
+  assign busy = !in_idle_q;
   assign clear_complete = &(clear_seen_q | clear_done);
   assign eval_complete = phase_q == PH_CLEAR && clear_complete;
 
@@ -197,6 +204,8 @@ module gse_ctrl
   end
 
   // The reset value of phase_entered_q starts the clear that follows a core reset.
+  // phase_q also drives the west lane mux in the top, and its buffering makes it
+  // late here, so IDLE, SPREAD and GATHER are decoded from flags of their own.
   always_ff @(posedge clk) begin
     if (rst) begin
       phase_q <= PH_RCLEAR;
@@ -207,8 +216,14 @@ module gse_ctrl
       clear_start_q <= 1'b0;
       eval_end_q <= 1'b0;
       parity_q <= 1'b0;
+      in_idle_q <= 1'b0;
+      in_spread_q <= 1'b0;
+      in_gather_q <= 1'b0;
     end else begin
       phase_q <= phase_next;
+      in_idle_q <= phase_next == PH_IDLE;
+      in_spread_q <= phase_next == PH_SPREAD;
+      in_gather_q <= phase_next == PH_GATHER;
       phase_entered_q <= phase_next != phase_q;
       clear_seen_q <= (phase_q == PH_CLEAR || phase_q == PH_RCLEAR) ? clear_seen_q | clear_done : '0;
       pass_start_q <= (phase_q == PH_XWAIT || phase_q == PH_YWAIT || phase_q == PH_ZWAIT) && phase_next != phase_q;
@@ -225,7 +240,7 @@ module gse_ctrl
   assign pass_axis = phase_q[2:1] - 2'd1;
 
   // CLOCK ENABLES
-  assign unit_active[0] = (phase_q == PH_IDLE && run_next) || phase_q == PH_SPREAD;
+  assign unit_active[0] = (in_idle_q && run_next) || in_spread_q;
   assign unit_active[1] = busy || run_next;
   assign unit_active[2] = phase_q >= PH_XWAIT && phase_q <= PH_ZPASS;
   assign unit_active[3] = phase_q >= PH_ZPASS && phase_q <= PH_DRAIN;
@@ -247,12 +262,12 @@ module gse_ctrl
   // PARTICLE PORT
   assign accept = part_valid && part_ready_q;
   assign closing = accept && part_last;
-  assign rec_ready = phase_q == PH_GATHER ? gather_rec_ready : spread_rec_ready;
+  assign rec_ready = in_gather_q ? gather_rec_ready : spread_rec_ready;
   assign pop = slot_valid_q[0] && rec_ready;
 
   // The window follows a CTRL write in the same cycle, so that part_ready is never
   // high in IDLE with RUN clear.
-  assign window = ((phase_q == PH_IDLE && run_next) || phase_q == PH_SPREAD || phase_q == PH_GATHER) && !pass_closed_q;
+  assign window = ((in_idle_q && run_next) || in_spread_q || in_gather_q) && !pass_closed_q;
 
   // part_ready is registered, so it is raised only if the buffer keeps room for one
   // more record after this cycle.
@@ -299,7 +314,7 @@ module gse_ctrl
   // PARTICLE COUNTS
   assign count_step = pass_count_q + 10'(!(&pass_count_q));
   assign count_err = accept && (count_step > 10'(MAX_PARTICLES) ||
-                     (part_last && phase_q == PH_GATHER && count_step != spread_count_q));
+                     (part_last && in_gather_q && count_step != spread_count_q));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -307,27 +322,30 @@ module gse_ctrl
       spread_count_q <= '0;
     end else if (accept) begin
       pass_count_q <= part_last ? '0 : count_step;
-      if (part_last && phase_q != PH_GATHER) begin
+      if (part_last && !in_gather_q) begin
         spread_count_q <= count_step;
       end
     end
   end
 
   // EVALUATION COUNTERS
+  // They are updated in the first IDLE cycle, from eval_end_q, so that the
+  // increment does not wait for the last clear_done. The cycle counter has
+  // already taken the final cycle by then.
   always_ff @(posedge clk) begin
     if (rst) begin
       cycle_count_q <= '0;
       eval_count_q <= '0;
       eval_cycles_q <= '0;
     end else begin
-      if (phase_q == PH_IDLE && accept) begin
+      if (in_idle_q && accept) begin
         cycle_count_q <= 32'd1;
       end else if (busy) begin
         cycle_count_q <= cycle_count_q + 32'd1;
       end
-      if (eval_complete) begin
+      if (eval_end_q) begin
         eval_count_q <= eval_count_q + 32'd1;
-        eval_cycles_q <= cycle_count_q + 32'd1;
+        eval_cycles_q <= cycle_count_q;
       end
     end
   end
@@ -341,6 +359,9 @@ module gse_ctrl
   );
 
   // ACCESS DECODE
+  // The address is decoded into one-hot register selects in the cycle after
+  // capture, so that the decision and the register writes start from
+  // flip-flops.
   assign register_index = req_addr_q[9:2];
   assign register_space = req_addr_q[11:10] == 2'b00;
   assign table_space = req_addr_q[11] != req_addr_q[10];
@@ -348,34 +369,46 @@ module gse_ctrl
   assign is_known = is_coef || (register_space && register_index <= 8'h05);
   assign read_only = register_space && (register_index == 8'h00 || register_index == 8'h02 ||
                                         register_index == 8'h04 || register_index == 8'h05);
-  assign guarded = table_space || (is_coef && req_write_q);
-  assign table_cycle = table_space && (!req_write_q || req_addr_q[2]);
+
+  always_ff @(posedge clk) begin
+    if (access_q == ACCESS_DECODE) begin
+      for (int n = 0; n < 6; n++) begin
+        named_select_q[n] <= register_space && register_index == 8'(n);
+      end
+      for (int n = 0; n < 9; n++) begin
+        coef_select_q[n] <= register_space && register_index == 8'(16 + n);
+      end
+      invalid_q <= req_addr_q[1:0] != 2'b00 || !(table_space || is_known) || (req_write_q && read_only);
+      guarded_q <= table_space || (is_coef && req_write_q);
+      table_cycle_q <= table_space && (!req_write_q || req_addr_q[2]);
+    end
+  end
 
   // A guarded access in IDLE holds part_ready low and goes ahead in a cycle in which
   // no record can be accepted. A record accepted first moves the phase to SPREAD,
   // so the access is refused instead. The buffer is always empty in IDLE.
   assign deciding = access_q == ACCESS_DECIDE;
-  assign refuse = rst || req_addr_q[1:0] != 2'b00 || !(table_space || is_known) ||
-                  (req_write_q && read_only) || (guarded && busy);
-  assign table_hold = deciding && guarded;
-  assign perform = deciding && !refuse && (!guarded || !part_ready_q);
+  assign refuse = rst || invalid_q || (guarded_q && busy);
+  assign table_hold = deciding && guarded_q;
+  assign perform = deciding && !refuse && (!guarded_q || !part_ready_q);
 
   assign register_write = perform && req_write_q;
-  assign write_ctrl = register_write && register_space && register_index == 8'h01;
-  assign write_flags = register_write && register_space && register_index == 8'h03;
-  assign write_coef = register_write && is_coef;
+  assign write_ctrl = register_write && named_select_q[1];
+  assign write_flags = register_write && named_select_q[3];
+  assign write_coef = register_write ? coef_select_q : '0;
   assign write_staging = register_write && table_space && !req_addr_q[2];
 
   always_comb begin
-    case (register_index)
-      8'h00:   register_value = DEVICE_ID;
-      8'h01:   register_value = {31'b0, run_q};
-      8'h02:   register_value = {23'b0, parity_q, phase_q, 3'b0, busy};
-      8'h03:   register_value = {26'b0, flags_q};
-      8'h04:   register_value = eval_count_q;
-      8'h05:   register_value = eval_cycles_q;
-      default: register_value = is_coef ? {16'b0, coef_q[register_index[3:0]]} : '0;
-    endcase
+    register_value = '0;
+    if (named_select_q[0]) register_value |= DEVICE_ID;
+    if (named_select_q[1]) register_value |= {31'b0, run_q};
+    if (named_select_q[2]) register_value |= {23'b0, parity_q, phase_q, 3'b0, busy};
+    if (named_select_q[3]) register_value |= {26'b0, flags_q};
+    if (named_select_q[4]) register_value |= eval_count_q;
+    if (named_select_q[5]) register_value |= eval_cycles_q;
+    for (int n = 0; n < 9; n++) begin
+      if (coef_select_q[n]) register_value |= {16'b0, coef_q[n]};
+    end
   end
 
   assign table_row = req_addr_q[11] ? dtab_rd : vtab_rd;
@@ -394,11 +427,14 @@ module gse_ctrl
       case (access_q)
         ACCESS_IDLE: begin
           if (req_sync) begin
-            access_q <= ACCESS_DECIDE;
+            access_q <= ACCESS_DECODE;
           end
         end
+        ACCESS_DECODE: begin
+          access_q <= ACCESS_DECIDE;
+        end
         ACCESS_DECIDE: begin
-          if (refuse || (perform && !table_cycle)) begin
+          if (refuse || (perform && !table_cycle_q)) begin
             access_q <= ACCESS_ACK;
             ack_q <= 1'b1;
           end else if (perform) begin
@@ -450,8 +486,10 @@ module gse_ctrl
     end else begin
       run_q <= run_next;
       flags_q <= (flags_q & ~flag_clear) | {count_err, proto_err, gather_sat, conv_sat, shell_sat, spread_sat};
-      if (write_coef) begin
-        coef_q[register_index[3:0]] <= req_wdata_q[15:0];
+      for (int n = 0; n < 9; n++) begin
+        if (write_coef[n]) begin
+          coef_q[n] <= req_wdata_q[15:0];
+        end
       end
     end
   end

@@ -35,14 +35,15 @@ module gse_gather
 );
 
   // STAGES
-  // Slot stages are counted from the cycle in which a slot's READs are generated
+  // Slot stages are counted from the cycle in which the slot is issued
+  localparam int BUSY_STAGE = 1;
   localparam int Z_STAGE = 3;
-  localparam int STEP_STAGE = 4;
-  localparam int STEP_ROUND_STAGE = 5;
-  localparam int READ_STAGE = 5;
-  localparam int Y_STAGE = 6;
-  localparam int CAPTURE_STAGE = 8;
-  localparam int SUM_STAGE = 11;
+  localparam int X_STAGE = 4;
+  localparam int STEP_ROUND_STAGE = 6;
+  localparam int READ_STAGE = 6;
+  localparam int Y_STAGE = 7;
+  localparam int CAPTURE_STAGE = 9;
+  localparam int SUM_STAGE = 13;
 
   localparam logic [4:0] LAST_SLOT = 5'd31;
   localparam logic [1:0] FORCE_SLOTS = 2'd2;   // result register and port register
@@ -106,10 +107,6 @@ module gse_gather
     return {biased[31:17], biased[16] & (biased[15:0] != 16'd0)};
   endfunction
 
-  function automatic logic [32:0] round_15(input logic [47:0] biased);
-    return {biased[47:16], biased[15] & (biased[14:0] != 15'd0)};
-  endfunction
-
   function automatic logic [31:0] round_force(input logic [47:0] biased);
     return {biased[47:17], biased[16] & (biased[15:0] != 16'd0)};
   endfunction
@@ -134,7 +131,7 @@ module gse_gather
 
   assign rec_ready = pass_active & ~next_valid;
   assign accept = rec_valid & rec_ready;
-  assign launch = next_valid & next_clear & (forces_pending < FORCE_SLOTS) & (~issue_valid | issue_slot == LAST_SLOT);
+  assign launch = next_valid & next_clear & (forces_pending < FORCE_SLOTS) & g_free[0].free;
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
@@ -158,7 +155,9 @@ module gse_gather
       next_clear <= next_valid & ~launch & (&(final_arrived | ~next_touched));
     end
 
-    if (accept) begin
+    // A free buffer copies the record whether it is taken or not, which keeps rec_valid
+    // off these enables
+    if (rec_ready) begin
       next_x <= rec_data[15:5];
       next_y <= rec_data[31:21];
       next_z <= rec_data[47:37];
@@ -169,6 +168,8 @@ module gse_gather
   end
 
   // PARTICLE IN ISSUE
+  // The particle registers follow the waiting record while the issue stage is free, so that
+  // launch steers only the slot counter
   logic [10:0] particle_x;
   logic [10:0] particle_y;
   logic [10:0] particle_z;
@@ -188,10 +189,28 @@ module gse_gather
       issue_valid <= issue_slot != LAST_SLOT;
       issue_slot <= issue_slot + 5'd1;
     end
+  end
 
-    if (launch) begin
+  // Idle or in the last slot, a copy for launch and one for each half of the particle
+  for (genvar c = 0; c < 3; c++) begin : g_free
+    logic free;
+
+    (* keep *)
+    always_ff @(posedge gated_clk) begin
+      if (rst) begin
+        free <= 1'b1;
+      end else begin
+        free <= ~launch & (~issue_valid | issue_slot == LAST_SLOT - 5'd1 | issue_slot == LAST_SLOT);
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (g_free[1].free) begin
       particle_x <= next_x;
       particle_y <= next_y;
+    end
+    if (g_free[2].free) begin
       particle_z <= next_z;
       particle_charge <= next_charge;
       particle_last <= next_last;
@@ -205,8 +224,8 @@ module gse_gather
   end
 
   // SLOT PIPELINE
-  logic [SUM_STAGE:1]      slot_valid;
-  logic [SUM_STAGE:1][4:0] slot_index;
+  logic [SUM_STAGE:1]        slot_valid;
+  logic [SUM_STAGE-1:1][4:0] slot_index;
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
@@ -214,7 +233,7 @@ module gse_gather
       slot_index <= '0;
     end else begin
       slot_valid <= {slot_valid[SUM_STAGE-1:1], issue_valid};
-      slot_index <= {slot_index[SUM_STAGE-1:1], issue_slot};
+      slot_index <= {slot_index[SUM_STAGE-2:1], issue_slot};
     end
   end
 
@@ -229,19 +248,6 @@ module gse_gather
     issue_gz = 5'(particle_z[10:7]) + 5'd1 + 5'(step_jz(issue_slot));
   end
 
-  // Lane l reads gy + l, so the two lanes always hit different banks
-  always_ff @(posedge gated_clk) begin
-    if (rst) begin
-      west_busy <= '0;
-    end else if (issue_valid) begin
-      west_busy <= (BANKS'(1) << bank_of(issue_gx, issue_gy, issue_gz))
-                 | (BANKS'(1) << bank_of(issue_gx, issue_gy + 5'd1, issue_gz));
-    end else begin
-      west_busy <= '0;
-    end
-  end
-
-  // Coordinates wait four cycles so that west_busy leads the READ
   logic [READ_STAGE:1][4:0] point_gx;
   logic [READ_STAGE:1][4:0] point_gy;
   logic [READ_STAGE:1][4:0] point_gz;
@@ -250,6 +256,19 @@ module gse_gather
     point_gx <= {point_gx[READ_STAGE-1:1], issue_gx};
     point_gy <= {point_gy[READ_STAGE-1:1], issue_gy};
     point_gz <= {point_gz[READ_STAGE-1:1], issue_gz};
+  end
+
+  // Lane l reads gy + l, so the two lanes always hit different banks. The busy vector is
+  // published four cycles ahead of the READ.
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      west_busy <= '0;
+    end else if (slot_valid[BUSY_STAGE]) begin
+      west_busy <= (BANKS'(1) << bank_of(point_gx[BUSY_STAGE], point_gy[BUSY_STAGE], point_gz[BUSY_STAGE]))
+                 | (BANKS'(1) << bank_of(point_gx[BUSY_STAGE], point_gy[BUSY_STAGE] + 5'd1, point_gz[BUSY_STAGE]));
+    end else begin
+      west_busy <= '0;
+    end
   end
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane_read
@@ -270,29 +289,27 @@ module gse_gather
   end
 
   // Position of the value in the returned row
-  logic [CAPTURE_STAGE:READ_STAGE+1][1:0] row_position;
+  logic [CAPTURE_STAGE-1:READ_STAGE+1][1:0] row_position;
 
   always_ff @(posedge gated_clk) begin
-    row_position <= {row_position[CAPTURE_STAGE-1:READ_STAGE+1], point_gx[READ_STAGE][1:0]};
+    row_position <= {row_position[CAPTURE_STAGE-2:READ_STAGE+1], point_gx[READ_STAGE][1:0]};
   end
 
   // WEIGHT TABLES
-  // Entries are read in issue slots 0, 1 and 3 and land at the end of slots 2, 3 and 5, the
+  // Entries are read in issue slots 0, 1 and 4 and land at the end of slots 2, 3 and 6, the
   // last cycles in which the previous particle still selects from that axis.
-  logic       table_read;
-  logic [6:0] table_addr;
-  logic [63:0] value_x;
-  logic [63:0] value_y;
-  logic [63:0] value_z;
-  logic [63:0] deriv_x;
-  logic [63:0] deriv_y;
-  logic [63:0] deriv_z;
+  logic             table_read;
+  logic [6:0]       table_addr;
+  logic [1:0][63:0] table_rd;       // value table, derivative table
+  logic [1:0][63:0] entry_x;
+  logic [1:0][63:0] entry_y;
+  logic [1:0][63:0] entry_z;
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       table_read <= 1'b0;
     end else begin
-      table_read <= issue_valid & (issue_slot == 5'd0 | issue_slot == 5'd1 | issue_slot == 5'd3);
+      table_read <= issue_valid & (issue_slot == 5'd0 | issue_slot == 5'd1 | issue_slot == 5'd4);
     end
 
     if (issue_slot == 5'd0) begin
@@ -302,18 +319,42 @@ module gse_gather
     end else begin
       table_addr <= particle_y[6:0];
     end
+  end
 
-    if (issue_valid && issue_slot == 5'd2) begin
-      value_z <= vtab_rd;
-      deriv_z <= dtab_rd;
-    end
-    if (issue_valid && issue_slot == 5'd3) begin
-      value_x <= vtab_rd;
-      deriv_x <= dtab_rd;
-    end
-    if (issue_valid && issue_slot == 5'd5) begin
-      value_y <= vtab_rd;
-      deriv_y <= dtab_rd;
+  assign table_rd = {dtab_rd, vtab_rd};
+
+  // Each 16-bit field has its own registered load enables
+  for (genvar t = 0; t < 2; t++) begin : g_table
+    for (genvar j = 0; j < 4; j++) begin : g_field
+      logic        load_x;
+      logic        load_y;
+      logic        load_z;
+      logic [15:0] weight_x;
+      logic [15:0] weight_y;
+      logic [15:0] weight_z;
+
+      (* keep *)
+      always_ff @(posedge gated_clk) begin
+        load_z <= issue_valid & (issue_slot == 5'd1);
+        load_x <= issue_valid & (issue_slot == 5'd2);
+        load_y <= issue_valid & (issue_slot == 5'd5);
+      end
+
+      always_ff @(posedge gated_clk) begin
+        if (load_x) begin
+          weight_x <= table_rd[t][16*j +: 16];
+        end
+        if (load_y) begin
+          weight_y <= table_rd[t][16*j +: 16];
+        end
+        if (load_z) begin
+          weight_z <= table_rd[t][16*j +: 16];
+        end
+      end
+
+      assign entry_x[t][16*j +: 16] = weight_x;
+      assign entry_y[t][16*j +: 16] = weight_y;
+      assign entry_z[t][16*j +: 16] = weight_z;
     end
   end
 
@@ -323,197 +364,282 @@ module gse_gather
   assign dtab_addr = table_addr;
 
   // STEP PRODUCTS
-  // One multiplier forms a = wx*wz in the first cycle of a step and bz = wx*dz in the
-  // second, the other forms bx = dx*wz. All three are held for the next step's two cycles.
-  logic signed [16:0] step_operand;   // wz or dz, by cycle
-  logic [15:0]        step_wz;
-
-  always_ff @(posedge gated_clk) begin
-    if (slot_index[Z_STAGE][0]) begin
-      step_operand <= 17'($signed(deriv_z[16*step_jz(slot_index[Z_STAGE]) +: 16]));
-    end else begin
-      step_operand <= {1'b0, value_z[16*step_jz(slot_index[Z_STAGE]) +: 16]};
-    end
-    step_wz <= value_z[16*step_jz(slot_index[Z_STAGE]) +: 16];
-  end
-
+  // The shared product forms a = wx*wz in the first cycle of a step and bz = wx*dz in the
+  // second, the cross product forms bx = dx*wz. The z weights are picked a cycle ahead of
+  // the x weights, because the z entry is replaced a cycle earlier.
+  logic [15:0] step_wz;
+  logic [15:0] step_dz;
   logic [15:0] column_wx;
   logic [15:0] column_dx;
+
+  // A copy of each select for each table
+  for (genvar t = 0; t < 2; t++) begin : g_pick
+    logic [3:0]  z_pick;        // one-hot jz
+    logic [3:0]  x_pick;        // one-hot jx
+    logic [15:0] z_weight;
+    logic [15:0] x_weight;
+    logic [15:0] step_z;
+
+    (* keep *)
+    always_ff @(posedge gated_clk) begin
+      z_pick <= 4'b0001 << step_jz(slot_index[Z_STAGE-1]);
+      x_pick <= 4'b0001 << step_jx(slot_index[X_STAGE-1]);
+    end
+
+    always_comb begin
+      z_weight = '0;
+      x_weight = '0;
+      for (int j = 0; j < 4; j++) begin
+        z_weight = z_weight | (entry_z[t][16*j +: 16] & {16{z_pick[j]}});
+        x_weight = x_weight | (entry_x[t][16*j +: 16] & {16{x_pick[j]}});
+      end
+    end
+
+    always_ff @(posedge gated_clk) begin
+      step_z <= z_weight;
+    end
+  end
+
+  assign step_wz = g_pick[0].step_z;
+  assign step_dz = g_pick[1].step_z;
+  assign column_wx = g_pick[0].x_weight;
+  assign column_dx = g_pick[1].x_weight;
+
   logic [31:0] shared_sum;
   logic [31:0] shared_carry;
   logic [31:0] cross_sum;
   logic [31:0] cross_carry;
 
-  always_comb begin
-    column_wx = value_x[16*step_jx(slot_index[STEP_STAGE]) +: 16];
-    column_dx = deriv_x[16*step_jx(slot_index[STEP_STAGE]) +: 16];
-  end
-
-  gse_gather_product #(.A_WIDTH(17), .B_WIDTH(18), .WIDTH(32)) u_shared_product (
+  gse_gather_product #(.A_WIDTH(17), .A_SIGNED(1'b1), .B_WIDTH(16), .B_SIGNED(1'b0), .WIDTH(32)) u_shared_product (
     .clk(gated_clk),
-    .a({1'b0, column_wx}),
-    .b(18'(step_operand)),
+    .a_load(1'b1),
+    .a(slot_index[X_STAGE][0] ? {step_dz[15], step_dz} : {1'b0, step_wz}),
+    .b(column_wx),
     .sum_row(shared_sum),
     .carry_row(shared_carry)
   );
 
-  gse_gather_product #(.A_WIDTH(17), .B_WIDTH(16), .WIDTH(32)) u_cross_product (
+  gse_gather_product #(.A_WIDTH(16), .A_SIGNED(1'b1), .B_WIDTH(16), .B_SIGNED(1'b0), .WIDTH(32)) u_cross_product (
     .clk(gated_clk),
-    .a({1'b0, step_wz}),
-    .b(column_dx),
+    .a_load(1'b1),
+    .a(column_dx),
+    .b(step_wz),
     .sum_row(cross_sum),
     .carry_row(cross_carry)
   );
 
   // a is below 2^16 and bz fits 16 bits signed, so 32 bits of each product are enough
-  logic [31:0] shared_biased;
-  logic [31:0] cross_biased;
-
-  always_comb begin
-    shared_biased = shared_sum + shared_carry + 32'd32768;
-    cross_biased = cross_sum + cross_carry + 32'd32768;
-  end
-
+  logic [15:0] shared_rounded;
+  logic [15:0] cross_rounded;
   logic [15:0] pending_a;
   logic [15:0] pending_bx;
-  logic [15:0] step_a;
-  logic [15:0] step_bx;
-  logic [15:0] step_bz;
+  logic        pending_a_load;
+  logic        pending_bx_load;
+
+  assign shared_rounded = round_16(shared_sum + shared_carry + 32'd32768);
+  assign cross_rounded = round_16(cross_sum + cross_carry + 32'd32768);
+
+  (* keep *)
+  always_ff @(posedge gated_clk) begin
+    pending_a_load <= ~slot_index[STEP_ROUND_STAGE-1][0];
+    pending_bx_load <= ~slot_index[STEP_ROUND_STAGE-1][0];
+  end
 
   always_ff @(posedge gated_clk) begin
-    if (slot_valid[STEP_ROUND_STAGE] && !slot_index[STEP_ROUND_STAGE][0]) begin
-      pending_a <= round_16(shared_biased);
-      pending_bx <= round_16(cross_biased);
+    if (pending_a_load) begin
+      pending_a <= shared_rounded;
     end
-    if (slot_valid[STEP_ROUND_STAGE] && slot_index[STEP_ROUND_STAGE][0]) begin
-      step_a <= pending_a;
-      step_bx <= pending_bx;
-      step_bz <= round_16(shared_biased);
+    if (pending_bx_load) begin
+      pending_bx <= cross_rounded;
     end
   end
 
   // POINT WEIGHTS AND TERMS
+  // The step values a, bx and bz are loaded into the weight products at the end of a step
+  // and held for both cycles of the next.
   for (genvar l = 0; l < LANES; l++) begin : g_lane
+    logic        value_odd;   // second cycle of a step, a copy for each table
+    logic        deriv_odd;
     logic [15:0] wy;
     logic [15:0] dy;
-    logic [31:0] grid_value;
+    logic [3:0]  row_pick;
 
+    (* keep *)
     always_ff @(posedge gated_clk) begin
-      wy <= value_y[16*(2*int'(slot_index[Y_STAGE][0]) + l) +: 16];
-      dy <= deriv_y[16*(2*int'(slot_index[Y_STAGE][0]) + l) +: 16];
+      value_odd <= slot_index[Y_STAGE-1][0];
+      deriv_odd <= slot_index[Y_STAGE-1][0];
+      row_pick <= 4'b0001 << row_position[CAPTURE_STAGE-1];
     end
 
-    always_ff @(posedge gated_clk) begin
-      grid_value <= west_rdata[l][32*row_position[CAPTURE_STAGE] +: 32];
+    assign wy = value_odd ? entry_y[0][16*(2+l) +: 16] : entry_y[0][16*l +: 16];
+    assign dy = deriv_odd ? entry_y[1][16*(2+l) +: 16] : entry_y[1][16*l +: 16];
+
+    logic [31:0] grid_value;
+
+    always_comb begin
+      grid_value = '0;
+      for (int m = 0; m < 4; m++) begin
+        grid_value = grid_value | (west_rdata[l][32*m +: 32] & {32{row_pick[m]}});
+      end
     end
 
     for (genvar axis = 0; axis < 3; axis++) begin : g_axis
-      logic [16:0] unsigned_factor;
-      logic [15:0] signed_factor;
+      logic        step_load;
       logic [31:0] weight_sum;
       logic [31:0] weight_carry;
       logic [15:0] weight;
       logic [47:0] term_sum;
       logic [47:0] term_carry;
-      logic [31:0] term_value;
-      logic        term_clamped;
-      logic [32:0] rounded;
+
+      (* keep *)
+      always_ff @(posedge gated_clk) begin
+        step_load <= slot_index[STEP_ROUND_STAGE-1][0];
+      end
 
       // ex = bx*wy, ey = a*dy, ez = bz*wy
       if (axis == 0) begin : g_x
-        assign unsigned_factor = {1'b0, wy};
-        assign signed_factor = step_bx;
+        gse_gather_product #(.A_WIDTH(16), .A_SIGNED(1'b1), .B_WIDTH(16), .B_SIGNED(1'b0), .WIDTH(32)) u_weight_product (
+          .clk(gated_clk),
+          .a_load(step_load),
+          .a(pending_bx),
+          .b(wy),
+          .sum_row(weight_sum),
+          .carry_row(weight_carry)
+        );
       end else if (axis == 1) begin : g_y
-        assign unsigned_factor = {1'b0, step_a};
-        assign signed_factor = dy;
+        gse_gather_product #(.A_WIDTH(16), .A_SIGNED(1'b0), .B_WIDTH(16), .B_SIGNED(1'b1), .WIDTH(32)) u_weight_product (
+          .clk(gated_clk),
+          .a_load(step_load),
+          .a(pending_a),
+          .b(dy),
+          .sum_row(weight_sum),
+          .carry_row(weight_carry)
+        );
       end else begin : g_z
-        assign unsigned_factor = {1'b0, wy};
-        assign signed_factor = step_bz;
+        gse_gather_product #(.A_WIDTH(16), .A_SIGNED(1'b1), .B_WIDTH(16), .B_SIGNED(1'b0), .WIDTH(32)) u_weight_product (
+          .clk(gated_clk),
+          .a_load(step_load),
+          .a(shared_rounded),
+          .b(wy),
+          .sum_row(weight_sum),
+          .carry_row(weight_carry)
+        );
       end
 
-      gse_gather_product #(.A_WIDTH(17), .B_WIDTH(16), .WIDTH(32)) u_weight_product (
-        .clk(gated_clk),
-        .a(unsigned_factor),
-        .b(signed_factor),
-        .sum_row(weight_sum),
-        .carry_row(weight_carry)
-      );
+      assign weight = round_16(weight_sum + weight_carry + 32'd32768);
 
-      always_ff @(posedge gated_clk) begin
-        weight <= round_16(weight_sum + weight_carry + 32'd32768);
-      end
-
-      gse_gather_product #(.A_WIDTH(32), .B_WIDTH(16)) u_term_product (
+      gse_gather_product #(.A_WIDTH(32), .A_SIGNED(1'b1), .B_WIDTH(16), .B_SIGNED(1'b1), .WIDTH(48)) u_term_product (
         .clk(gated_clk),
+        .a_load(1'b1),
         .a(grid_value),
         .b(weight),
         .sum_row(term_sum),
         .carry_row(term_carry)
       );
 
-      assign rounded = round_15(term_sum + term_carry + 48'd16384);
+      // The rounding add of RNE(v*e, 15) gets a cycle of its own, the tie and the clamp
+      // are left for the next
+      logic [47:0] term_biased;
+      logic [32:0] term_high;
+      logic        term_exact;
+      logic [32:0] rounded;
+      logic [31:0] term_value;
+      logic        term_clamped;
+
+      assign term_biased = term_sum + term_carry + 48'd16384;
 
       always_ff @(posedge gated_clk) begin
-        term_clamped <= rounded[32] != rounded[31];
-        term_value <= (rounded[32] != rounded[31]) ? {rounded[32], {31{~rounded[32]}}} : rounded[31:0];
+        term_high <= term_biased[47:15];
+        term_exact <= term_biased[14:0] == 15'd0;
       end
+
+      assign rounded = {term_high[32:1], term_high[0] & ~term_exact};
+      assign term_clamped = rounded[32] != rounded[31];
+      assign term_value = term_clamped ? {rounded[32], {31{~rounded[32]}}} : rounded[31:0];
     end
   end
 
   // SUMS
-  // Lane 1 is added after lane 0 with its own clamp. Both sums are formed from the old total at
-  // once, and the case where lane 0 clamps takes the constant plus lane 1 instead.
-  logic force_load;
+  // Lane 1 is added after lane 0 with its own clamp. Both sums are formed from the old total
+  // at once, lane 0 alone and lane 0 plus lane 1, the pair being added a cycle ahead. If
+  // lane 0 clamps, the result is that limit plus lane 1 instead. The direction of either
+  // clamp is known early, from the sign of the total or of lane 1, so only the two
+  // overflow flags arrive late.
+  // Last slot, a copy for each force operand register
+  for (genvar c = 0; c < 3; c++) begin : g_force_load
+    logic load;
 
-  assign force_load = slot_valid[SUM_STAGE] & (slot_index[SUM_STAGE] == LAST_SLOT);
+    (* keep *)
+    always_ff @(posedge gated_clk) begin
+      load <= slot_valid[SUM_STAGE-1] & (slot_index[SUM_STAGE-1] == LAST_SLOT);
+    end
+  end
 
   for (genvar axis = 0; axis < 3; axis++) begin : g_sum
-    logic [31:0] total;
-    logic [31:0] total_next;
-    logic [31:0] final_total;
-    logic [31:0] base;
     logic [31:0] lane0;
     logic [31:0] lane1;
-    logic [31:0] lane1_less;
-    logic [32:0] first_sum;
-    logic [33:0] both_sum;
-    logic        first_high;
-    logic        first_low;
-    logic        both_clamps;
-    logic        clamped;
-
-    always_comb begin
-      base = slot_index[SUM_STAGE] == 5'd0 ? 32'd0 : total;
-      lane0 = g_lane[0].g_axis[axis].term_value;
-      lane1 = g_lane[1].g_axis[axis].term_value;
-      lane1_less = lane1 - 32'd1;
-      first_sum = {base[31], base} + {lane0[31], lane0};
-      both_sum = {{2{base[31]}}, base} + {{2{lane0[31]}}, lane0} + {{2{lane1[31]}}, lane1};
-      first_high = first_sum[32:31] == 2'b01;
-      first_low = first_sum[32:31] == 2'b10;
-      both_clamps = both_sum[33:31] != 3'b000 && both_sum[33:31] != 3'b111;
-
-      if (first_high) begin
-        total_next = (~lane1[31] && lane1 != 32'd0) ? 32'h7fff_ffff : {~lane1_less[31], lane1_less[30:0]};
-      end else if (first_low) begin
-        total_next = lane1[31] ? 32'h8000_0000 : {~lane1[31], lane1[30:0]};
-      end else if (both_clamps) begin
-        total_next = both_sum[33] ? 32'h8000_0000 : 32'h7fff_ffff;
-      end else begin
-        total_next = both_sum[31:0];
-      end
-    end
+    logic [32:0] pair;
+    logic        terms_clamped;
+    logic [31:0] total_next;
 
     always_ff @(posedge gated_clk) begin
-      if (slot_valid[SUM_STAGE]) begin
-        total <= total_next;
+      lane0 <= g_lane[0].g_axis[axis].term_value;
+      lane1 <= g_lane[1].g_axis[axis].term_value;
+      pair <= {g_lane[0].g_axis[axis].term_value[31], g_lane[0].g_axis[axis].term_value}
+            + {g_lane[1].g_axis[axis].term_value[31], g_lane[1].g_axis[axis].term_value};
+      terms_clamped <= g_lane[0].g_axis[axis].term_clamped | g_lane[1].g_axis[axis].term_clamped;
+    end
+
+    // Limit plus lane 1, after a clamp of lane 0 up or down
+    logic [31:0] lane1_less;
+    logic [31:0] high_limit;
+    logic [31:0] low_limit;
+    logic [31:0] both_limit;
+
+    assign lane1_less = lane1 - 32'd1;
+    assign high_limit = (~lane1[31] && lane1 != 32'd0) ? 32'h7fff_ffff : {~lane1_less[31], lane1_less[30:0]};
+    assign low_limit = lane1[31] ? 32'h8000_0000 : {1'b1, lane1[30:0]};
+    assign both_limit = lane1[31] ? 32'h8000_0000 : 32'h7fff_ffff;
+
+    // Each half of the next total takes its overflow flags from its own copy of the total,
+    // so that no flag drives more than 16 selects
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      logic        clear;         // slot 0 is next
+      logic [31:0] total;
+      logic [31:0] first_sum;
+      logic [33:0] both_sum;
+      logic        first_over;
+      logic        both_over;
+      logic [15:0] next_half;
+
+      always_comb begin
+        first_sum = total + lane0;
+        both_sum = {{2{total[31]}}, total} + {pair[32], pair};
+        first_over = total[31] == lane0[31] && first_sum[31] != total[31];
+        both_over = both_sum[33:31] != 3'b000 && both_sum[33:31] != 3'b111;
+
+        if (first_over) begin
+          next_half = total[31] ? low_limit[16*half +: 16] : high_limit[16*half +: 16];
+        end else if (both_over) begin
+          next_half = both_limit[16*half +: 16];
+        end else begin
+          next_half = both_sum[16*half +: 16];
+        end
       end
-      if (force_load) begin
-        final_total <= total_next;
+
+      // The total is cleared as it is loaded rather than masked where it is used, which
+      // keeps the clear off the adders
+      (* keep *)
+      always_ff @(posedge gated_clk) begin
+        clear <= slot_index[SUM_STAGE-2] == 5'd0;
+        total <= total_next & ~{32{clear}};
       end
     end
 
-    assign clamped = first_high | first_low | both_clamps | g_lane[0].g_axis[axis].term_clamped | g_lane[1].g_axis[axis].term_clamped;
+    logic clamped;
+
+    assign total_next = {g_half[1].next_half, g_half[0].next_half};
+    assign clamped = g_half[0].first_over | g_half[0].both_over | terms_clamped;
   end
 
   always_ff @(posedge gated_clk) begin
@@ -525,46 +651,34 @@ module gse_gather
   end
 
   // FORCE PRODUCTS
-  // One multiplier takes the three sums in turn. q*S/2^16 fits in 31 bits, so the force
-  // needs no clamp.
-  logic        force_step_valid;
-  logic [1:0]  force_axis;
-  logic        partial_valid;
-  logic [1:0]  partial_axis;
-  logic [31:0] force_operand;
+  // One multiplier takes the three sums in turn. They are loaded into a short shift register
+  // whose head is the operand register of the product, so no select sits in front of it.
+  // q*S/2^16 fits in 31 bits, so the force needs no clamp.
+  logic [31:0] force_y;
+  logic [31:0] force_z;
+  logic [3:0]  force_step;      // sums x, y, z in the product, then the last word rounded
   logic [47:0] force_product_sum;
   logic [47:0] force_product_carry;
 
   always_ff @(posedge gated_clk) begin
-    if (rst) begin
-      force_step_valid <= 1'b0;
-      force_axis <= '0;
-      partial_valid <= 1'b0;
-      partial_axis <= '0;
-    end else begin
-      if (force_load) begin
-        force_step_valid <= 1'b1;
-        force_axis <= '0;
-      end else if (force_step_valid) begin
-        force_step_valid <= force_axis != 2'd2;
-        force_axis <= force_axis + 2'd1;
-      end
-      partial_valid <= force_step_valid;
-      partial_axis <= force_axis;
+    force_y <= g_force_load[1].load ? g_sum[1].total_next : force_z;
+    if (g_force_load[2].load) begin
+      force_z <= g_sum[2].total_next;
     end
   end
 
-  always_comb begin
-    case (force_axis)
-      2'd0: force_operand = g_sum[0].final_total;
-      2'd1: force_operand = g_sum[1].final_total;
-      default: force_operand = g_sum[2].final_total;
-    endcase
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      force_step <= '0;
+    end else begin
+      force_step <= {force_step[2:0], g_force_load[0].load};
+    end
   end
 
-  gse_gather_product #(.A_WIDTH(32), .B_WIDTH(16)) u_force_product (
+  gse_gather_product #(.A_WIDTH(32), .A_SIGNED(1'b1), .B_WIDTH(16), .B_SIGNED(1'b1), .WIDTH(48)) u_force_product (
     .clk(gated_clk),
-    .a(force_operand),
+    .a_load(1'b1),
+    .a(g_force_load[0].load ? g_sum[0].total_next : force_y),
     .b(tail_charge),
     .sum_row(force_product_sum),
     .carry_row(force_product_carry)
@@ -580,13 +694,13 @@ module gse_gather
 
   assign force_taken = force_valid & force_ready;
   assign port_load = result_full & (~force_valid | force_ready);
-  assign result_done = partial_valid & (partial_axis == 2'd2);
+  assign result_done = force_step[3];
 
   for (genvar axis = 0; axis < 3; axis++) begin : g_result
     logic [31:0] word;
 
     always_ff @(posedge gated_clk) begin
-      if (partial_valid && partial_axis == 2'(axis)) begin
+      if (force_step[axis+1]) begin
         word <= round_force(force_product_sum + force_product_carry + 48'd32768);
       end
     end

@@ -47,45 +47,54 @@ module gse_spread
   endfunction
 
   // PRODUCT ARITHMETIC
-  // Every product is RNE(a * b, 16) of a signed 24-bit a and an unsigned 16-bit b, cut into a
-  // radix-4 Booth array reduced to carry-save form in one cycle and the final add in the next.
-  // Row i holds digit i of b times a with its sign bit inverted. One constant row balances the
-  // inverted signs and adds the rounding half at bit 15.
+  // Every product is RNE(a * b, 16) of a signed 24-bit a and an unsigned 16-bit b. The b operand is
+  // recoded into radix-4 Booth digits and registered, the nine digit rows are reduced to carry-save
+  // form in the next cycle and added in the one after.
   localparam int PRODUCT_BITS = 40;
   localparam int DIGITS = 9;
 
-  function automatic logic [2*PRODUCT_BITS-1:0] carry_save(input logic [23:0] a, input logic [15:0] b);
-    logic [PRODUCT_BITS-1:0] rows [DIGITS + 2];
-    logic [PRODUCT_BITS-1:0] constant_row;
-    logic [PRODUCT_BITS-1:0] negate_row;
-    logic [18:0]             digit_bits;
-    int                      count;
+  // Digit i is held as bits 3i+2 (negative), 3i+1 (one times a) and 3i (two times a)
+  localparam int DIGIT_BITS = 3 * DIGITS;
+
+  function automatic logic [DIGIT_BITS-1:0] booth_digits(input logic [15:0] b);
+    logic [DIGIT_BITS-1:0] digits;
+    logic [18:0]           digit_bits;
 
     digit_bits = {2'b00, b, 1'b0};
-    constant_row = PRODUCT_BITS'(40'h8000);
-    negate_row = '0;
     for (int i = 0; i < DIGITS; i++) begin
-      logic [2:0]  code;
-      logic        negative;
-      logic        one;
-      logic        two;
+      logic [2:0] code;
+      code = digit_bits[2*i +: 3];
+      digits[3*i + 2] = code[2] && !(code[1] && code[0]);
+      digits[3*i + 1] = code[1] ^ code[0];
+      digits[3*i] = code == 3'b100 || code == 3'b011;
+    end
+    return digits;
+  endfunction
+
+  // Row i holds digit i times a, inverted when the digit is negative, with its sign bit inverted.
+  // The +1 of each negative row sits in the free low bits of the row after it, because the top
+  // digit is never negative. The constant that balances the inverted signs is folded into row 0 as
+  // the usual s, s, !s extension and ones above it, and row 8 adds the rounding half at bit 15.
+  function automatic logic [2*PRODUCT_BITS-1:0] carry_save(input logic [23:0] a, input logic [DIGIT_BITS-1:0] digits);
+    logic [PRODUCT_BITS-1:0] rows [DIGITS];
+    int                      count;
+
+    for (int i = 0; i < DIGITS; i++) begin
       logic [25:0] partial;
 
-      code = digit_bits[2*i +: 3];
-      negative = code[2] && !(code[1] && code[0]);
-      one = code[1] ^ code[0];
-      two = code == 3'b100 || code == 3'b011;
-      partial = ({26{one}} & {{2{a[23]}}, a}) | ({26{two}} & {a[23], a, 1'b0});
-      partial = partial ^ {26{negative}};
-      rows[i] = PRODUCT_BITS'({!partial[25], partial[24:0]}) << (2*i);
-      negate_row[2*i] = negative;
-      constant_row = constant_row - (PRODUCT_BITS'(1) << (25 + 2*i));
+      partial = ({26{digits[3*i + 1]}} & {{2{a[23]}}, a}) | ({26{digits[3*i]}} & {a[23], a, 1'b0});
+      partial = partial ^ {26{digits[3*i + 2]}};
+      if (i == 0) begin
+        rows[i] = {12'b0101_0101_0101, !partial[25], partial[25], partial};
+      end else begin
+        rows[i] = PRODUCT_BITS'({!partial[25], partial[24:0]}) << (2*i);
+        rows[i][2*i - 2] = digits[3*(i - 1) + 2];
+      end
     end
-    rows[DIGITS] = negate_row;
-    rows[DIGITS + 1] = constant_row;
+    rows[DIGITS - 1][15] = 1'b1;
 
     // 3:2 compressors, level by level, until two rows are left
-    count = DIGITS + 2;
+    count = DIGITS;
     while (count > 2) begin
       int next;
       next = 0;
@@ -328,46 +337,67 @@ module gse_spread
 
   // T MULTIPLIER
   // Even cycles form t2 = RNE(t1 * wx, 16) for the step. Cycles 5, 13 and 21 form the t1 of the
-  // next jz row as RNE(q * 2^8 * wz, 16), and the commit forms row 0 of the next particle.
-  logic        t_valid;
-  logic        t_is_t1;
-  logic [23:0] t_a;
-  logic [15:0] t_b;
-  logic        t_round_valid;
-  logic        t_round_is_t1;
-  logic [79:0] t_carry_save;
-  logic [23:0] t1;
-  logic [23:0] t2;
+  // next jz row as RNE(q * 2^8 * wz, 16), and the commit forms row 0 of the next particle. The
+  // operand choice is registered first, with the weight as a one-hot pick, and the operands are
+  // selected one cycle later.
+  logic                      t_valid;
+  logic                      t_is_t1;
+  logic                      t_slot;
+  logic [15:0]               t_pick;         // one-hot, 8 wz + 4 slot + position
+  logic                      t_digit_valid;
+  logic                      t_digit_is_t1;
+  logic [23:0]               t_a;
+  logic [DIGIT_BITS-1:0]     t_digits;
+  logic                      t_round_valid;
+  logic                      t_round_is_t1;
+  logic [79:0]               t_carry_save;
+  logic [23:0]               t1;
+  logic [23:0]               t2;
 
-  logic       form_t1;
-  logic       t1_slot;
-  logic [1:0] t1_row;
+  logic        form_t1;
+  logic        operand_slot;
+  logic [1:0]  t1_row;
+  logic [15:0] t_weight;
 
   always_comb begin
     form_t1 = commit || (seq_valid && seq_u[2:0] == 3'd5 && seq_u[4:3] != 2'd3);
-    t1_slot = commit ? run_slot : seq_slot;
+    operand_slot = commit ? run_slot : seq_slot;
     t1_row = commit ? 2'd0 : seq_u[4:3] + 2'd1;
+
+    t_weight = '0;
+    for (int s = 0; s < 2; s++) begin
+      for (int position = 0; position < 4; position++) begin
+        t_weight |= part_wz[s][16*position +: 16] & {16{t_pick[8 + 4*s + position]}};
+        t_weight |= part_wx[s][16*position +: 16] & {16{t_pick[4*s + position]}};
+      end
+    end
   end
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       t_valid <= 1'b0;
+      t_digit_valid <= 1'b0;
       t_round_valid <= 1'b0;
     end else begin
       t_valid <= form_t1 || (seq_valid && !seq_u[0]);
-      t_round_valid <= t_valid;
+      t_digit_valid <= t_valid;
+      t_round_valid <= t_digit_valid;
     end
     t_is_t1 <= form_t1;
+    t_slot <= operand_slot;
+    t_pick <= '0;
     if (form_t1) begin
-      t_a <= {part_q[t1_slot], 8'd0};
-      t_b <= part_wz[t1_slot][16*jz_of(t1_row, part_zdir[t1_slot]) +: 16];
+      t_pick[{1'b1, operand_slot, jz_of(t1_row, part_zdir[operand_slot])}] <= 1'b1;
     end else begin
-      t_a <= t1;
-      t_b <= part_wx[seq_slot][16*jx_of(seq_u[3], seq_u[2:1], part_xdir[seq_slot]) +: 16];
+      t_pick[{1'b0, seq_slot, jx_of(seq_u[3], seq_u[2:1], part_xdir[seq_slot])}] <= 1'b1;
     end
 
-    t_round_is_t1 <= t_is_t1;
-    t_carry_save <= carry_save(t_a, t_b);
+    t_digit_is_t1 <= t_is_t1;
+    t_a <= t_is_t1 ? {part_q[t_slot], 8'd0} : t1;
+    t_digits <= booth_digits(t_weight);
+
+    t_round_is_t1 <= t_digit_is_t1;
+    t_carry_save <= carry_save(t_a, t_digits);
 
     if (t_round_valid && t_round_is_t1) begin
       t1 <= round_product(t_carry_save);
@@ -378,33 +408,48 @@ module gse_spread
   end
 
   // POINT PIPELINE
-  // Point u of a particle selects its wy pair in stage 2, forms c = RNE(t2 * wy, 16) in stages 3
-  // and 4, and is presented five cycles after the sequencer.
-  logic [4:1] point_valid;
-  logic [4:0] point_u [1:4];
-  logic       point_slot [1:4];
+  // Point u of a particle recodes its wy weight in stage 3, forms c = RNE(t2 * wy, 16) in stages 4
+  // and 5, and is presented six cycles after the sequencer.
+  logic [5:1] point_valid;
+  logic [4:0] point_u [1:5];
+  logic       point_slot [1:5];
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       point_valid <= '0;
     end else begin
-      point_valid <= {point_valid[3:1], seq_valid};
+      point_valid <= {point_valid[4:1], seq_valid};
     end
     point_u[1] <= seq_u;
     point_slot[1] <= seq_slot;
-    for (int i = 2; i <= 4; i++) begin
+    for (int i = 2; i <= 5; i++) begin
       point_u[i] <= point_u[i - 1];
       point_slot[i] <= point_slot[i - 1];
     end
   end
 
-  logic [15:0] c_weight [LANES];
-  logic [79:0] c_carry_save [LANES];
+  logic [3:0]                c_pick;         // one-hot, 2 slot + jy pair
+  logic [15:0]               c_weight [LANES];
+  logic [DIGIT_BITS-1:0]     c_digits [LANES];
+  logic [79:0]               c_carry_save [LANES];
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      c_weight[l] = '0;
+      for (int s = 0; s < 2; s++) begin
+        for (int pair = 0; pair < 2; pair++) begin
+          c_weight[l] |= part_wy[s][16*(2*pair + l) +: 16] & {16{c_pick[2*s + pair]}};
+        end
+      end
+    end
+  end
 
   always_ff @(posedge gated_clk) begin
+    c_pick <= '0;
+    c_pick[{point_slot[2], point_u[2][0]}] <= 1'b1;
     for (int l = 0; l < LANES; l++) begin
-      c_weight[l] <= part_wy[point_slot[2]][16*(2*point_u[2][0] + l) +: 16];
-      c_carry_save[l] <= carry_save(t2, c_weight[l]);
+      c_digits[l] <= booth_digits(c_weight[l]);
+      c_carry_save[l] <= carry_save(t2, c_digits[l]);
     end
   end
 
@@ -422,15 +467,15 @@ module gse_spread
   logic [4:0] point_gy [LANES];
   logic [4:0] point_gz;
 
-  assign slot_free = point_valid[4] && point_u[4] == 5'd31;
-  assign issue_slot = point_slot[4];
+  assign slot_free = point_valid[5] && point_u[5] == 5'd31;
+  assign issue_slot = point_slot[5];
   assign end_issue = slot_free && part_last[issue_slot];
 
   always_comb begin
-    point_gx = 5'(part_ix[issue_slot]) + 5'(jx_of(point_u[4][3], point_u[4][2:1], part_xdir[issue_slot])) + 5'd1;
-    point_gz = 5'(part_iz[issue_slot]) + 5'(jz_of(point_u[4][4:3], part_zdir[issue_slot])) + 5'd1;
+    point_gx = 5'(part_ix[issue_slot]) + 5'(jx_of(point_u[5][3], point_u[5][2:1], part_xdir[issue_slot])) + 5'd1;
+    point_gz = 5'(part_iz[issue_slot]) + 5'(jz_of(point_u[5][4:3], part_zdir[issue_slot])) + 5'd1;
     for (int l = 0; l < LANES; l++) begin
-      point_gy[l] = 5'(part_iy[issue_slot]) + 5'(2*point_u[4][0] + l + 1);
+      point_gy[l] = 5'(part_iy[issue_slot]) + 5'(2*point_u[5][0] + l + 1);
     end
   end
 
@@ -439,10 +484,10 @@ module gse_spread
       req_valid <= 1'b0;
       req_end <= 1'b0;
     end else begin
-      req_valid <= point_valid[4];
+      req_valid <= point_valid[5];
       req_end <= end_issue;
     end
-    req_u <= point_u[4];
+    req_u <= point_u[5];
     req_slot <= issue_slot;
     for (int l = 0; l < LANES; l++) begin
       req_bank[l] <= bank_of(point_gx, point_gy[l], point_gz);
