@@ -3,9 +3,7 @@ Physical design
 
 Arranmore-GSE is hardened as one flat macro (top module ``gse``) on ASAP7, with eight
 fakeram_256x128 grid banks and two fakeram7_128x64 weight tables. The flow is our own
-Tcl, run stage by stage by ``make``: Yosys for synthesis and OpenROAD for the rest. This
-note gives the floorplan, the power grid, the clocking and the flow settings, and derives
-the main sizes and margins.
+Tcl, run stage by stage by ``make``: Yosys for synthesis and OpenROAD for the rest.
 
 Floorplan
 ---------
@@ -24,8 +22,8 @@ swap plus the macros:
 
 The first synthesis of the RTL gave 15,564 um2 of cells after the scan swap, so
 ``W = sqrt(27,522 / 0.53 / 1.3) = 199.9`` um, rounded to a core of 200.016 x 261.360 um
-inside a die of 204.336 x 265.680 um. That is well above the 160 x 210 um of the plan,
-because the netlist has 115,000 cells against the 52,000 planned.
+inside a die of 204.336 x 265.680 um. The early estimate of 52,000 cells gave about
+160 x 210 um, but the netlist has 115,000 cells.
 
 The grid of 0.432 um in x is a whole number of placement sites (0.054 um) and M5 tracks
 (0.048 um). The grid of 2.16 um in y is a whole number of rows (0.27 um) and M4 tracks
@@ -76,10 +74,12 @@ bank-port channels, and the west column takes whatever width is left.
 
 The field is ``2 x (2 x 16.72 + 14) = 94.88`` um wide. In the first floorplan it runs
 from x = 92.016 to 186.896 um, which leaves the west column 89.9 um wide and the east
-strip 15.3 um. The three bands share the height
-left over by the two bank rows equally, ``(H - 168) / 3`` rounded down to 2.16 um, so
-each is at least 14 um and a tap fits in every row beside a macro. In the first
-floorplan the bands are 30.2 um (south), 32.6 um (middle) and 30.5 um (north).
+strip 15.3 um.
+
+The three bands share the height left over by the two bank rows equally,
+``(H - 168) / 3`` rounded down to 2.16 um, so each is at least 14 um and a tap fits in
+every row beside a macro. In the first floorplan the bands are 30.2 um (south), 32.6 um
+(middle) and 30.5 um (north).
 
 Banks and tables
 ~~~~~~~~~~~~~~~~
@@ -190,15 +190,20 @@ Synthesis maps every flop to DFFHQN, which has a scan twin. The floorplan stage 
 each one as the SDFH of the same size and flavour, except the first stages of the
 synchronizers (registers named ``meta_q`` in ``gse_sync`` and ``gse_reset_sync``).
 After global placement the flops are stitched into eight chains by location: seven on
-``clk`` and one on ``hclk``. Each clock's flops are cut into vertical slices of equal
-count, and each slice is walked in 5 um strips of alternating direction. The chains
-invert, since SDFH has only QN.
+``clk`` and one on ``hclk``. Each clock's flops are cut into horizontal bands of equal
+count, one a chain. A chain runs east through the lower half of its band and back west
+through the upper half, in 5 um columns of alternating direction, so that it starts and
+ends near the scan pins on the west edge. The chains invert, since SDFH has only QN.
 
-While the flow places and repairs, ``scan_en`` and ``test_mode`` are left free so that
-shift paths get hold repair as well. Their paths are then timed over ten core periods,
-as in shift, because ``repair_design`` otherwise drives the 15,000 scan enables through a
-chain of buffers and the whole design fails setup on them. The signoff modes hold both
-by case analysis.
+While the flow places and repairs, ``scan_en`` is left free so that shift paths get hold
+repair as well, and ``test_mode`` is held at 0. The scan enable's paths are then timed
+over ten core periods, as in shift, because ``repair_design`` otherwise drives the 15,000
+scan enables through a chain of buffers and the whole design fails setup on them. The
+sign-off modes hold both inputs by case analysis.
+
+In shift, ``test_mode`` bypasses both reset synchronizers, so ``rst_n`` reaches every
+flop directly. The tester drives it like a scan input, with the scan ports' budget of
+2 ns.
 
 Flops are LVT, logic is mapped to LVT and RVT, and repair may add SLVT. SLVT must stay at
 or below 28% of the cells after every stage, which ``scripts/vt_mix.py`` checks.
@@ -206,12 +211,19 @@ or below 28% of the cells after every stage, which ``scripts/vt_mix.py`` checks.
 Timing budget
 -------------
 
-A core cycle of 1,000 ps less 30 ps of setup uncertainty and the 5% late derate leaves
-about 880 ps of logic and wire per stage at SS. The SRAMs have only a typical view and
+A core cycle of 1,000 ps less 30 ps of setup uncertainty leaves 970 ps, which the 5%
+late derate turns into 924 ps of library delay. After a flop's clock-to-output and setup
+time, about 880 ps of logic and wire remain per stage at SS. The SRAMs have only a typical view and
 take 10% derates, so a bank read of 218 ps counts as about 240 ps late.
 
 Flow settings
 -------------
+
+Each stage writes its database, netlist and report to ``build/gse`` (``1_synth.v``,
+``2_floorplan.odb``, ``3_place.odb``, ``3_resize.odb``) and runs again only when the
+content of its inputs changes. The stage scripts hash their inputs into a stamp, and CI
+keeps the outputs of every hash in a cache, so a change that leaves the RTL and the flow
+alone rebuilds nothing.
 
 .. list-table::
    :header-rows: 1
@@ -238,8 +250,16 @@ Flow settings
      - SS and FF loaded together
      - setup repaired at SS without losing sight of hold at FF
    * - Placement
-     - density 0.62, timing-driven, one net reweight at 30% overflow
-     - a single reweight keeps the stage inside the CI budget
+     - density 0.62, timing-driven, one net reweight at 30% overflow, trial repairs
+       not kept
+     - each reweight costs a full trial repair of the design
+   * - Placement
+     - synthesis buffers removed, a buffer on every port
+     - placement starts from the bare logic, and every port has its own driver or load
+   * - Repair
+     - ``repair_design``, then ``repair_timing -setup`` at SS, in a stage of its own
+       (``3_resize``)
+     - CI stops at global placement, and repair takes longer than CI allows
    * - Routing
      - signals M2 to M7, clocks M4 to M7, supply M8 and M9
      - the specification's layers

@@ -1,0 +1,74 @@
+# PLATFORM
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/gse"}]
+set report_dir $build_dir/reports
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
+  $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef \
+  $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
+set bank_master fakeram_256x128
+set table_master fakeram7_128x64
+set macro_lefs [list $lef_dir/$bank_master.lef $lef_dir/$table_master.lef]
+set macro_libs [list $lib_dir/$bank_master.lib $lib_dir/$table_master.lib]
+
+# Liberty files of one flavour (LVT, RVT, SLVT) at one corner (SS, TT, FF)
+proc cell_libs {vt corner} {
+  global lib_dir
+  set files {}
+  foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                 SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
+    lappend files $lib_dir/asap7sc7p5t_[format $group $vt $corner]
+  }
+  return $files
+}
+
+# SYNTHESIS
+# Flops and clock buffers are LVT and logic is LVT or RVT. SLVT comes only from repair.
+set synth_vts {LVT RVT}
+set flop_vt LVT
+set clock_period_ps 1000
+set abc_driver BUFx2_ASAP7_75t_L
+set abc_load_ff 3.9
+
+# The platform's list keeps the fractional sizes out for routability. DFFHQx4 is added
+# because it has no scan twin, so every flop is mapped to DFFHQN and swapped to SDFH later.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHLx* DLLx*}
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+
+# FLOORPLAN
+set core_utilization 0.53
+set aspect_ratio 1.3
+set site asap7sc7p5t
+set core_margin_um 2.16
+set row_height 0.27
+set bank_channel_um 14.0
+set band_um 14.0
+set east_strip_um 15.0
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance_um 25
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set bcast_inset_um 5.0
+
+# SCAN
+set scan_chains_clk 7
+set scan_chains_hclk 1
+set sync_first_stage {*.meta_q*}
+
+# PLACEMENT
+# Repair may size flops and use SLVT, but never the cells that synthesis keeps out.
+set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHLx* DLLx*}
+set place_density 0.62
+set timing_reweight_overflow 30
+set setup_margin_ps 0
+
+# ROUTING
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set supply_layers {M8 M9}

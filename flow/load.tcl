@@ -1,0 +1,40 @@
+source flow/config.tcl
+file mkdir $build_dir $report_dir
+set_thread_count $threads
+source $platform_dir/liberty_suppressions.tcl
+
+# LIBRARIES
+# SS and FF are loaded together so that repair sees setup at SS and hold at FF.
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach vt {LVT RVT SLVT} {
+    foreach lib [cell_libs $vt $corner] { read_liberty -corner $corner $lib }
+  }
+  foreach lib $macro_libs { read_liberty -corner $corner $lib }
+}
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+
+proc load_netlist {netlist} {
+  read_verilog $netlist
+  link_design gse
+}
+
+proc load_stage {name} {
+  global build_dir
+  read_db $build_dir/$name.odb
+}
+
+# The flow leaves the scan enable free, so that shift paths are repaired too.
+proc load_constraints {} {
+  global platform_dir
+  set ::gse_scan_free 1
+  read_sdc constraints/gse_func.sdc
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+}
+
+proc write_stage {name} {
+  global build_dir
+  write_db $build_dir/$name.odb
+}

@@ -1,0 +1,107 @@
+# SCAN FLOP SWAP
+# scan_replace does not handle the ASAP7 flops, so each DFFHQN is rebuilt as the SDFH of the
+# same size and flavour. SI is looped to the flop's own QN until the chains are stitched.
+proc swap_scan_flops {} {
+  global sync_first_stage
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set scan_enable [$block findNet scan_en]
+  if {$scan_enable eq "NULL"} { error "scan_en has no net in the netlist" }
+  set swapped 0
+  set kept {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(L|R|SL)$} $master -> size flavour]} continue
+    set name [$inst getName]
+    set first_stage 0
+    foreach pattern $sync_first_stage {
+      if {[string match $pattern $name]} { set first_stage 1 }
+    }
+    if {$first_stage} { lappend kept $name; continue }
+    set twin [$db findMaster SDFHx${size}_ASAP7_75t_$flavour]
+    if {$twin eq "NULL"} { error "no scan twin for $master" }
+    set nets {}
+    foreach pin {D CLK QN} { dict set nets $pin [[$inst findITerm $pin] getNet] }
+    odb::dbInst_destroy $inst
+    set scan_flop [odb::dbInst_create $block $twin $name]
+    dict for {pin net} $nets { [$scan_flop findITerm $pin] connect $net }
+    [$scan_flop findITerm SE] connect $scan_enable
+    [$scan_flop findITerm SI] connect [dict get $nets QN]
+    incr swapped
+  }
+  puts "scan: $swapped flops swapped, [llength $kept] synchronizer first stages kept: [join $kept {, }]"
+  if {[llength $kept] == 0} { error "no synchronizer first stage matched $sync_first_stage" }
+  return $swapped
+}
+
+# SCAN STITCHING
+# Flops of each clock are cut into horizontal bands of equal count, one a chain. A chain
+# runs east through the lower half of its band and back west through the upper half, in
+# 5 um columns of alternating direction, so that it starts and ends by the west edge pins.
+proc stitch_scan_chains {} {
+  global scan_chains_clk scan_chains_hclk
+  set block [ord::get_db_block]
+  set strip [expr {[$block getDbUnitsPerMicron] * 5}]
+  set chain 0
+  set report {}
+  foreach {clock count} [list clk $scan_chains_clk hclk $scan_chains_hclk] {
+    set flops {}
+    foreach cell [all_registers -cells -clock [get_clocks $clock]] {
+      set inst [sta::sta_to_db_inst $cell]
+      if {![string match SDFH* [[$inst getMaster] getName]]} continue
+      lassign [$inst getLocation] x y
+      lappend flops [list $x $y $inst]
+    }
+    set flops [lsort -integer -index 1 $flops]
+    set total [llength $flops]
+    for {set band 0} {$band < $count} {incr band} {
+      set members [lrange $flops [expr {$band * $total / $count}] [expr {($band + 1) * $total / $count - 1}]]
+      set half [expr {[llength $members] / 2}]
+      set ordered [concat [walk_columns [lrange $members 0 [expr {$half - 1}]] 1 $strip] \
+                          [walk_columns [lrange $members $half end] -1 $strip]]
+      set previous [$block findNet "scan_in\[$chain\]"]
+      if {$previous eq "NULL"} { error "scan_in\[$chain\] has no net" }
+      foreach inst $ordered {
+        set si [$inst findITerm SI]
+        $si disconnect
+        $si connect $previous
+        set previous [[$inst findITerm QN] getNet]
+      }
+      connect_scan_out $block $chain $previous
+      lappend report "chain $chain $clock [llength $ordered]"
+      incr chain
+    }
+  }
+  puts "scan: [join $report {; }]"
+  return $chain
+}
+
+# Orders flops column by column, east for a direction of 1 and west for -1, with the
+# direction along y turning at every column.
+proc walk_columns {flops direction strip} {
+  set keyed {}
+  foreach flop $flops {
+    lassign $flop x y inst
+    set column [expr {$x / $strip}]
+    lappend keyed [list [expr {$direction * $column}] [expr {$column % 2 ? -$y : $y}] $inst]
+  }
+  return [lmap flop [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $flop 2}]
+}
+
+# The RTL ties scan_out low. The port is moved onto the chain's last net, and a tie
+# cell left without loads is removed.
+proc connect_scan_out {block chain net} {
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  if {$port eq "NULL"} { error "scan_out\[$chain\] is missing" }
+  set old [$port getNet]
+  $port disconnect
+  $port connect $net
+  if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
+    set loads 0
+    foreach iterm [$old getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+    if {$loads == 0} {
+      foreach iterm [$old getITerms] { odb::dbInst_destroy [$iterm getInst] }
+      odb::dbNet_destroy $old
+    }
+  }
+}
