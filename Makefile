@@ -14,7 +14,7 @@ STAGE := scripts/stage.sh
 FLOW_COMMON := flow/config.tcl flow/load.tcl flow/report.tcl constraints/gse_func.sdc
 LOGS := $(BUILD)/logs
 
-.PHONY: synth floorplan global-place place flow-ci early test checks check-cases model cases bumps
+.PHONY: synth floorplan global-place place flow-ci early test checks check-cases model cases bumps picture
 
 # FLOW STAGES
 synth:
@@ -74,3 +74,9 @@ cases:
 # Generated feed points for the drop analysis, from the floorplan's M9 straps.
 bumps: floorplan
 	$(OPENROAD) scripts/bump_sources.tcl
+
+# Layout picture of the repaired placement, committed in runs/
+picture: place
+	echo "read_db $(BUILD)/3_resize.odb\nwrite_def $(BUILD)/3_resize.def" > $(BUILD)/write_def.tcl
+	$(OPENROAD) $(BUILD)/write_def.tcl
+	python3 scripts/layout_picture.py $(BUILD)/3_resize.def runs/layout.png
