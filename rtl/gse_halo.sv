@@ -347,7 +347,7 @@ module gse_halo #(
 
   // PER-EVALUATION STATE
   // PLANE flags exist for the six faces only.
-  localparam logic [2:0][25:0] EXISTS = {{26{1'b1}}, FACES, {26{1'b1}}};
+  localparam logic [77:0] EXISTS = {{26{1'b1}}, FACES, {26{1'b1}}};
 
   always_ff @(posedge clk) begin
     if (rst || eval_clear) begin

@@ -359,10 +359,12 @@ module gse_halo_tx #(
   always_ff @(posedge clk) begin
     if (rst) begin
       halo_tx_valid <= 1'b0;
+      halo_tx_last <= 1'b0;
       sent <= 1'b0;
     end else begin
       if (pop) begin
         halo_tx_valid <= 1'b1;
+        halo_tx_last <= slot_last[head_ptr];
       end else if (halo_tx_ready) begin
         halo_tx_valid <= 1'b0;
       end
@@ -373,7 +375,6 @@ module gse_halo_tx #(
   always_ff @(posedge clk) begin
     if (pop) begin
       halo_tx_data <= slot_data[head_ptr];
-      halo_tx_last <= slot_last[head_ptr];
       {sent_type, sent_axis} <= slot_tag[head_ptr];
     end
   end
