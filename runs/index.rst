@@ -29,3 +29,10 @@ with ideal clocks and placement parasitics. No run has been routed yet.
      - -52.3
      - -16,533
      - -10.1
+   * - test-mode-held, banded chains
+     - placement repair
+     - 116,801
+     - 28,998
+     - -56.1
+     - -22,294
+     - -12.0

@@ -64,4 +64,17 @@ One chain ended on the east side of the die, far from ``scan_out``:
    scan_out[6] (output)                  570.00  616.07  -46.07 (VIOLATED)
 
 Chains are now cut into horizontal bands and run east and back west, so that every chain
-starts and ends by the west edge.
+starts and ends by the west edge. A third run with these chains no longer shows
+``scan_out`` among the violations:
+
+::
+
+   setup_SS wns -56.1 tns -22294.3
+   setup_FF wns -30.3 tns -30.3
+   hold_FF wns -12.0 tns -161.7
+   vt_mix resize: 116801 cells, LVT 22.0%, RVT 74.8%, SLVT 3.3%
+
+Its worst ``clk`` endpoints (bank-port row registers, ``u_halo.u_rx`` queue data and the
+gather's sums, all near -55 ps) show that repair lands within a few ps of -50 ps from run
+to run, so the remaining misses must be closed in the RTL. Placement took 1,413 s and
+repair 3,503 s.
