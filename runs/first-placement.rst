@@ -23,6 +23,14 @@ gather 2,389, the convolution 2,235 and the top level 1,479. The floorplan scrip
 the core to 200.016 x 261.360 um at 52.6%, against about 160 x 210 um for the estimate,
 and placed every region by the same rules.
 
+We keep ``LANES`` at 2, because one lane misses the throughput target and four
+would only grow the design, and correct the planned size instead. After the
+halo unit was finished and the units were restructured for placed timing,
+synthesis at commit 2b2d09c gave 119,664 cells, so the planned size is now
+about 120,000 cells, with 15,000 to 17,000 flip-flops. The specification's
+locked figure of 104,000 is left as it stands, and the size check allows 1.5
+times that.
+
 Timing
 ------
 
