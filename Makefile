@@ -2,6 +2,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 BUILD ?= build/gse
 THREADS ?= 8
+PLACE_TIMING_DRIVEN ?= 1
 DESIGN_JSON ?= design.json
 RTL_FILES ?= $(shell python3 scripts/design_files.py $(DESIGN_JSON))
 SIGNOFF ?= signoff
@@ -31,7 +32,7 @@ floorplan: synth
 global-place: floorplan
 	$(STAGE) place "$(BUILD)/2_floorplan.odb flow/place.tcl flow/scan.tcl $(FLOW_COMMON)" \
 	  "$(BUILD)/3_place.odb $(BUILD)/3_place.v $(BUILD)/reports/3_place.rpt" $(LOGS)/3_place.log \
-	  $(OPENROAD) flow/place.tcl
+	  env PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN) $(OPENROAD) flow/place.tcl
 	python3 scripts/vt_mix.py $(BUILD)/3_place.v --stage place
 
 place: global-place

@@ -221,9 +221,8 @@ Flow settings
 
 Each stage writes its database, netlist and report to ``build/gse`` (``1_synth.v``,
 ``2_floorplan.odb``, ``3_place.odb``, ``3_resize.odb``) and runs again only when the
-content of its inputs changes. The stage scripts hash their inputs into a stamp, and CI
-keeps the outputs of every hash in a cache, so a change that leaves the RTL and the flow
-alone rebuilds nothing.
+content of its inputs changes. The stage scripts hash their inputs and command into a
+stamp. CI builds every stage afresh in its clean checkout.
 
 .. list-table::
    :header-rows: 1
@@ -252,7 +251,12 @@ alone rebuilds nothing.
    * - Placement
      - density 0.62, timing-driven, one net reweight at 30% overflow, trial repairs
        not kept
-     - each reweight costs a full trial repair of the design
+     - each reweight costs a full trial repair of the design. CI places without it
+       (``PLACE_TIMING_DRIVEN=0``), because it judges only the floorplan, the
+       constraints and the taps of the placement
+   * - Placement
+     - legalization may move a cell 200 um across and 40 um up or down
+     - with the default reach, four port buffers found no free site (DPL-0036)
    * - Placement
      - synthesis buffers removed, a buffer on every port
      - placement starts from the bare logic, and every port has its own driver or load

@@ -65,6 +65,12 @@ set sync_first_stage {*.meta_q*}
 # Repair may size flops and use SLVT, but never the cells that synthesis keeps out.
 set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHLx* DLLx*}
 set place_density 0.62
+# Four port buffers found no free site within the legalizer's default reach after the
+# units were restructured (DPL-0036), so legalization may move a cell further.
+set legalize_reach_um {200 40}
+# Timing-driven global placement costs 20 to 45 minutes of trial repair. CI judges the
+# floorplan, constraints and taps of the placement, so it may turn it off.
+set place_timing_driven [expr {[info exists ::env(PLACE_TIMING_DRIVEN)] ? $::env(PLACE_TIMING_DRIVEN) : 1}]
 set timing_reweight_overflow 30
 set setup_margin_ps 0
 

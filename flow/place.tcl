@@ -15,14 +15,18 @@ buffer_ports
 # GLOBAL PLACEMENT
 # Timing-driven placement reweights nets at one overflow and keeps none of its trial
 # repairs, which keeps the stage within the time that CI allows.
-global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0 \
-  -timing_driven_net_reweight_overflow $timing_reweight_overflow
+if {$place_timing_driven} {
+  global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0 \
+    -timing_driven_net_reweight_overflow $timing_reweight_overflow
+} else {
+  global_placement -density $place_density
+}
 
 # SCAN CHAINS
 stitch_scan_chains
 
 # LEGALIZATION
-detailed_placement
+detailed_placement -max_displacement $legalize_reach_um
 check_placement -verbose
 
 # SUPPLY CONNECTIONS

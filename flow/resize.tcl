@@ -8,12 +8,12 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design
-detailed_placement
+detailed_placement -max_displacement $legalize_reach_um
 
 # SETUP REPAIR
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
-detailed_placement
+detailed_placement -max_displacement $legalize_reach_um
 check_placement -verbose
 
 # SUPPLY CONNECTIONS
