@@ -78,8 +78,15 @@ These checks are made in every run:
   790 beats over all SHELL_SUM, PLANE and FINAL regions), and the data beats
   must match the count.
 * A data message goes toward a direction only after a READY for its type has
-  been delivered from there. The bench keeps its own token counts for this.
-* A clean evaluation sends 26, 6 and 26 messages of each kind, READY and data.
+  been delivered from there. The bench keeps its own token counts for this,
+  counts the legal READY messages that a run injects, and loses a token that
+  would pass 3, as the engine does.
+* An x PLANE goes out only after all 26 SHELL_SUM messages of the evaluation
+  have been delivered. A y or z PLANE or a FINAL goes out only after both
+  planes of the axis before it have been delivered, and at least 4,096 cycles
+  (one pass) later.
+* A clean evaluation sends READY and data of each type exactly once toward
+  each of its 26, 6 and 26 directions.
 * With the source always ready, no spread record waits more than 32 cycles
   after the one before it. The first longer gap of a pass is the fill of the
   engine's record buffer and may reach 64 cycles.
@@ -105,42 +112,83 @@ prints the order of delivery. The queue has no bound, so the network holds
 back the engine only by the random ``halo_tx_ready`` stalls of the stalls run.
 It is reset with ``rst_n``, as are the source and the checker.
 
-For the other runs the network can hold one READY for a given time, insert
-junk between whole messages, send a copy of a real message with its parity
-flipped ahead of it or unchanged after it, raise the count in a real header,
-and cut a real message short.
+For the other runs the network can hold up to two messages, READY or data,
+for a given time, insert junk or legal READY messages between whole messages,
+send a copy of a real message with its parity flipped ahead of it or unchanged
+after it, raise the count in a real header, and cut a real message short.
+
+The network can also record the planes of one evaluation. When a held
+READY(PLANE) is marked for it, the plane that this READY grants is delivered
+at once from the recording, so the engine holds both planes of the axis
+while it has sent only one. The engine's own plane is compared with the
+recording when it comes, and dropped.
+
+While ``halo_rx_valid`` is low, ``halo_rx_data`` carries the last header
+delivered, also through a core reset, so a receiver that acts on the data
+lines without valid is caught.
 
 Results
 ~~~~~~~
 
-We ran the eleven runs with Verilator 5.046 on the RTL, seed 1, through the
-sign-off bench check. Together they take about 9 s.
+We ran the eleven runs with Verilator 5.046 on the RTL, seed 1, with the
+sign-off bench script. Together they take about 16 s on a shared machine.
 
 ================  ==========  =======  ========================================
 run               clk cycles  seconds  result
 ================  ==========  =======  ========================================
-workload          200,760     2.2      pass, ``FIGURE eval_cycles 47878``
-stalls            55,748      0.6      pass
-holdready         52,452      0.7      pass
-empty             63,986      0.8      pass
-saturation        51,032      0.8      pass
-halo_errors       67,956      0.6      fail, 27 of 64 forces differ
-core_reset        33,926      0.7      pass
-fabric_reset      29,080      0.3      pass
-edges             73,148      1.0      pass
-registers         87,836      0.9      pass
-boundary          27,988      0.4      pass
+workload          201,432     3.9      pass, ``FIGURE eval_cycles 47775``
+stalls            57,224      1.2      pass
+holdready         98,836      1.8      pass
+empty             64,704      1.3      pass
+saturation        52,110      1.0      pass
+halo_errors       97,140      1.9      pass
+core_reset        34,946      0.6      pass
+fabric_reset      30,036      0.3      pass
+edges             73,924      1.7      pass
+registers         89,822      1.9      pass
+boundary          28,992      0.6      pass
 ================  ==========  =======  ========================================
 
 In the workload run the phases measured at the ports take, per evaluation,
-16,270 cycles from the first to the last spread record, 1,149 cycles to the
-last shell sum, 13,267 cycles of planes and passes, 16,927 cycles of gather
-and 265 cycles of clear. EVAL_CYCLES reads 47,878.
+16,271 cycles from the first to the last spread record, 1,092 cycles to the
+last shell sum, 13,230 cycles of planes and passes, 16,917 cycles of gather
+and 265 cycles of clear. EVAL_CYCLES reads 47,776.
 
-The halo_errors run fails on the design. A SHELL_SUM with the wrong parity
-marks its region as received, so the real message that follows is dropped as
-a repeat, and the first evaluation loses that region's shell sums. The
-miscounted and cut-off messages of the second evaluation do complete it.
+Mutant survivors
+~~~~~~~~~~~~~~~~
+
+Four mutants survived an earlier draw of the sign-off mutant check. We put
+each into a copy of the RTL, together with related ones in the same logic,
+and ran all eleven runs on it. The bench before these changes passed on every
+one of them.
+
+==================================  ============  ======================================
+mutant                              failing run   first failure
+==================================  ============  ======================================
+``planes_sent`` of x, y or z        holdready     the engine's own plane differs from
+ignored by the pass start                         the copy delivered in its place
+token counter wraps past 3          halo_errors   the FINAL toward 19 waits for the held
+                                                  READY(FINAL)
+token overflow not flagged          halo_errors   no PROTO_ERR after four READY(FINAL)
+``started`` not set for one region  halo_errors   watchdog in the evaluation with early
+                                                  READY messages
+``u_rx.accepted`` reset to 1        core_reset    watchdog, the region marked by the
+                                                  stale header never arrives
+``u_ahb.req_q`` raised in           none
+``BUS_DATA`` with the acknowledge
+still high
+==================================  ============  ======================================
+
+The last one is not visible with ``clk`` at 1 ns. After a fabric reset the
+core side has cleared its acknowledge before the fabric side can start the
+next access, so the early request meets no stale acknowledge. Between two
+normal accesses the request is low for at least two ``hclk`` cycles, which
+the core side always sees. The sweep in the fabric_reset run shows no
+difference. We also repeated the sweep with a slower ``clk``. The mutant
+still made no difference at 3.5 ns. From 3.8 ns on, the RTL itself fails,
+because a minimum fabric reset no longer reaches the core side in time. The
+first read after the release then returns the data or the ERROR of the
+abandoned read.
 
 The bench also compiles under Icarus 13 (``-g2012``) against a stub of the
 top, but the RTL uses ``inside`` expressions that Icarus does not support, so
@@ -159,23 +207,37 @@ workload          workload_0 to workload_3 back to back, with no stall on any
 stalls            small_0 and small_1 with random stalls on the particle,
                   force and halo ports, and a network that delays and reorders
                   whole messages
-holdready         small_0 with the READY(PLANE) toward +x held for 4,000
-                  cycles, after which the gather may start only 3 x 4,096
-                  cycles later. small_1 with the READY(FINAL) toward direction
-                  26 held for 3,000 cycles, which must delay the clear
+holdready         small_0 three times, then small_1. First the READY(PLANE)
+                  toward +x is held for 4,000 cycles and the planes are
+                  recorded. Then the READY(PLANE) toward +y is held with its
+                  plane delivered from the recording, and the PLANE toward +z
+                  is held. Then the same is done for the READY(PLANE) toward
+                  -z and -x. The gather may start only one pass per gated
+                  axis after each release. small_1 holds the READY(FINAL)
+                  toward direction 26 for 3,000 cycles, which must delay the
+                  clear
 empty             small_0, the empty case (one zero force), small_1
 saturation        the saturation case through the reordering network, with
                   all four saturation flags
 halo_errors       small_0 with twelve malformed messages, each of which must
                   set PROTO_ERR alone, and exact forces. Then small_0 with one
                   SHELL_SUM miscounted and one FINAL cut short, which must
-                  complete with PROTO_ERR. Then small_1, exact
+                  complete with PROTO_ERR. Then small_1 with five legal READY
+                  messages injected in the spread, exact and without
+                  PROTO_ERR. Last, small_1 with four READY(FINAL) injected
+                  from one direction, which must set PROTO_ERR, while the
+                  engine's own READY(FINAL) from there is held past the end of
+                  the evaluation. The FINAL toward it must use the kept tokens
 core_reset        core resets while idle, in the spread and inside a halo
                   message, AHB accesses inside the reset (ERROR) and after it,
                   tables kept and registers cleared, then an exact evaluation
+                  with clean FLAGS
 fabric_reset      three fabric resets during an evaluation, each with an access
                   open, and a write or read in the first address phase after
-                  each. The evaluation stays exact
+                  each. Then a sweep of 60 minimum fabric resets whose fall
+                  steps by 0.5 ns across one read and the return of its
+                  acknowledge, each followed at once by a read of ID. The
+                  evaluation stays exact
 edges             the single case, then stencils at every cube edge and corner
 registers         register map after reset, ERROR responses, the held low
                   word of a table entry, accesses while BUSY, FLAGS write one

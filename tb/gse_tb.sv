@@ -27,6 +27,7 @@ module gse_tb;
   localparam logic [1:0] FINAL = 2'd3;
 
   localparam int IDLE_LIMIT = 30000;
+  localparam int PASS_CYCLES = 4096;
   localparam real HCLK_HALF_NS = 1.0;
   localparam real HCLK_OFFSET_NS = 0.37;
 
@@ -480,6 +481,8 @@ module gse_tb;
   // EVALUATIONS
   int   ready_before [4];
   int   data_before [4];
+  int   ready_toward_before [4][27];
+  int   data_toward_before [4][27];
   logic stop_polling = 1'b0;
 
   task automatic queue_evaluation(input int gather_count, input logic check);
@@ -529,11 +532,26 @@ module gse_tb;
       ready_before[kind] = u_network.sent_ready[kind];
       data_before[kind] = u_network.sent_data[kind];
     end
+    for (int index = 0; index < 4 * 27; index++) begin
+      ready_toward_before[index / 27][index % 27] = u_network.ready_toward[index / 27][index % 27];
+      data_toward_before[index / 27][index % 27] = u_network.data_toward[index / 27][index % 27];
+    end
   endtask
 
-  // Every evaluation sends READY and data of each type to 26, 6 and 26 neighbors.
+  function automatic logic is_face(input int direction);
+    return direction == 4 || direction == 10 || direction == 12 || direction == 14 || direction == 16 ||
+           direction == 22;
+  endfunction
+
+  // Every evaluation sends READY and data of each type to 26, 6 and 26
+  // neighbors, exactly once toward each of them.
   task automatic check_messages(input int evaluations);
     int expected [4];
+    int kind;
+    int direction;
+    int each;
+    int ready_count;
+    int data_count;
 
     expected[0] = 0;
     expected[1] = 26 * evaluations;
@@ -548,6 +566,17 @@ module gse_tb;
       end
     end
     if (u_network.sent_ready[0] != ready_before[0]) report("READY sent that grants type 0");
+    for (int index = 27; index < 4 * 27; index++) begin
+      kind = index / 27;
+      direction = index % 27;
+      each = direction == 13 || (kind == PLANE && !is_face(direction)) ? 0 : evaluations;
+      ready_count = u_network.ready_toward[kind][direction] - ready_toward_before[kind][direction];
+      data_count = u_network.data_toward[kind][direction] - data_toward_before[kind][direction];
+      if (ready_count != each || data_count != each) begin
+        report($sformatf("%s: %0d READY and %0d data messages of type %0d sent toward %0d, expected %0d each",
+                         case_name, ready_count, data_count, kind, direction, each));
+      end
+    end
   endtask
 
   task automatic check_status_idle();
@@ -704,34 +733,56 @@ module gse_tb;
   endtask
 
   // HOLDREADY
-  // The READY(PLANE) sent toward +x grants the x plane sent toward -x, and the
-  // x pass may not start before that plane has gone out.
-  task automatic run_holdready();
-    longint release_cycle;
+  // The READY(PLANE) sent toward a face grants the plane sent toward the
+  // opposite face, and the pass of that axis may not start before that plane
+  // has gone out.
+  task automatic check_hold(input int index, input int slot, input int passes, input string what);
+    longint earliest;
 
+    if (u_network.hold_armed[index]) begin
+      report($sformatf("no %s was seen", what));
+      return;
+    end
+    earliest = u_network.hold_until[index] + passes * PASS_CYCLES;
+    if (u_source.gather_first[slot] < earliest) begin
+      report($sformatf("gather started at cycle %0d, before the %s released at %0d could allow it (%0d)",
+                       u_source.gather_first[slot], what, u_network.hold_until[index], earliest));
+    end
+  endtask
+
+  task automatic run_holdready();
     cycle_limit = 300000;
     power_up();
     wait_idle();
-    u_network.hold_armed = 1'b1;
-    u_network.hold_kind = PLANE;
-    u_network.hold_direction = 5'd22;
-    u_network.hold_cycles = 4000;
-    evaluate_case("small_0");
-    release_cycle = u_network.hold_until;
-    if (u_network.hold_armed) report("no READY(PLANE) toward +x was seen");
-    if (u_source.gather_first[0] < release_cycle + 3 * 4096) begin
-      report($sformatf("gather started at cycle %0d, before the held plane could have been filtered (%0d)",
-                       u_source.gather_first[0], release_cycle + 3 * 4096));
-    end
 
-    u_network.hold_armed = 1'b1;
-    u_network.hold_kind = FINAL;
-    u_network.hold_direction = 5'd26;
-    u_network.hold_cycles = 3000;
+    // x face, planes recorded
+    u_network.record_planes = 1'b1;
+    u_network.hold(0, READY, PLANE, 22, 4000, 1'b0);
+    evaluate_case("small_0");
+    u_network.record_planes = 1'b0;
+    check_hold(0, 0, 3, "READY(PLANE) toward +x");
+
+    // In the next two evaluations the engine receives a plane from the copy
+    // before it may send its own, so it has both planes of the axis but has
+    // sent only one. Its own plane must still carry the data of the copy.
+    u_network.hold(0, READY, PLANE, 16, 6000, 1'b1);
+    u_network.hold(1, PLANE, 2'd2, 14, 2000, 1'b0);
+    evaluate_case("small_0");
+    check_hold(0, 1, 2, "READY(PLANE) toward +y");
+    check_hold(1, 1, 1, "PLANE toward +z");
+
+    u_network.hold(0, READY, PLANE, 12, 5000, 1'b1);
+    u_network.hold(1, READY, PLANE, 4, 3000, 1'b1);
+    evaluate_case("small_0");
+    check_hold(0, 2, 1, "READY(PLANE) toward -z");
+    check_hold(1, 2, 3, "READY(PLANE) toward -x");
+    if (u_network.swallowed != 3) report($sformatf("%0d of 3 planes replaced by a copy were sent", u_network.swallowed));
+
+    // final shell
+    u_network.hold(0, READY, FINAL, 26, 3000, 1'b0);
     evaluate_case("small_1");
-    release_cycle = u_network.hold_until;
-    if (u_network.hold_armed) report("no READY(FINAL) toward 26 was seen");
-    if (cycle < release_cycle + 256) report("the evaluation completed before the held FINAL could go out");
+    if (u_network.hold_armed[0]) report("no READY(FINAL) toward 26 was seen");
+    else if (cycle < u_network.hold_until[0] + 256) report("the evaluation completed before the held FINAL could go out");
   endtask
 
   // EMPTY
@@ -776,6 +827,13 @@ module gse_tb;
     if (!value[4]) report($sformatf("no PROTO_ERR after %s", what));
     ahb_write(FLAGS_ADDR, {26'd0, PROTO_ERR});
     ahb_expect(FLAGS_ADDR, 32'h0, {26'd0, PROTO_ERR});
+  endtask
+
+  // A legal READY from the neighbor in the given direction, which gives the
+  // engine a token to send there.
+  task automatic grant(input logic [1:0] kind, input int toward);
+    u_network.inject(header(READY, kind, 26 - toward, ~u_source.spread_passes[0], 0), 0, 1'b1);
+    injections++;
   endtask
 
   task automatic junk(input logic [1:0] kind, input logic [1:0] sub, input int direction, input int count,
@@ -845,8 +903,48 @@ module gse_tb;
     check_flags(6'h00, PROTO_ERR | COUNT_ERR);
     check_messages(1);
 
-    // clean
-    evaluate_case("small_1");
+    // Early grants. Each of these directions then holds one token more than
+    // the engine uses, and it must still send exactly once, in its phase.
+    load_case("small_1");
+    if (!same_setup()) begin
+      program_tables();
+      program_coefficients();
+    end
+    snapshot_messages();
+    queue_evaluation(record_count, 1'b1);
+    while (!u_source.in_spread) @(negedge clk);
+    grant(SHELL_SUM, 20);
+    grant(PLANE, 10);
+    grant(PLANE, 14);
+    grant(PLANE, 22);
+    grant(FINAL, 5);
+    while (u_network.injected_delivered < injections) @(negedge clk);
+    wait_evaluation();
+    check_flags(expected_flags, 6'h3f);
+    check_messages(1);
+
+    // Token overflow, placed last because the counter keeps stale tokens.
+    // The engine's own READY(FINAL) that grants toward 19 is held past the
+    // end of the evaluation, so the FINAL toward 19 can only use the tokens
+    // kept from the four injected ones.
+    snapshot_messages();
+    u_network.hold(0, READY, FINAL, 7, 12000, 1'b0);
+    queue_evaluation(record_count, 1'b1);
+    while (!u_source.in_spread) @(negedge clk);
+    for (int index = 0; index < 4; index++) grant(FINAL, 19);
+    while (u_network.injected_delivered < injections) @(negedge clk);
+    check_protocol_error("four READY(FINAL) from one direction");
+    if (u_network.overflows != 1) begin
+      report($sformatf("%0d READY messages overflowed a token counter, not 1", u_network.overflows));
+    end
+    wait_evaluation();
+    if (u_network.hold_armed[0]) report("no READY(FINAL) toward 7 was seen");
+    else if (cycle >= u_network.hold_until[0]) report("the FINAL toward 19 waited for the held READY(FINAL)");
+    check_flags(expected_flags, 6'h3f);
+    check_messages(1);
+    while (u_network.messages_waiting() != 0) @(negedge clk);
+    repeat (40) @(negedge clk);
+    check_flags(6'h00, PROTO_ERR);
   endtask
 
   // CORE RESET
@@ -1020,6 +1118,49 @@ module gse_tb;
     end
   endtask
 
+  // The fall of the reset steps by 0.5 ns, kept 0.1 ns off the clock edges,
+  // from the address phase of a read to past the return of its acknowledge to
+  // zero. Every release is followed at once by a read of ID. The reset is held
+  // for the minimum of 4 hclk cycles, so the abandoned acknowledge is as
+  // recent as it can be.
+  task automatic fabric_reset_sweep(input real span_ns);
+    logic [31:0] rdata;
+    logic        error;
+    logic        aborted;
+    logic [11:0] address;
+    real         delay_ns;
+    int          steps;
+    int          abandoned;
+
+    steps = int'(span_ns / 0.5);
+    abandoned = 0;
+    for (int step = 0; step < steps; step++) begin
+      address = step % 2 == 0 ? COEF_ADDR : 12'h018;
+      delay_ns = 0.1 + 0.5 * step;
+      fork
+        u_master.transfer(1'b0, address, 3'd2, '0, rdata, error, aborted, 1'b0);
+        begin
+          wait (ahb_htrans == 2'b10);
+          #(delay_ns);
+          u_master.assert_reset();
+        end
+      join
+      if (aborted) begin
+        abandoned++;
+      end else if (error !== (address != COEF_ADDR) || (!error && rdata !== {16'd0, coef[0]})) begin
+        report($sformatf("read of %h before the fabric reset returned %h, error %b", address, rdata, error));
+      end
+      repeat (4) @(posedge hclk);
+      u_master.release_reset();
+      u_master.transfer(1'b0, ID_ADDR, 3'd2, '0, rdata, error, aborted, 1'b1);
+      if (error || aborted || rdata !== ID_VALUE) begin
+        report($sformatf("read of ID after a fabric reset %0.1f ns into a read of %h returned %h, error %b", delay_ns,
+                         address, rdata, error));
+      end
+    end
+    $display("gse_tb: fabric reset swept over %0d positions, %0d accesses abandoned", steps, abandoned);
+  endtask
+
   task automatic run_fabric_reset();
     cycle_limit = 300000;
     power_up();
@@ -1042,6 +1183,7 @@ module gse_tb;
     while (u_source.spread_passes == 0 || u_source.in_spread) @(negedge clk);
     repeat (3000) @(negedge clk);
     fabric_reset_in_access(1'b0, STATUS_ADDR, 32'h0, 1.2, 5, 1'b0, ID_ADDR, 32'h0, ID_VALUE);
+    fabric_reset_sweep(30.0);
 
     // in the gather
     while (u_source.gather_passes == 0) @(negedge clk);

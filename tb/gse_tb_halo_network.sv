@@ -26,6 +26,9 @@ module gse_tb_halo_network (
   localparam int HISTORY = 16;
   localparam int KINDS = 6;               // READY, SHELL_SUM, PLANE x, y, z, FINAL
   localparam int RX_STALL_LIMIT = 2000;
+  localparam int HOLDS = 2;
+  localparam int PASS_CYCLES = 4096;
+  localparam int PLANE_BEATS = 256;
   localparam longint NEVER = 64'h7fff_ffff_ffff_ffff;
 
   // MESSAGE STORE
@@ -37,8 +40,10 @@ module gse_tb_halo_network (
   logic         message_complete [$];
   longint       message_release [$];
   logic         message_injected [$];
+  logic         message_legal [$];      // injected, but a message the engine must take
   logic         message_marked [$];     // real, but miscounted or cut off
-  logic [128:0] injection [$];           // junk waiting for a gap between captured messages
+  logic [128:0] injection [$];           // waiting for a gap between captured messages
+  logic         injection_legal [$];     // by header, in the order of injection
 
   // CAPTURE
   logic         tx_fire;
@@ -52,8 +57,10 @@ module gse_tb_halo_network (
   int           capture_cut;             // data beats kept, -1 for all
   logic         capture_discard;
   logic         capture_held;
+  int           capture_hold;
   logic         capture_parity_copy;
   logic         capture_duplicate;
+  logic         capture_swallow;         // compared with the copy delivered in its place, then dropped
 
   // DELIVERY
   logic         rx_fire;
@@ -61,6 +68,7 @@ module gse_tb_halo_network (
   int           deliver_slot;
   int           deliver_position;
   logic [127:0] deliver_header;
+  logic [127:0] idle_data;               // on halo_rx_data while valid is low
   int           rx_gap;
   int           tx_gap;
   int           rx_stall_cycles;
@@ -69,11 +77,14 @@ module gse_tb_halo_network (
   // TEST CONTROLS
   logic         log_delivery;
   int           reorder_delay;
-  logic         hold_armed;
-  logic [1:0]   hold_kind;
-  logic [4:0]   hold_direction;
-  int           hold_cycles;
-  longint       hold_until;
+  logic         hold_armed [HOLDS];
+  logic [1:0]   hold_type [HOLDS];
+  logic [1:0]   hold_sub [HOLDS];
+  logic [4:0]   hold_direction [HOLDS];
+  int           hold_cycles [HOLDS];
+  logic         hold_substitute [HOLDS];
+  longint       hold_until [HOLDS];
+  logic         record_planes;
   logic         count_armed;
   logic [1:0]   count_type;
   logic         cut_armed;
@@ -88,14 +99,22 @@ module gse_tb_halo_network (
   int           errors;
   string        first_error;
   int           tokens [4][27];
+  int           overflows;               // READY past three tokens, lost
   int           sent_ready [4];          // by granted type
   int           sent_data [4];           // by type
+  int           ready_toward [4][27];
+  int           data_toward [4][27];
+  logic [127:0] plane_copy [27][PLANE_BEATS];
+  int           plane_copy_beats [27];
+  logic         swallow_armed [27];
+  int           swallowed;
   int           delivered;
   int           captured;
   int           injected_delivered;
   int           marked_delivered;
   longint       first_sent [HISTORY][KINDS];
   longint       last_delivered [HISTORY][KINDS];
+  int           delivered_kind [HISTORY][KINDS];
 
   // Seeded at first use, because the seed port may still be settling when
   // the initial blocks run.
@@ -210,8 +229,10 @@ module gse_tb_halo_network (
     message_complete.delete();
     message_release.delete();
     message_injected.delete();
+    message_legal.delete();
     message_marked.delete();
     injection.delete();
+    injection_legal.delete();
     tx_fire = 1'b0;
     tx_seen_valid = 1'b0;
     tx_seen_data = '0;
@@ -223,8 +244,10 @@ module gse_tb_halo_network (
     capture_cut = -1;
     capture_discard = 1'b0;
     capture_held = 1'b0;
+    capture_hold = 0;
     capture_parity_copy = 1'b0;
     capture_duplicate = 1'b0;
+    capture_swallow = 1'b0;
     rx_fire = 1'b0;
     delivering = 1'b0;
     deliver_slot = 0;
@@ -235,13 +258,20 @@ module gse_tb_halo_network (
     rx_stall_cycles = 0;
     halo_tx_ready = 1'b0;
     halo_rx_valid = 1'b0;
-    halo_rx_data = '0;
+    halo_rx_data = idle_data;
     halo_rx_last = 1'b0;
+    for (int index = 0; index < 4 * 27; index++) begin
+      tokens[index / 27][index % 27] = 0;
+      ready_toward[index / 27][index % 27] = 0;
+      data_toward[index / 27][index % 27] = 0;
+    end
     for (int kind = 0; kind < 4; kind++) begin
-      for (int direction = 0; direction < 27; direction++) tokens[kind][direction] = 0;
       sent_ready[kind] = 0;
       sent_data[kind] = 0;
     end
+    for (int direction = 0; direction < 27; direction++) swallow_armed[direction] = 1'b0;
+    overflows = 0;
+    swallowed = 0;
     delivered = 0;
     captured = 0;
     injected_delivered = 0;
@@ -250,6 +280,7 @@ module gse_tb_halo_network (
       for (int kind = 0; kind < KINDS; kind++) begin
         first_sent[slot][kind] = 0;
         last_delivered[slot][kind] = 0;
+        delivered_kind[slot][kind] = 0;
       end
     end
   endtask
@@ -257,11 +288,16 @@ module gse_tb_halo_network (
   task automatic disarm();
     log_delivery = 1'b0;
     reorder_delay = 300;
-    hold_armed = 1'b0;
-    hold_kind = PLANE;
-    hold_direction = 5'd0;
-    hold_cycles = 0;
-    hold_until = 0;
+    for (int index = 0; index < HOLDS; index++) begin
+      hold_armed[index] = 1'b0;
+      hold_type[index] = READY;
+      hold_sub[index] = PLANE;
+      hold_direction[index] = 5'd0;
+      hold_cycles[index] = 0;
+      hold_substitute[index] = 1'b0;
+      hold_until[index] = 0;
+    end
+    record_planes = 1'b0;
     count_armed = 1'b0;
     count_type = SHELL_SUM;
     cut_armed = 1'b0;
@@ -277,20 +313,51 @@ module gse_tb_halo_network (
     errors = 0;
     first_error = "";
     random_state = '0;
+    idle_data = '0;
+    for (int direction = 0; direction < 27; direction++) plane_copy_beats[direction] = 0;
     disarm();
     clear_state();
   end
 
+  // Hold the next message of the given header type, sub and direction for a
+  // number of cycles after its last beat. With substitute set on a held
+  // READY(PLANE), the plane that this READY would have granted is delivered
+  // at once from the copy recorded earlier, and the engine's own plane is
+  // later compared with that copy and dropped.
+  task automatic hold(input int index, input logic [1:0] kind, input logic [1:0] sub, input int direction,
+                      input int cycles, input logic substitute);
+    hold_armed[index] = 1'b1;
+    hold_type[index] = kind;
+    hold_sub[index] = sub;
+    hold_direction[index] = 5'(direction);
+    hold_cycles[index] = cycles;
+    hold_substitute[index] = substitute;
+    hold_until[index] = NEVER;
+  endtask
+
   // INJECTION
-  // Junk is held until no captured message is open, so it always lands between
-  // two whole messages. The last beat of the junk is the one given.
-  task automatic inject(input logic [127:0] junk_header, input int data_beats);
+  // Injected messages wait until no captured message is open, so they always
+  // land between two whole messages. The last beat of junk is the one given.
+  // A legal message is one the engine must take as if a neighbor had sent it.
+  task automatic inject(input logic [127:0] junk_header, input int data_beats, input logic legal = 1'b0);
     logic [127:0] beat;
 
+    injection_legal.push_back(legal);
     injection.push_back({data_beats == 0, junk_header});
     for (int index = 1; index <= data_beats; index++) begin
       for (int word = 0; word < 4; word++) beat[32*word +: 32] = random_word();
       injection.push_back({index == data_beats, beat});
+    end
+  endtask
+
+  task automatic inject_plane_copy(input logic [127:0] copy_header);
+    int direction;
+
+    direction = int'(copy_header[8:4]);
+    injection_legal.push_back(1'b1);
+    injection.push_back({1'b0, copy_header});
+    for (int index = 0; index < plane_copy_beats[direction]; index++) begin
+      injection.push_back({index == plane_copy_beats[direction] - 1, plane_copy[direction][index]});
     end
   endtask
 
@@ -300,6 +367,7 @@ module gse_tb_halo_network (
     message_complete.push_back(1'b0);
     message_release.push_back(release_cycle);
     message_injected.push_back(injected);
+    message_legal.push_back(1'b0);
     message_marked.push_back(1'b0);
   endtask
 
@@ -309,6 +377,7 @@ module gse_tb_halo_network (
     if (capturing || injection.size() == 0) return;
     while (injection.size() > 0) begin
       add_message(1'b1, cycle);
+      message_legal[message_legal.size() - 1] = injection_legal.pop_front();
       do begin
         beat = injection.pop_front();
         store.push_back(beat);
@@ -361,6 +430,7 @@ module gse_tb_halo_network (
       if (sub == 2'd0) report($sformatf("READY toward %0d grants type 0", direction));
       if (count != 0 || !last) report($sformatf("READY toward %0d has count %0d", direction, count));
       sent_ready[sub]++;
+      ready_toward[sub][direction]++;
       return;
     end
 
@@ -388,7 +458,53 @@ module gse_tb_halo_network (
     end else begin
       tokens[kind][direction]--;
     end
+    check_order(beat);
     sent_data[kind]++;
+    data_toward[kind][direction]++;
+  endtask
+
+  // A data message may not go out before the messages that its phase waits
+  // for have reached the engine, and a pass takes at least PASS_CYCLES.
+  task automatic check_order(input logic [127:0] beat);
+    int slot;
+    int kind;
+    int waited;
+    int needed;
+
+    slot = slot_of_evaluation();
+    kind = kind_of(beat);
+    if (kind <= 1) return;
+    waited = kind - 1;
+    needed = kind == 2 ? 26 : 2;
+    if (delivered_kind[slot][waited] < needed) begin
+      report($sformatf("%s toward %0d sent after %0d of the %0d messages of kind %0d it waits for", type_name(beat[1:0]),
+                       beat[8:4], delivered_kind[slot][waited], needed, waited));
+    end else if (kind > 2 && cycle < last_delivered[slot][waited] + PASS_CYCLES) begin
+      report($sformatf("%s toward %0d sent %0d cycles after the planes it waits for, less than a pass",
+                       type_name(beat[1:0]), beat[8:4], cycle - last_delivered[slot][waited]));
+    end
+  endtask
+
+  // The READY(PLANE) toward d grants the plane toward -d, which the engine
+  // itself receives as coming from d.
+  task automatic substitute_plane(input logic [127:0] ready_header);
+    int           direction;
+    logic [127:0] copy_header;
+
+    direction = 26 - int'(ready_header[8:4]);
+    if (ready_header[3:2] != PLANE || plane_copy_beats[direction] == 0) begin
+      report($sformatf("no recorded PLANE toward %0d to deliver in place of the engine's own", direction));
+      return;
+    end
+    copy_header = ready_header;
+    copy_header[1:0] = PLANE;
+    copy_header[3:2] = 2'(direction == 4 || direction == 22 ? 0 : direction == 10 || direction == 16 ? 1 : 2);
+    copy_header[8:4] = 5'(direction);
+    copy_header[21:10] = 12'(plane_copy_beats[direction]);
+    inject_plane_copy(copy_header);
+    swallow_armed[direction] = 1'b1;
+    $display("halo: cycle %0d: PLANE toward %0d delivered from the copy, the engine's own will be dropped", cycle,
+             direction);
   endtask
 
   // CAPTURE
@@ -410,15 +526,30 @@ module gse_tb_halo_network (
     capture_held = 1'b0;
     capture_parity_copy = 1'b0;
     capture_duplicate = 1'b0;
+    capture_swallow = 1'b0;
     release_cycle = reorder ? NEVER : cycle;
     captured++;
     slot = slot_of_evaluation();
     if (first_sent[slot][kind_of(beat)] == 0) first_sent[slot][kind_of(beat)] = cycle;
 
-    if (kind == READY && hold_armed && beat[3:2] == hold_kind && beat[8:4] == hold_direction) begin
-      hold_armed = 1'b0;
-      capture_held = 1'b1;
-      release_cycle = NEVER;
+    if (kind == PLANE && swallow_armed[beat[8:4]]) begin
+      swallow_armed[beat[8:4]] = 1'b0;
+      capture_swallow = 1'b1;
+      capturing = 1'b1;
+      return;
+    end
+    if (kind == PLANE && record_planes) plane_copy_beats[beat[8:4]] = 0;
+
+    for (int index = 0; index < HOLDS; index++) begin
+      if (hold_armed[index] && kind == hold_type[index] && beat[3:2] == hold_sub[index] &&
+          beat[8:4] == hold_direction[index]) begin
+        hold_armed[index] = 1'b0;
+        capture_held = 1'b1;
+        capture_hold = index;
+        release_cycle = NEVER;
+        if (hold_substitute[index]) substitute_plane(beat);
+        break;
+      end
     end
     if (kind != READY) begin
       if (count_armed && kind == count_type) begin
@@ -458,9 +589,10 @@ module gse_tb_halo_network (
 
     message_complete[capture_slot] = 1'b1;
     if (capture_held) begin
-      hold_until = cycle + hold_cycles;
-      message_release[capture_slot] = hold_until;
-      $display("halo: cycle %0d: READY toward %0d held until cycle %0d", cycle, capture_header[8:4], hold_until);
+      hold_until[capture_hold] = cycle + hold_cycles[capture_hold];
+      message_release[capture_slot] = hold_until[capture_hold];
+      $display("halo: cycle %0d: %s toward %0d held until cycle %0d", cycle, type_name(capture_header[1:0]),
+               capture_header[8:4], hold_until[capture_hold]);
     end else if (capture_parity_copy) begin
       copy_header = capture_header;
       copy_header[9] = ~copy_header[9];
@@ -483,8 +615,19 @@ module gse_tb_halo_network (
 
     if (!capturing) begin
       start_message(beat, last);
+    end else if (capture_swallow) begin
+      capture_data_beats++;
+      if (capture_data_beats > plane_copy_beats[capture_header[8:4]] ||
+          beat !== plane_copy[capture_header[8:4]][capture_data_beats - 1]) begin
+        report($sformatf("PLANE toward %0d differs at data beat %0d from the copy delivered in its place",
+                         capture_header[8:4], capture_data_beats));
+      end
     end else begin
       capture_data_beats++;
+      if (record_planes && capture_header[1:0] == PLANE && capture_data_beats <= PLANE_BEATS) begin
+        plane_copy[capture_header[8:4]][capture_data_beats - 1] = beat;
+        plane_copy_beats[capture_header[8:4]] = capture_data_beats;
+      end
       if (!capture_discard) begin
         stored_last = last || capture_data_beats == capture_cut;
         store.push_back({stored_last, beat});
@@ -500,7 +643,8 @@ module gse_tb_halo_network (
         report($sformatf("%s toward %0d: count %0d in the header, %0d data beats", type_name(capture_header[1:0]),
                          capture_header[8:4], capture_header[21:10], capture_data_beats));
       end
-      if (!capture_discard) finish_message();
+      if (capture_swallow) swallowed++;
+      else if (!capture_discard) finish_message();
       capturing = 1'b0;
     end
   endtask
@@ -542,13 +686,16 @@ module gse_tb_halo_network (
     end
   endtask
 
-  task automatic header_delivered(input logic [127:0] beat, input logic injected);
+  // A counter that is full loses the token, as the engine's does.
+  task automatic header_delivered(input logic [127:0] beat, input logic injected, input logic legal);
     int direction;
 
     deliver_header = beat;
+    idle_data = beat;
     direction = int'(beat[8:4]);
-    if (!injected && beat[1:0] == READY && direction != 13 && direction <= 26 && beat[3:2] != 2'd0) begin
-      tokens[beat[3:2]][26 - direction]++;
+    if ((!injected || legal) && beat[1:0] == READY && direction != 13 && direction <= 26 && beat[3:2] != 2'd0) begin
+      if (tokens[beat[3:2]][26 - direction] == 3) overflows++;
+      else tokens[beat[3:2]][26 - direction]++;
     end
     if (log_delivery) begin
       $display("halo: cycle %0d: delivered %s%s toward %0d, count %0d%s", cycle, type_name(beat[1:0]),
@@ -564,6 +711,7 @@ module gse_tb_halo_network (
     message_complete.delete(slot);
     message_release.delete(slot);
     message_injected.delete(slot);
+    message_legal.delete(slot);
     message_marked.delete(slot);
     if (capturing && capture_slot > slot) capture_slot--;
   endtask
@@ -573,15 +721,17 @@ module gse_tb_halo_network (
 
     if (rx_fire) begin
       beat = store[message_first[deliver_slot] + deliver_position];
-      if (deliver_position == 0) header_delivered(beat[127:0], message_injected[deliver_slot]);
+      if (deliver_position == 0) begin
+        header_delivered(beat[127:0], message_injected[deliver_slot], message_legal[deliver_slot]);
+      end
       deliver_position++;
       if (beat[128]) begin
-        if (!message_injected[deliver_slot]) begin
+        if (!message_injected[deliver_slot] || message_legal[deliver_slot]) begin
           last_delivered[slot_of_evaluation()][kind_of(deliver_header)] = cycle;
-          delivered++;
-        end else begin
-          injected_delivered++;
+          delivered_kind[slot_of_evaluation()][kind_of(deliver_header)]++;
         end
+        if (!message_injected[deliver_slot]) delivered++;
+        else injected_delivered++;
         if (message_marked[deliver_slot]) marked_delivered++;
         remove_message(deliver_slot);
         delivering = 1'b0;
@@ -598,7 +748,11 @@ module gse_tb_halo_network (
         halo_rx_data = beat[127:0];
         halo_rx_last = beat[128];
       end else begin
+        // The last header delivered stays on the data lines, also through a
+        // core reset, so that a receiver acting on them without valid fails.
         halo_rx_valid = 1'b0;
+        halo_rx_data = idle_data;
+        halo_rx_last = 1'b0;
         if (rx_gap > 0) rx_gap--;
       end
     end
