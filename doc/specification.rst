@@ -409,7 +409,8 @@ Fabric reset
 ``ahb_hresetn`` is the AHB reset. It may be asserted at any time and is released
 synchronously to ``hclk``, so it resets ``gse_ahb`` directly. Its copy in the
 ``clk`` domain is synchronized by two stages and resets only the core side of
-the access handshake. It must stay low for at least 4 ``hclk`` cycles.
+the access handshake. It must stay low for at least 4 ``hclk`` cycles and at
+least 3 ``clk`` cycles, so that its copy reaches the core side.
 
 * The evaluation runs on, and no core register, table or flag changes.
 * An access whose handshake is open is abandoned on both sides. It may or may

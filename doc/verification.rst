@@ -190,9 +190,20 @@ because a minimum fabric reset no longer reaches the core side in time. The
 first read after the release then returns the data or the ERROR of the
 abandoned read.
 
-The bench also compiles under Icarus 13 (``-g2012``) against a stub of the
-top, but the RTL uses ``inside`` expressions that Icarus does not support, so
-the four-state run has not been made.
+The draw on the RTL with these checks still leaves five survivors, which
+need better tests:
+
+* ``u_halo.token_hot`` bit 17 inverted into the token overflow, and
+  ``u_halo.tokens`` bit 35 stuck at 0 in the decrement, and
+  ``!tokens_full`` stuck at 0: the bench overflows the counter of one type
+  and direction only, so other counters are never driven past 3 or reused
+  across evaluations;
+* ``u_ahb.req_q`` after ``else if (!ack_sync)`` stuck at 1, as above;
+* ``u_spread`` carry-save bit 4 of ``x ^ y ^ z`` stuck at 0, which no case
+  has yet been found to reach.
+
+The four-state check (below) does not build yet, because Icarus 13 rejects a
+variable index into a two-dimensional packed array in ``gse_halo_rx.sv``.
 
 Testbench runs
 --------------
