@@ -36,3 +36,10 @@ with ideal clocks and placement parasitics. No run has been routed yet.
      - -56.1
      - -22,294
      - -12.0
+   * - legalization (plain placement, commit 2b2d09c)
+     - global placement, not repaired
+     - 113,319
+     - 28,296
+     - not judged
+     - not judged
+     - not judged
