@@ -133,14 +133,17 @@ A requester presents a request from its own flip-flops in cycle P. The port
 registers it and the op runs through three stages:
 
 * A (P+1). A read, if needed, is issued to the SRAM.
-* B (P+2). The old row is taken from the SRAM output, or forwarded. The new row
-  is formed and registered, and a read returns its row.
-* C (P+3). A writing op writes its new row.
+* B (P+2). The old row is taken from the SRAM output, or forwarded. Each new
+  value is added in two 16-bit halves, the upper half once for each carry in,
+  and registered with its carry and clamp conditions. A read returns its row.
+* C (P+3). The upper half is chosen by the carry and the value is clamped. A
+  writing op writes its new row.
 
 An op in A skips the SRAM read when the op one cycle ahead of it (now in B) or
 two cycles ahead (now in C) writes the same row. In B it then takes that op's
-new row, from the C register or from a copy of the last written row. This is
-the forwarding that lets the spread update a row two cycles in a row.
+new row, from the C stage after its clamp or from a copy of the last written
+row. This is the forwarding that lets the spread update a row two cycles in a
+row.
 
 The SRAM is single-port, so an op that needs a read in A must never meet a
 write in C of another row. The port asserts this (an immediate assertion in
@@ -158,7 +161,7 @@ P is in the requester's flip-flops in P+4. The port drives its row on
 (the lane the READ came on) and zero otherwise. The top ORs the eight ports
 into ``west_rdata[1:0]`` and ``east_rdata[1:0]``.
 
-Saturation of an ADD pulses ``sat_west`` or ``sat_east`` in B.
+Saturation of an ADD pulses ``sat_west`` or ``sat_east`` from a flip-flop in P+4.
 
 Clear
 ~~~~~

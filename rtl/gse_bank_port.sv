@@ -40,8 +40,6 @@ module gse_bank_port
   endfunction
 
   // LANE SELECT
-  // Data is selected by the lane hit alone, and the mask is applied in A, because the hit
-  // arrives late from the lane mux and already drives the whole row.
   logic [5:0] lane_hit;
   logic       lane_any;
   logic [2:0] hit_count;
@@ -52,6 +50,8 @@ module gse_bank_port
   logic [ROW_BITS-1:0] lane_data;
   logic                lane_east;
   logic                lane_index;
+  logic [3:0]          west_take [LANES];
+  logic [3:0]          east_take [LANES];
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
@@ -65,6 +65,12 @@ module gse_bank_port
       hit_count = hit_count + 3'(lane_hit[i]);
     end
 
+    // One-hot AND-OR, so that an idle cycle loads zeros. Data is kept only where the op changes the
+    // row, so the A register already holds the addend.
+    for (int l = 0; l < LANES; l++) begin
+      west_take[l] = west_req[l].mask & {4{lane_hit[l] && west_req[l].op != OP_READ}};
+      east_take[l] = east_upd[l].mask & {4{lane_hit[2 + l] && east_upd[l].op != OP_READ}};
+    end
     lane_op = '0;
     lane_mask = '0;
     lane_addr = '0;
@@ -77,8 +83,8 @@ module gse_bank_port
       lane_addr |= {8{lane_hit[l]}} & west_req[l].addr;
       lane_addr |= {8{lane_hit[2 + l]}} & east_upd[l].addr;
       lane_addr |= {8{lane_hit[4 + l]}} & east_rd[l].addr;
-      lane_data |= {ROW_BITS{lane_hit[l]}} & west_req[l].data;
-      lane_data |= {ROW_BITS{lane_hit[2 + l]}} & east_upd[l].data;
+      lane_data |= value_mask(west_take[l]) & west_req[l].data;
+      lane_data |= value_mask(east_take[l]) & east_upd[l].data;
     end
     lane_east = |lane_hit[5:2];
     lane_index = lane_hit[1] | lane_hit[3] | lane_hit[5];
@@ -140,7 +146,6 @@ module gse_bank_port
   logic                a_hit_c;
   logic                a_sram_read;
   logic [3:0]          a_keep;
-  logic [3:0]          a_change;
 
   always_comb begin
     a_needs_row = a_valid && (a_op != OP_WRITE || a_mask != 4'hf);
@@ -151,7 +156,6 @@ module gse_bank_port
     // A WRITE drops the old value where it is masked and adds its data onto zero, so only an ADD can clamp
     for (int v = 0; v < ROW_VALUES; v++) begin
       a_keep[v] = a_needs_row && !(a_op == OP_WRITE && a_mask[v]);
-      a_change[v] = a_mask[v] && a_op != OP_READ;
     end
   end
 
@@ -177,7 +181,7 @@ module gse_bank_port
     b_write <= a_op == OP_ADD || a_op == OP_WRITE;
     b_read <= a_op == OP_READ;
     b_addr <= a_addr;
-    b_addend <= a_data & value_mask(a_change);
+    b_addend <= a_data;
     b_last <= row_c_sat & value_mask(a_keep & {4{!a_hit_b && a_hit_c}});
     b_take_sram <= a_keep & {4{!a_hit_b && !a_hit_c}};
     b_take_c <= a_keep & {4{a_hit_b}};
@@ -196,8 +200,8 @@ module gse_bank_port
   logic [ROW_VALUES-1:0]                b_carry;
   logic [ROW_VALUES-1:0][HALF-1:0]      b_high;
   logic [ROW_VALUES-1:0][HALF-1:0]      b_high_carry;      // upper half plus one
-  logic [ROW_VALUES-1:0]                b_clamp_max;
-  logic [ROW_VALUES-1:0]                b_clamp_min;
+  logic [ROW_VALUES-1:0][1:0]           b_clamp_max;       // for each carry in
+  logic [ROW_VALUES-1:0][1:0]           b_clamp_min;
 
   always_comb begin
     for (int v = 0; v < ROW_VALUES; v++) begin
@@ -205,8 +209,8 @@ module gse_bank_port
       logic [VALUE_BITS-1:0] addend;
       logic [HALF:0]         low;
       logic [HALF-1:0]       high;
-      logic [HALF-1:0]       high_carry;
-      logic                  sign;
+      logic [HALF:0]         high_carry;
+      logic [1:0]            sign;
 
       old_value = sram_rdata[v*VALUE_BITS +: VALUE_BITS] & {VALUE_BITS{b_take_sram[v]}}
                 | row_c_sat[v*VALUE_BITS +: VALUE_BITS] & {VALUE_BITS{b_take_c[v]}}
@@ -215,15 +219,17 @@ module gse_bank_port
 
       low = {1'b0, old_value[HALF-1:0]} + {1'b0, addend[HALF-1:0]};
       high = old_value[VALUE_BITS-1:HALF] + addend[VALUE_BITS-1:HALF];
-      high_carry = old_value[VALUE_BITS-1:HALF] + addend[VALUE_BITS-1:HALF] + HALF'(1);
+      // The carry in enters as a column of ones below both operands. Written as a plain + 1,
+      // synthesis chains an incrementer behind the other sum.
+      high_carry = {old_value[VALUE_BITS-1:HALF], 1'b1} + {addend[VALUE_BITS-1:HALF], 1'b1};
       b_low[v] = low[HALF-1:0];
       b_carry[v] = low[HALF];
       b_high[v] = high;
-      b_high_carry[v] = high_carry;
+      b_high_carry[v] = high_carry[HALF:1];
 
-      sign = low[HALF] ? high_carry[HALF-1] : high[HALF-1];
-      b_clamp_max[v] = !old_value[VALUE_BITS-1] && !addend[VALUE_BITS-1] && sign;
-      b_clamp_min[v] = old_value[VALUE_BITS-1] && addend[VALUE_BITS-1] && !sign;
+      sign = {high_carry[HALF], high[HALF-1]};
+      b_clamp_max[v] = {2{!old_value[VALUE_BITS-1] && !addend[VALUE_BITS-1]}} & sign;
+      b_clamp_min[v] = {2{old_value[VALUE_BITS-1] && addend[VALUE_BITS-1]}} & ~sign;
     end
   end
 
@@ -236,8 +242,10 @@ module gse_bank_port
   logic [ROW_VALUES-1:0]           c_carry;
   logic [ROW_VALUES-1:0][HALF-1:0] c_high;
   logic [ROW_VALUES-1:0][HALF-1:0] c_high_carry;
-  logic [ROW_VALUES-1:0]           c_clamp_max;
-  logic [ROW_VALUES-1:0]           c_clamp_min;
+  logic [ROW_VALUES-1:0][1:0]      c_clamp_max;
+  logic [ROW_VALUES-1:0][1:0]      c_clamp_min;
+  logic [ROW_VALUES-1:0]           clamp_max;
+  logic [ROW_VALUES-1:0]           clamp_min;
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
@@ -258,8 +266,8 @@ module gse_bank_port
       east_rvalid <= {2{b_valid && b_read && b_east}} & {b_lane, !b_lane};
       c_clear_last <= b_clear_last;
       clear_done <= c_clear_last;
-      sat_west <= c_valid && !c_east && |{c_clamp_max, c_clamp_min};
-      sat_east <= c_valid && c_east && |{c_clamp_max, c_clamp_min};
+      sat_west <= c_valid && !c_east && |{clamp_max, clamp_min};
+      sat_east <= c_valid && c_east && |{clamp_max, clamp_min};
     end
     c_addr <= b_addr;
     c_east <= b_east;
@@ -277,12 +285,18 @@ module gse_bank_port
   always_comb begin
     for (int v = 0; v < ROW_VALUES; v++) begin
       logic [VALUE_BITS-1:0] value;
+      logic [1:0]            max_pair;
+      logic [1:0]            min_pair;
       read_row[v*VALUE_BITS +: VALUE_BITS] = {c_high[v], c_low[v]};
       value = {c_carry[v] ? c_high_carry[v] : c_high[v], c_low[v]};
-      if (c_clamp_max[v]) begin
+      max_pair = c_clamp_max[v];
+      min_pair = c_clamp_min[v];
+      clamp_max[v] = max_pair[c_carry[v]];
+      clamp_min[v] = min_pair[c_carry[v]];
+      if (clamp_max[v]) begin
         value = 32'h7fff_ffff;
       end
-      if (c_clamp_min[v]) begin
+      if (clamp_min[v]) begin
         value = 32'h8000_0000;
       end
       row_c_sat[v*VALUE_BITS +: VALUE_BITS] = value;
