@@ -408,20 +408,22 @@ module gse_halo_rx #(
     for (int r = 0; r < 2; r++) begin
       logic [CANDIDATES-1:0] hot;
       logic                  add;
+      bank_req_t             pick;
       hot = (r == 0) ? first_hot : second_hot;
-      request[r] = '0;
+      pick = '0;
       add = 1'b0;
       for (int c = 0; c < CANDIDATES; c++) begin
         if (hot[c]) begin
-          request[r].bank = request[r].bank | candidate_bank[c];
-          request[r].addr = request[r].addr | candidate_addr[c];
-          request[r].mask = request[r].mask | candidate_mask[c];
-          request[r].data = request[r].data | candidate_row[c];
+          pick.bank = pick.bank | candidate_bank[c];
+          pick.addr = pick.addr | candidate_addr[c];
+          pick.mask = pick.mask | candidate_mask[c];
+          pick.data = pick.data | candidate_row[c];
           add = add | candidate_add[c];
         end
       end
-      request[r].valid = |hot;
-      request[r].op = add ? OP_ADD : OP_WRITE;
+      pick.valid = |hot;
+      pick.op = add ? OP_ADD : OP_WRITE;
+      request[r] = pick;
     end
   end
 
