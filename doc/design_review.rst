@@ -5,7 +5,9 @@ The plan was reviewed before design work by three independent readings, each
 given only the requirements and the plan, and each working concrete cases
 through it. Every finding below gives the failing case, its severity, the fix
 now in the specification, and the test or run that covers it. The findings
-after R16 come from the specification work that followed.
+after R16 come from the specification work that followed. R24 to R27 come
+from a second reading of the plan and were then checked against the RTL,
+which already handled all four.
 
 .. list-table::
    :header-rows: 1
@@ -196,3 +198,53 @@ after R16 come from the specification work that followed.
      - The contract says so, and the gather commits a particle only after
        checking its region flags and force buffer.
      - the ports' slot assertion in every run
+   * - R24
+     - One zero-charge record at the centre of the cube ends its gather some
+       30 cycles after the z pass, long before a FINAL that the network
+       delays. A clear started at the end of the gather and of the engine's
+       own FINALs would let the late FINAL write old filtered values into the
+       cleared shell, where the next spread adds to them, and set an arrival
+       flag for the next gather.
+     - serious
+     - None needed. The clear waits for ``final_done``, which needs all 26
+       FINALs sent and all 26 incoming ones written, because a region counts
+       as arrived only once its last row update is done. The specification
+       now says so.
+     - bench run ``holdready`` (the centre case with a FINAL held 3,000 cycles,
+       phase 9 checked, then small_0 exact); the halo's assertion that no row
+       update or transmit read is open while ``final_done`` is high
+   * - R25
+     - With the halo clock gated in the spread, a READY(SHELL_SUM) from a
+       neighbor that finished its spread first would be lost or stall the
+       link.
+     - serious
+     - None needed. Only the spread, conv, gather and bank ports are gated,
+       and the halo runs on ``clk``. The specification now says that a READY
+       is taken in every phase.
+     - bench run ``halo_errors``, all 26 READY(SHELL_SUM) injected in the
+       spread in place of the engine's own, exact and without a stall
+   * - R26
+     - A fabric reset that cleared the request's address, write flag and
+       write data while the core side could still sample them would perform
+       a write with a mix of old and cleared bits.
+     - serious
+     - None needed. The reset clears only the state and the request. The core
+       side samples within 3 ns of the reset edge (1 ns crossing bound and
+       two ``clk`` edges), and the payload holds for 4 ns and more. The
+       crossings are held by ``set_max_delay 1000`` between ``clk`` and ``hclk``
+       in the functional SDC. The bound is now in the specification. It
+       relies on the AHB rule that a master drives IDLE during the reset,
+       because ``gse_ahb`` does not gate its address phase with the reset.
+     - bench run ``fabric_reset``, 40 fabric resets across a table write and
+       40 across a COEF write, each read back whole; the payload assertion in
+       ``gse_ahb``
+   * - R27
+     - A SHELL_SUM that announces 16 data beats ends with ``last`` on the
+       tenth. A receiver that then dropped up to the next ``last`` would lose
+       a following READY(PLANE), its token, and the x pass.
+     - serious
+     - None needed. The receiver returns to the header state on the beat with
+       ``last`` and marks the region received with PROTO_ERR. The
+       specification now says which beat comes next in each case.
+     - bench run ``halo_errors``, the short SHELL_SUM toward 25 with the
+       READY(PLANE) toward 4 right behind it, then an exact evaluation

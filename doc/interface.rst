@@ -129,6 +129,8 @@ CTRL write while BUSY                       performed. RUN only gates the start 
                                             evaluation
 FLAGS write in the cycle a flag is set      the flag stays set (setting wins)
 an AHB access during a core reset           ERROR, see the specification for the window
+a write whose handshake a fabric reset      performed whole or not at all, never with part of
+abandons                                    its address or data cleared
 two updates of one grid row by the spread   both applied in order. The second adds into the
 in consecutive or alternate cycles          forwarded sum
 halo row updates and the passes or the      the halo waits for a free slot. The pass and the
@@ -137,6 +139,12 @@ halo arrivals from several neighbors at     applied in arrival order. The sum de
 one home point                              order only if it saturates
 a data message before its READY was sent    PROTO_ERR, message dropped
 READY for the next evaluation               counted, used in the next evaluation
+READY(SHELL_SUM) during the engine's own    counted, the SHELL_SUM goes out once the spread
+spread                                      is done
+a FINAL that arrives after the last force   the engine stays in phase 9 until its rows are
+                                            written, and only then clears
+a data beat with ``last`` before the count  PROTO_ERR, the message ends there and counts as
+                                            received, the next beat is a header
 table reads by spread or gather and an AHB  cannot meet, because AHB table access is allowed
 table access                                only in IDLE
 ==========================================  ===================================================

@@ -294,7 +294,10 @@ An engine sends a data message of a type toward ``d`` only after it has received
 ``READY`` for that type from ``d``. Each engine keeps a 2-bit token counter for
 every type and direction that counts up on each ``READY`` and down when the data
 message is sent. A fast neighbor's ``READY`` for the next evaluation is
-therefore kept.
+therefore kept. The halo unit runs on the free-running ``clk`` and takes a
+``READY`` in every phase. A ``READY(SHELL_SUM)`` from a neighbor that has
+finished its spread first is counted while the engine is still spreading, and
+the SHELL_SUM goes out once the spread is done.
 
 =====================  =============  =========================================
 message                toward         sent when
@@ -313,8 +316,15 @@ FINAL                  26 directions  the z pass is done and a token is held
 The x pass starts when both x planes have been sent and both have been
 received, and the y and z passes likewise after the pass before them. The
 clear starts when the gather pass has ended, every FINAL has been sent and
-every FINAL has been received. A neighbor's late ``READY`` therefore delays the
-pass that would overwrite the rows the engine still has to send.
+the row updates of all 26 incoming FINAL messages have been written. A
+neighbor's late ``READY`` therefore delays the pass that would overwrite the
+rows the engine still has to send.
+
+A FINAL counts as sent once its last beat has left, by which time all its rows
+have been read. An incoming FINAL counts once its last row update is done, not
+when its last beat is taken. A FINAL that the network delays past the end of
+the gather holds the engine in phase 9, and neither its values nor its arrival
+flag reach the next evaluation.
 
 Among messages that may go, ``READY`` messages go first, then data messages in
 ascending direction code. Receivers must not depend on this order.
@@ -342,9 +352,15 @@ headers are unexpected:
 * ``last`` on a beat other than the one the count gives (the error is raised at
   that beat).
 
+A data beat that carries ``last`` before the count is reached ends the message,
+and the next beat is taken as a header. A beat that the count makes the last
+one but that lacks ``last`` is dropped, with every beat up to and including the
+next ``last``.
+
 A token counter that would pass 3 also sets PROTO_ERR, and the token is lost.
 A data message whose type, origin and parity were expected, but whose count
-or ``last`` is wrong, is marked as received so that the evaluation completes.
+or ``last`` is wrong, is marked as received with PROTO_ERR set, so that the
+evaluation completes.
 A message with the wrong parity, an unknown origin or no READY behind it is
 not expected, and it changes nothing but the flag. Its region is then incomplete and the forces of
 that evaluation are not defined. The following evaluation is exact, because the
@@ -414,9 +430,21 @@ least 3 ``clk`` cycles, so that its copy reaches the core side.
 
 * The evaluation runs on, and no core register, table or flag changes.
 * An access whose handshake is open is abandoned on both sides. It may or may
-  not have been performed, and no response is given for it.
+  not have been performed, and no response is given for it. It is performed
+  whole or not at all.
 * The first access after ``ahb_hresetn`` rises is accepted in its first address
   phase. Its data phase is extended until the core side has left reset.
+
+The reset clears the state and the request of ``gse_ahb`` but not the address,
+write flag and write data of the request, which change only with the next
+address phase. The core side takes them at most two ``clk`` edges after its
+synchronizer last sees the request high. The request falls at the first
+``hclk`` edge of the reset and reaches the synchronizer within the 1 ns bound
+on the crossing, so the last sample is taken within 1 ns + 2 ``clk`` cycles =
+3 ns of that edge. The address, write flag and write data must therefore hold
+for that edge and the next one, until 4 ns after it. The minimum reset length
+of 4 ``hclk`` cycles covers this, because an AHB master drives only IDLE
+transfers while the reset is low.
 
 Clock domains
 -------------

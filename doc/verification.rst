@@ -101,6 +101,32 @@ These checks are made in every run:
 The last line is ``BENCH PASS``, or ``BENCH FAIL`` with the error count and
 the first error of each module.
 
+Assertions
+~~~~~~~~~~
+
+The RTL carries its own assertions, which Verilator checks in every run. A
+failing one stops the run with an error.
+
+==============  ===========================================================
+module          assertion
+==============  ===========================================================
+gse_ctrl        the record buffer never takes a record while full
+gse_spread      a particle whose record is in time follows the previous one
+                without a gap, and one of the first three starts is free
+gse_conv        a pass starts only while the unit is idle
+gse_gather      a point is read only from a region that has arrived, and a
+                result is never written into a full force buffer
+gse_bank_port   one lane per bank and cycle, no lane during the clear, and no
+                SRAM read in the cycle of a write
+gse_halo        while ``final_done`` is high, and in the cycle before it, no
+                row update is presented, and no transmit read is open
+gse_ahb         the address, write flag and write data hold over every
+                ``hclk`` edge taken in REQUEST and over every edge of a
+                fabric reset after its first. Each edge is judged at the
+                falling edge after it, with check flip-flops that synthesis
+                removes
+==============  ===========================================================
+
 Network model
 ~~~~~~~~~~~~~
 
@@ -115,7 +141,12 @@ It is reset with ``rst_n``, as are the source and the checker.
 For the other runs the network can hold up to two messages, READY or data,
 for a given time, insert junk or legal READY messages between whole messages,
 send a copy of a real message with its parity flipped ahead of it or unchanged
-after it, raise the count in a real header, and cut a real message short.
+after it, raise the count in a real header, and cut a real message short. Two
+held messages can be paired, so that the first waits until the second has
+been captured and the second is then the next message delivered after it.
+The network can also drop the engine's own READY of one type toward every
+direction once, for a run that injects those READY messages early in their
+place.
 
 The network can also record the planes of one evaluation. When a held
 READY(PLANE) is marked for it, the plane that this READY grants is delivered
@@ -131,28 +162,78 @@ Results
 ~~~~~~~
 
 We ran the eleven runs with Verilator 5.046 on the RTL, seed 1, with the
-sign-off bench script. Together they take about 16 s on a shared machine.
+sign-off bench check (``--only lock,design,bench``, verdict PARTIAL with all
+three checks passed). Its figure ``rtl_simulation_s`` is 19.5 s for all runs
+together. The seconds below are the wall times in the run logs, taken while
+other jobs loaded the machine.
 
 ================  ==========  =======  ========================================
 run               clk cycles  seconds  result
 ================  ==========  =======  ========================================
-workload          201,432     3.9      pass, ``FIGURE eval_cycles 47775``
-stalls            57,224      1.2      pass
-holdready         98,836      1.8      pass
-empty             64,704      1.3      pass
-saturation        52,110      1.0      pass
-halo_errors       97,140      1.9      pass
-core_reset        34,946      0.6      pass
-fabric_reset      30,036      0.3      pass
-edges             73,924      1.7      pass
-registers         89,822      1.9      pass
-boundary          28,992      0.6      pass
+workload          201,432     6.7      pass, ``FIGURE eval_cycles 47775``
+stalls            57,224      2.5      pass
+holdready         137,016     3.2      pass
+empty             64,704      2.1      pass
+saturation        52,110      1.4      pass
+halo_errors       136,258     4.4      pass
+core_reset        34,946      1.7      pass
+fabric_reset      34,660      1.4      pass
+edges             73,924      2.4      pass
+registers         89,822      3.0      pass
+boundary          28,992      1.1      pass
 ================  ==========  =======  ========================================
 
 In the workload run the phases measured at the ports take, per evaluation,
 16,271 cycles from the first to the last spread record, 1,092 cycles to the
 last shell sum, 13,230 cycles of planes and passes, 16,917 cycles of gather
 and 265 cycles of clear. EVAL_CYCLES reads 47,776.
+
+In holdready the centre case gives its last force at cycle 113,113, and the
+held FINAL toward 22 is released at cycle 116,948. In halo_errors the 26 early
+READY(SHELL_SUM) messages are all taken by cycle 69,068, when 4 of the 64
+spread records have been accepted. In fabric_reset 26 of the 40 table writes
+and 30 of the 40 COEF writes were performed before their reset, and every
+other one left its target unchanged.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+Each check added for the late FINAL, the early READY, the fabric reset during
+a write and the early ``last`` was run once on a copy of the RTL with a fault
+put in by hand, in a bench built by hand with the sign-off build options. The
+patches are kept in ``tests/cases/faults/`` and listed as ``[[fault]]`` entries
+in ``signoff/gse.toml``, so that every full sign-off run plants each one in a
+copy of the project and expects the bench to fail. The first such run
+(``--only lock,design,bench,faults``) caught all six.
+
+===================================  ============  ==========================================
+fault                                run           first failure
+===================================  ============  ==========================================
+``final_done`` without the arrived   holdready     the halo assertion in the first
+regions                                            evaluation. With assertions off, STATUS
+                                                   not in phase 9 before the held FINAL,
+                                                   four wrong forces and PROTO_ERR in the
+                                                   next evaluation
+halo clock stopped during the        halo_errors   PROTO_ERR missing for the junk messages,
+spread                                             and the watchdog in the evaluation with
+                                                   early READY(SHELL_SUM)
+write data cleared by the fabric     fabric_reset  the ``gse_ahb`` assertion at the first
+reset                                              reset edge, taken in REQUEST. With
+                                                   assertions off, a COEF write read back
+                                                   as zero after a reset 5.1 ns into it
+address, flag and data cleared by    fabric_reset  the ``gse_ahb`` assertion at the first
+the fabric reset                                   reset edge
+write data loaded from the bus       fabric_reset  the ``gse_ahb`` assertion at the second
+from the second reset edge on                      reset edge
+a SHELL_SUM beat with early          halo_errors   watchdog in the evaluation with the short
+``last`` dropped to the next                       SHELL_SUM, the x pass never starts
+``last``
+===================================  ============  ==========================================
+
+The table writes of the fabric_reset sweep cannot show a cleared payload in a
+zero-delay simulation, because the core side's reset ends the access before
+its table cycle. The COEF writes, performed one cycle earlier, can, and the
+last two faults in ``gse_ahb`` are seen only by its assertions.
 
 Mutant survivors
 ~~~~~~~~~~~~~~~~
@@ -226,7 +307,10 @@ holdready         small_0 three times, then small_1. First the READY(PLANE)
                   -z and -x. The gather may start only one pass per gated
                   axis after each release. small_1 holds the READY(FINAL)
                   toward direction 26 for 3,000 cycles, which must delay the
-                  clear
+                  clear. Then the centre case, whose gather ends some 30
+                  cycles after the z pass, with the FINAL toward 22 held
+                  3,000 cycles. STATUS must show phase 9 just before its
+                  release, and small_0 after it must be exact
 empty             small_0, the empty case (one zero force), small_1
 saturation        the saturation case through the reordering network, with
                   all four saturation flags
@@ -238,7 +322,14 @@ halo_errors       small_0 with twelve malformed messages, each of which must
                   PROTO_ERR. Last, small_1 with four READY(FINAL) injected
                   from one direction, which must set PROTO_ERR, while the
                   engine's own READY(FINAL) from there is held past the end of
-                  the evaluation. The FINAL toward it must use the kept tokens
+                  the evaluation. The FINAL toward it must use the kept tokens.
+                  Between the second and third parts, small_0 with the
+                  SHELL_SUM toward 25 (16 data beats) ended by ``last`` on the
+                  tenth and held until the READY(PLANE) toward 4 can follow it
+                  as the next message, which must set PROTO_ERR and complete.
+                  Then small_0 with all 26 READY(SHELL_SUM) injected during the
+                  spread and the engine's own dropped, which must be taken
+                  without a stall during the spread and give exact forces
 core_reset        core resets while idle, in the spread and inside a halo
                   message, AHB accesses inside the reset (ERROR) and after it,
                   tables kept and registers cleared, then an exact evaluation
@@ -248,7 +339,10 @@ fabric_reset      three fabric resets during an evaluation, each with an access
                   each. Then a sweep of 60 minimum fabric resets whose fall
                   steps by 0.5 ns across one read and the return of its
                   acknowledge, each followed at once by a read of ID. The
-                  evaluation stays exact
+                  evaluation stays exact. Last, with RUN clear, 40 fabric
+                  resets stepped by 0.5 ns across the high-word write of a
+                  table entry and 40 across a COEF write, each with a new
+                  value. The target must read back as before or as written
 edges             the single case, then stencils at every cube edge and corner
 registers         register map after reset, ERROR responses, the held low
                   word of a table entry, accesses while BUSY, FLAGS write one

@@ -159,6 +159,8 @@ def build_cases():
         "integer positions 0, 1, 14 and 15 on every axis")
     add("single", random_records(random.Random(400), 1), "one particle")
     add("empty", [model.make_record(0, 0, 0, 0)], "one record of zero charge")
+    add("centre", [model.make_record(0, 0x8000, 0x8000, 0x8000)],
+        "one record of zero charge at the centre of the home cube")
     add("boundary", boundary_records(random.Random(500)),
         "particle pairs that defeat the first start")
     add("saturation", saturation_records(), "every unit saturates, addends of one sign",

@@ -147,6 +147,24 @@ module gse_ahb (
     end
   end
 
+  // CHECKS
+  // The core side takes the payload up to 3 ns after the request falls, so the payload must
+  // hold over every edge taken in REQUEST and over the edges of a fabric reset after its first.
+  // An edge is judged at the falling edge after it, and the state is tested with the reset, so
+  // that the first edge after power-up, taken from random flip-flops, is not misjudged. The
+  // check flip-flops drive nothing and are removed in synthesis.
+  logic [44:0] payload_before;    // payload ahead of the last rising edge
+  logic        payload_kept;      // that edge had to keep it
+
+  always_ff @(posedge hclk) begin
+    payload_before <= {addr_q, write_q, wdata_q};
+    payload_kept <= state_q == BUS_REQUEST || (reset && fabric_reset_q && state_q == BUS_IDLE);
+  end
+
+  always @(negedge hclk) begin
+    assert (!payload_kept || {addr_q, write_q, wdata_q} === payload_before);
+  end
+
   // OUTPUTS
   assign ahb_hrdata = hrdata_q;
   assign ahb_hreadyout = hreadyout_q;

@@ -409,4 +409,14 @@ module gse_halo #(
     end
   end
 
+  // CHECKS
+  // final_done starts the clear, so no row update may be presented while it is high or in the
+  // cycle before (own_write), and no transmit read may be open.
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!final_done || !(east_upd[0].valid || east_upd[1].valid || (|own_write)
+                               || east_rd[0].valid || east_rd[1].valid));
+    end
+  end
+
 endmodule

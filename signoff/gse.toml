@@ -107,3 +107,29 @@ reason = "request and acknowledge levels of the AHB handshake, each through a gs
 scheme = "qualified"
 from = ["u_ahb.write_q", "u_ahb.addr_q", "u_ahb.wdata_q", "u_ctrl.ack_error_q", "u_ctrl.ack_rdata_q"]
 reason = "request and response words, held while the handshake level is high and taken only after it has passed its gse_sync"
+
+# FAULTS
+# Each patch puts back a fault that the design handles, and the bench must catch it.
+[[fault]]
+patch = "tests/cases/faults/clear_early.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/halo_gated.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/ahb_payload_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/ahb_wdata_follow.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/ahb_wdata_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/rx_drop_after_last.patch"
+fails = "bench"

@@ -750,6 +750,39 @@ module gse_tb;
     end
   endtask
 
+  // The record at the centre reads no shell point, so its gather ends a few
+  // cycles after the z pass, while the FINAL toward +x is held far past it.
+  // The engine must wait in phase 9 until that FINAL has been written, and
+  // the evaluation after it must be exact.
+  task automatic late_final();
+    logic [31:0] value;
+    longint      last_force;
+
+    load_case("centre");
+    snapshot_messages();
+    u_network.hold(0, FINAL, 2'd0, 22, 3000, 1'b0);
+    queue_evaluation(record_count, 1'b1);
+    while (u_network.hold_armed[0] || cycle + 100 < u_network.hold_until[0]) @(negedge clk);
+    last_force = u_sink.last_force[(u_sink.passes - 1) % 16];
+    if (u_sink.pending_count != 0 || last_force + 2000 > u_network.hold_until[0]) begin
+      report($sformatf("the centre case's last force at %0d is not well before the held FINAL at %0d", last_force,
+                       u_network.hold_until[0]));
+    end
+    ahb_read(STATUS_ADDR, value);
+    if (value[7:4] != 4'd9 || !value[0]) begin
+      report($sformatf("STATUS %h before the held FINAL arrived, expected BUSY and phase 9", value));
+    end
+    wait_evaluation();
+    if (cycle < u_network.hold_until[0] + 129 + 256) begin
+      report("the evaluation completed before the held FINAL could be written and the grid cleared");
+    end
+    $display("gse_tb: centre case, last force at cycle %0d, held FINAL released at cycle %0d", last_force,
+             u_network.hold_until[0]);
+    check_flags(expected_flags, 6'h3f);
+    check_messages(1);
+    check_status_idle();
+  endtask
+
   task automatic run_holdready();
     cycle_limit = 300000;
     power_up();
@@ -783,6 +816,9 @@ module gse_tb;
     evaluate_case("small_1");
     if (u_network.hold_armed[0]) report("no READY(FINAL) toward 26 was seen");
     else if (cycle < u_network.hold_until[0] + 256) report("the evaluation completed before the held FINAL could go out");
+
+    late_final();
+    evaluate_case("small_0");
   endtask
 
   // EMPTY
@@ -844,6 +880,73 @@ module gse_tb;
     check_protocol_error(what);
   endtask
 
+  // The SHELL_SUM toward 25 announces 16 data beats, and the network ends it
+  // with last on the tenth. It is held until the engine's READY(PLANE) toward
+  // -x is captured, and that READY follows it at once. The receiver must take
+  // the READY as a header, or the x pass never starts. Forces not defined.
+  task automatic short_shell_sum();
+    int marked;
+
+    snapshot_messages();
+    marked = u_network.marked_delivered;
+    u_network.cut_armed = 1'b1;
+    u_network.cut_type = SHELL_SUM;
+    u_network.cut_after = 10;
+    u_network.cut_direction = 25;
+    u_network.hold(0, SHELL_SUM, 2'd0, 25, 0, 1'b0);
+    u_network.hold(1, READY, PLANE, 4, 20, 1'b0);
+    u_network.hold_pair(0, 1);
+    queue_evaluation(record_count, 1'b0);
+    while (u_network.marked_delivered == marked) @(negedge clk);
+    check_protocol_error("a SHELL_SUM of 16 data beats with last on the tenth");
+    wait_evaluation();
+    if (u_network.behind_gap != 0) begin
+      report($sformatf("%0d messages came between the short SHELL_SUM and the READY(PLANE) behind it",
+                       u_network.behind_gap));
+    end else begin
+      $display("gse_tb: the READY(PLANE) toward 4 was the next message after the short SHELL_SUM");
+    end
+    u_network.cut_direction = -1;
+    check_flags(6'h00, PROTO_ERR | COUNT_ERR);
+    check_messages(1);
+  endtask
+
+  // Every READY(SHELL_SUM) arrives early, during the engine's own spread, as
+  // from neighbors that have finished theirs, and the engine's own are dropped
+  // so that each direction still holds one token. The link must take them at
+  // once, and the results must be exact.
+  task automatic early_shell_grants();
+    int stalls;
+
+    load_case("small_0");
+    if (!same_setup()) begin
+      program_tables();
+      program_coefficients();
+    end
+    snapshot_messages();
+    u_network.drop_ready(SHELL_SUM);
+    queue_evaluation(record_count, 1'b1);
+    while (!u_source.in_spread) @(negedge clk);
+    stalls = u_network.rx_stall_total;
+    for (int toward = 0; toward < 27; toward++) begin
+      if (toward != 13) grant(SHELL_SUM, toward);
+    end
+    while (u_network.injected_delivered < injections) @(negedge clk);
+    if (!u_source.in_spread) report("the early READY(SHELL_SUM) messages were not all taken during the spread");
+    $display("gse_tb: 26 early READY(SHELL_SUM) taken by cycle %0d, %0d of %0d spread records accepted", cycle,
+             u_source.pass_records, record_count);
+    if (u_network.rx_stall_total != stalls) begin
+      report($sformatf("halo_rx_ready was low for %0d cycles against the early READY(SHELL_SUM) messages",
+                       u_network.rx_stall_total - stalls));
+    end
+    wait_evaluation();
+    if (u_network.dropped != 26) begin
+      report($sformatf("%0d of the engine's 26 READY(SHELL_SUM) were dropped", u_network.dropped));
+    end
+    check_flags(expected_flags, 6'h3f);
+    check_messages(1);
+  endtask
+
   task automatic run_halo_errors();
     cycle_limit = 300000;
     power_up();
@@ -902,6 +1005,9 @@ module gse_tb;
     wait_evaluation();
     check_flags(6'h00, PROTO_ERR | COUNT_ERR);
     check_messages(1);
+
+    short_shell_sum();
+    early_shell_grants();
 
     // Early grants. Each of these directions then holds one token more than
     // the engine uses, and it must still send exactly once, in its phase.
@@ -1161,6 +1267,73 @@ module gse_tb;
     $display("gse_tb: fabric reset swept over %0d positions, %0d accesses abandoned", steps, abandoned);
   endtask
 
+  // The fall of the reset steps by 0.5 ns from the address phase of a write to
+  // past its end, with a new value each time, first for the high word of a
+  // table entry and then for a coefficient. A table entry is written one
+  // cycle later than a register, so the two meet the core side's reset at
+  // different points. The target must read back whole, with the value before
+  // the write or the written one, and with the written one if the write
+  // completed. RUN is cleared first, so that no guarded write waits a cycle
+  // for part_ready to fall.
+  task automatic fabric_reset_write_sweep(input int entry, input int index, input real span_ns);
+    logic [11:0] address;
+    logic [63:0] previous;
+    logic [63:0] written;
+    logic [63:0] readback;
+    logic [31:0] rdata;
+    logic        error;
+    logic        aborted;
+    logic        table_write;
+    int          steps;
+    int          performed;
+
+    ahb_write(CTRL_ADDR, 32'h0);
+    steps = int'(span_ns / 0.5);
+    for (int target = 0; target < 2; target++) begin
+      table_write = target == 0;
+      address = table_write ? VALUE_TABLE_ADDR + 12'(8 * entry) : COEF_ADDR + 12'(4 * index);
+      previous = '0;
+      ahb_read(address, previous[31:0]);
+      if (table_write) ahb_read(address + 12'd4, previous[63:32]);
+      performed = 0;
+      for (int step = 0; step < steps; step++) begin
+        written = {32'h9e37_79b9 * 32'(step + 1), 32'h85eb_ca6b * 32'(step + 1)} ^ ~previous;
+        if (!table_write) written = {48'd0, written[15:0]};
+        if (table_write) ahb_write(address, written[31:0]);
+        fork
+          if (table_write) begin
+            u_master.transfer(1'b1, address + 12'd4, 3'd2, written[63:32], rdata, error, aborted, 1'b0);
+          end else begin
+            u_master.transfer(1'b1, address, 3'd2, written[31:0], rdata, error, aborted, 1'b0);
+          end
+          begin
+            wait (ahb_htrans == 2'b10);
+            #(0.1 + 0.5 * step);
+            u_master.assert_reset();
+          end
+        join
+        repeat (4) @(posedge hclk);
+        u_master.release_reset();
+        readback = '0;
+        ahb_read(address, readback[31:0]);
+        if (table_write) ahb_read(address + 12'd4, readback[63:32]);
+        else readback[31:16] = 16'd0;
+        if (readback == written) begin
+          performed++;
+        end else if (!aborted) begin
+          report($sformatf("%h reads %h after a write of %h that completed before the fabric reset", address,
+                           readback, written));
+        end else if (readback != previous) begin
+          report($sformatf("%h reads %h after a fabric reset %0.1f ns into the write of %h, was %h", address,
+                           readback, 0.1 + 0.5 * step, written, previous));
+        end
+        previous = readback;
+      end
+      $display("gse_tb: fabric reset swept over %0d positions of a write to %h, %0d writes performed", steps,
+               address, performed);
+    end
+  endtask
+
   task automatic run_fabric_reset();
     cycle_limit = 300000;
     power_up();
@@ -1174,7 +1347,7 @@ module gse_tb;
 
     // in the spread, a write open
     while (u_source.accepted < 3) @(negedge clk);
-    fabric_reset_in_access(1'b1, CTRL_ADDR, 32'h1, 3.0, 5, 1'b1, CTRL_ADDR, 32'h0, 32'h0);
+    fabric_reset_in_access(1'b1, CTRL_ADDR, 32'h1, 3.1, 5, 1'b1, CTRL_ADDR, 32'h0, 32'h0);
     ahb_expect(CTRL_ADDR, 32'h0, 32'h1);
     ahb_write(CTRL_ADDR, 32'h1);
     ahb_expect(CTRL_ADDR, 32'h1, 32'h1);
@@ -1188,7 +1361,7 @@ module gse_tb;
     // in the gather
     while (u_source.gather_passes == 0) @(negedge clk);
     repeat (100) @(negedge clk);
-    fabric_reset_in_access(1'b0, FLAGS_ADDR, 32'h0, 5.0, 6, 1'b0, CTRL_ADDR, 32'h0, 32'h1);
+    fabric_reset_in_access(1'b0, FLAGS_ADDR, 32'h0, 5.1, 6, 1'b0, CTRL_ADDR, 32'h0, 32'h1);
 
     wait_evaluation();
     check_flags(expected_flags, 6'h3f);
@@ -1196,6 +1369,7 @@ module gse_tb;
     for (int index = 0; index < 9; index++) ahb_expect(COEF_ADDR + 12'(4 * index), {16'd0, coef[index]}, 32'hffff);
     check_table_entry(0);
     check_status_idle();
+    fabric_reset_write_sweep(77, 8, 20.0);
   endtask
 
   // EDGES

@@ -42,6 +42,8 @@ module gse_tb_halo_network (
   logic         message_injected [$];
   logic         message_legal [$];      // injected, but a message the engine must take
   logic         message_marked [$];     // real, but miscounted or cut off
+  int           message_hold [$];       // hold index of a held message, -1 for none
+  int           message_pair [$];       // 1 ahead of a pair, 2 behind it, else 0
   logic [128:0] injection [$];           // waiting for a gap between captured messages
   logic         injection_legal [$];     // by header, in the order of injection
 
@@ -61,6 +63,7 @@ module gse_tb_halo_network (
   logic         capture_parity_copy;
   logic         capture_duplicate;
   logic         capture_swallow;         // compared with the copy delivered in its place, then dropped
+  logic         capture_drop;            // READY replaced by an injected one, dropped
 
   // DELIVERY
   logic         rx_fire;
@@ -72,6 +75,7 @@ module gse_tb_halo_network (
   int           rx_gap;
   int           tx_gap;
   int           rx_stall_cycles;
+  int           rx_stall_total;          // cycles with a beat offered and not taken
   logic [31:0]  random_state;
 
   // TEST CONTROLS
@@ -84,16 +88,20 @@ module gse_tb_halo_network (
   int           hold_cycles [HOLDS];
   logic         hold_substitute [HOLDS];
   longint       hold_until [HOLDS];
+  int           hold_behind [HOLDS];     // delivered right after the message of this hold, -1 for none
   logic         record_planes;
   logic         count_armed;
   logic [1:0]   count_type;
   logic         cut_armed;
   logic [1:0]   cut_type;
   int           cut_after;
+  int           cut_direction;           // -1 for any
   logic         parity_copy_armed;
   logic [1:0]   parity_copy_type;
   logic         duplicate_armed;
   logic [1:0]   duplicate_type;
+  logic [1:0]   drop_sub;
+  logic         drop_armed [27];        // by the header's direction
 
   // RESULTS
   int           errors;
@@ -108,6 +116,9 @@ module gse_tb_halo_network (
   int           plane_copy_beats [27];
   logic         swallow_armed [27];
   int           swallowed;
+  int           dropped;
+  int           behind_gap;              // messages delivered between a pair, -1 before the pair
+  int           since_leader;
   int           delivered;
   int           captured;
   int           injected_delivered;
@@ -231,6 +242,8 @@ module gse_tb_halo_network (
     message_injected.delete();
     message_legal.delete();
     message_marked.delete();
+    message_hold.delete();
+    message_pair.delete();
     injection.delete();
     injection_legal.delete();
     tx_fire = 1'b0;
@@ -248,6 +261,7 @@ module gse_tb_halo_network (
     capture_parity_copy = 1'b0;
     capture_duplicate = 1'b0;
     capture_swallow = 1'b0;
+    capture_drop = 1'b0;
     rx_fire = 1'b0;
     delivering = 1'b0;
     deliver_slot = 0;
@@ -256,6 +270,7 @@ module gse_tb_halo_network (
     rx_gap = 0;
     tx_gap = 0;
     rx_stall_cycles = 0;
+    rx_stall_total = 0;
     halo_tx_ready = 1'b0;
     halo_rx_valid = 1'b0;
     halo_rx_data = idle_data;
@@ -272,6 +287,9 @@ module gse_tb_halo_network (
     for (int direction = 0; direction < 27; direction++) swallow_armed[direction] = 1'b0;
     overflows = 0;
     swallowed = 0;
+    dropped = 0;
+    behind_gap = -1;
+    since_leader = -1;
     delivered = 0;
     captured = 0;
     injected_delivered = 0;
@@ -296,6 +314,7 @@ module gse_tb_halo_network (
       hold_cycles[index] = 0;
       hold_substitute[index] = 1'b0;
       hold_until[index] = 0;
+      hold_behind[index] = -1;
     end
     record_planes = 1'b0;
     count_armed = 1'b0;
@@ -303,10 +322,13 @@ module gse_tb_halo_network (
     cut_armed = 1'b0;
     cut_type = FINAL;
     cut_after = 0;
+    cut_direction = -1;
     parity_copy_armed = 1'b0;
     parity_copy_type = SHELL_SUM;
     duplicate_armed = 1'b0;
     duplicate_type = FINAL;
+    drop_sub = SHELL_SUM;
+    for (int direction = 0; direction < 27; direction++) drop_armed[direction] = 1'b0;
   endtask
 
   initial begin
@@ -333,6 +355,21 @@ module gse_tb_halo_network (
     hold_cycles[index] = cycles;
     hold_substitute[index] = substitute;
     hold_until[index] = NEVER;
+    hold_behind[index] = -1;
+  endtask
+
+  // The message of hold index waits until the message of hold follower has been
+  // captured, and the two are then released together, so that the follower is
+  // the next message delivered after it.
+  task automatic hold_pair(input int index, input int follower);
+    hold_behind[follower] = index;
+  endtask
+
+  // Drop the engine's own READY of the given type toward every direction once,
+  // for a run that injects early READY messages in their place.
+  task automatic drop_ready(input logic [1:0] sub);
+    drop_sub = sub;
+    for (int direction = 0; direction < 27; direction++) drop_armed[direction] = direction != 13;
   endtask
 
   // INJECTION
@@ -369,6 +406,8 @@ module gse_tb_halo_network (
     message_injected.push_back(injected);
     message_legal.push_back(1'b0);
     message_marked.push_back(1'b0);
+    message_hold.push_back(-1);
+    message_pair.push_back(0);
   endtask
 
   task automatic commit_injection();
@@ -527,6 +566,7 @@ module gse_tb_halo_network (
     capture_parity_copy = 1'b0;
     capture_duplicate = 1'b0;
     capture_swallow = 1'b0;
+    capture_drop = 1'b0;
     release_cycle = reorder ? NEVER : cycle;
     captured++;
     slot = slot_of_evaluation();
@@ -535,6 +575,12 @@ module gse_tb_halo_network (
     if (kind == PLANE && swallow_armed[beat[8:4]]) begin
       swallow_armed[beat[8:4]] = 1'b0;
       capture_swallow = 1'b1;
+      capturing = 1'b1;
+      return;
+    end
+    if (kind == READY && beat[3:2] == drop_sub && drop_armed[beat[8:4]]) begin
+      drop_armed[beat[8:4]] = 1'b0;
+      capture_drop = 1'b1;
       capturing = 1'b1;
       return;
     end
@@ -559,7 +605,8 @@ module gse_tb_halo_network (
         $display("halo: cycle %0d: %s toward %0d goes out with count %0d for %0d data beats", cycle,
                  type_name(kind), beat[8:4], stored[21:10], beat[21:10]);
       end
-      if (cut_armed && kind == cut_type && int'(beat[21:10]) > cut_after) begin
+      if (cut_armed && kind == cut_type && int'(beat[21:10]) > cut_after &&
+          (cut_direction < 0 || cut_direction == int'(beat[8:4]))) begin
         cut_armed = 1'b0;
         capture_cut = cut_after;
         marked = 1'b1;
@@ -579,18 +626,47 @@ module gse_tb_halo_network (
     add_message(1'b0, release_cycle);
     capture_slot = message_first.size() - 1;
     message_marked[capture_slot] = marked;
+    if (capture_held) begin
+      message_hold[capture_slot] = capture_hold;
+      message_pair[capture_slot] = leads(capture_hold) ? 1 : hold_behind[capture_hold] >= 0 ? 2 : 0;
+    end
     store.push_back({last, stored});
     message_beats[capture_slot]++;
     capturing = 1'b1;
+  endtask
+
+  function automatic logic leads(input int index);
+    for (int other = 0; other < HOLDS; other++) begin
+      if (hold_behind[other] == index && hold_armed[other]) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic release_leader(input int index, input longint release_cycle);
+    for (int slot = 0; slot < message_first.size(); slot++) begin
+      if (message_hold[slot] == index && message_pair[slot] == 1) begin
+        message_release[slot] = release_cycle;
+        hold_until[index] = release_cycle;
+        return;
+      end
+    end
+    report($sformatf("the message of hold %0d is gone before the one behind it was captured", index));
   endtask
 
   task automatic finish_message();
     logic [127:0] copy_header;
 
     message_complete[capture_slot] = 1'b1;
-    if (capture_held) begin
+    if (capture_held && leads(capture_hold)) begin
+      $display("halo: cycle %0d: %s toward %0d held until the message behind it is captured", cycle,
+               type_name(capture_header[1:0]), capture_header[8:4]);
+    end else if (capture_held) begin
       hold_until[capture_hold] = cycle + hold_cycles[capture_hold];
       message_release[capture_slot] = hold_until[capture_hold];
+      if (hold_behind[capture_hold] >= 0) begin
+        release_leader(hold_behind[capture_hold], hold_until[capture_hold]);
+        hold_behind[capture_hold] = -1;
+      end
       $display("halo: cycle %0d: %s toward %0d held until cycle %0d", cycle, type_name(capture_header[1:0]),
                capture_header[8:4], hold_until[capture_hold]);
     end else if (capture_parity_copy) begin
@@ -615,6 +691,8 @@ module gse_tb_halo_network (
 
     if (!capturing) begin
       start_message(beat, last);
+    end else if (capture_drop) begin
+      report("a dropped READY has data beats");
     end else if (capture_swallow) begin
       capture_data_beats++;
       if (capture_data_beats > plane_copy_beats[capture_header[8:4]] ||
@@ -644,6 +722,7 @@ module gse_tb_halo_network (
                          capture_header[8:4], capture_header[21:10], capture_data_beats));
       end
       if (capture_swallow) swallowed++;
+      else if (capture_drop) dropped++;
       else if (!capture_discard) finish_message();
       capturing = 1'b0;
     end
@@ -713,6 +792,8 @@ module gse_tb_halo_network (
     message_injected.delete(slot);
     message_legal.delete(slot);
     message_marked.delete(slot);
+    message_hold.delete(slot);
+    message_pair.delete(slot);
     if (capturing && capture_slot > slot) capture_slot--;
   endtask
 
@@ -723,6 +804,11 @@ module gse_tb_halo_network (
       beat = store[message_first[deliver_slot] + deliver_position];
       if (deliver_position == 0) begin
         header_delivered(beat[127:0], message_injected[deliver_slot], message_legal[deliver_slot]);
+        if (message_pair[deliver_slot] == 2) begin
+          behind_gap = since_leader;
+        end else if (since_leader >= 0) begin
+          since_leader++;
+        end
       end
       deliver_position++;
       if (beat[128]) begin
@@ -733,6 +819,7 @@ module gse_tb_halo_network (
         if (!message_injected[deliver_slot]) delivered++;
         else injected_delivered++;
         if (message_marked[deliver_slot]) marked_delivered++;
+        if (message_pair[deliver_slot] == 1) since_leader = 0;
         remove_message(deliver_slot);
         delivering = 1'b0;
       end
@@ -761,6 +848,7 @@ module gse_tb_halo_network (
     rx_fire = halo_rx_valid && halo_rx_ready === 1'b1;
     if (halo_rx_valid && !rx_fire) begin
       rx_stall_cycles++;
+      rx_stall_total++;
       if (rx_stall_cycles == RX_STALL_LIMIT) report($sformatf("halo_rx_ready held low for %0d cycles", RX_STALL_LIMIT));
     end else begin
       rx_stall_cycles = 0;
