@@ -126,6 +126,10 @@ lanes              driven by        ops
 ``east_rd[1:0]``   halo             READ (transmit)
 =================  ===============  ==========================================
 
+The west mux is steered by ``west_conv`` (XWAIT to ZPASS) and ``west_gather``
+(GATHER and DRAIN), flip-flops in ``gse_ctrl`` loaded from the next phase, so
+they change in the same cycle as the phase.
+
 Port pipeline
 ~~~~~~~~~~~~~
 
@@ -300,7 +304,7 @@ east_rvalid[1:0], clear_start, clear_done, sat_west, sat_east``.
 
 ``gse_ctrl``: ``clk, rst, rst_fabric, part_valid, part_data[63:0], part_last,
 part_ready, rec_valid, rec_data[63:0], rec_last, spread_rec_ready,
-gather_rec_ready, phase[3:0], pass_start, pass_axis[1:0], gather_start,
+gather_rec_ready, west_conv, west_gather, pass_start, pass_axis[1:0], gather_start,
 clear_start, eval_end, parity, coef[8:0][15:0], spread_clk_en,
 port_clk_en, conv_clk_en, gather_clk_en, spread_done, pass_done,
 gather_done, clear_done[7:0], shell_done, planes_ready[2:0], final_done,

@@ -57,7 +57,8 @@ module gse
   logic test_en;
 
   // SEQUENCE
-  logic [3:0]       phase;
+  logic             west_conv;
+  logic             west_gather;
   logic             pass_start;
   logic [1:0]       pass_axis;
   logic             gather_start;
@@ -171,7 +172,8 @@ module gse
     .rec_last(rec_last),
     .spread_rec_ready(spread_rec_ready),
     .gather_rec_ready(gather_rec_ready),
-    .phase(phase),
+    .west_conv(west_conv),
+    .west_gather(west_gather),
     .pass_start(pass_start),
     .pass_axis(pass_axis),
     .gather_start(gather_start),
@@ -356,12 +358,16 @@ module gse
   );
 
   // WEST LANES
+  // The selects come from flip-flops of their own, because decoding the phase here
+  // came ahead of the mux on the longest path into the ports.
   always_comb begin
-    case (phase)
-      PH_XWAIT, PH_XPASS, PH_YWAIT, PH_YPASS, PH_ZWAIT, PH_ZPASS: west_req = conv_west_req;
-      PH_GATHER, PH_DRAIN: west_req = gather_west_req;
-      default: west_req = spread_west_req;
-    endcase
+    if (west_conv) begin
+      west_req = conv_west_req;
+    end else if (west_gather) begin
+      west_req = gather_west_req;
+    end else begin
+      west_req = spread_west_req;
+    end
   end
 
   assign west_busy = conv_west_busy | gather_west_busy;

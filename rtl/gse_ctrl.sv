@@ -20,7 +20,8 @@ module gse_ctrl
   input  logic             gather_rec_ready,
 
   // SEQUENCE
-  output logic [3:0]       phase,
+  output logic             west_conv,       // west lanes carry the conv's requests
+  output logic             west_gather,     // west lanes carry the gather's requests
   output logic             pass_start,
   output logic [1:0]       pass_axis,
   output logic             gather_start,
@@ -93,6 +94,8 @@ module gse_ctrl
   logic              in_idle_q;         // phase_q == PH_IDLE, and so on
   logic              in_spread_q;
   logic              in_gather_q;
+  logic              west_conv_q;
+  logic              west_gather_q;
 
   // CLOCK ENABLES
   logic [3:0]        unit_active;       // gather, conv, port, spread
@@ -219,11 +222,15 @@ module gse_ctrl
       in_idle_q <= 1'b0;
       in_spread_q <= 1'b0;
       in_gather_q <= 1'b0;
+      west_conv_q <= 1'b0;
+      west_gather_q <= 1'b0;
     end else begin
       phase_q <= phase_next;
       in_idle_q <= phase_next == PH_IDLE;
       in_spread_q <= phase_next == PH_SPREAD;
       in_gather_q <= phase_next == PH_GATHER;
+      west_conv_q <= phase_next >= PH_XWAIT && phase_next <= PH_ZPASS;
+      west_gather_q <= phase_next == PH_GATHER || phase_next == PH_DRAIN;
       phase_entered_q <= phase_next != phase_q;
       clear_seen_q <= (phase_q == PH_CLEAR || phase_q == PH_RCLEAR) ? clear_seen_q | clear_done : '0;
       pass_start_q <= (phase_q == PH_XWAIT || phase_q == PH_YWAIT || phase_q == PH_ZWAIT) && phase_next != phase_q;
@@ -520,7 +527,8 @@ module gse_ctrl
   assign rec_valid = slot_valid_q[0];
   assign rec_data = slot_record_q[0][63:0];
   assign rec_last = slot_record_q[0][64];
-  assign phase = phase_q;
+  assign west_conv = west_conv_q;
+  assign west_gather = west_gather_q;
   assign pass_start = pass_start_q;
   assign gather_start = gather_start_q;
   assign clear_start = clear_start_q;
