@@ -1,19 +1,22 @@
 source flow/load.tcl
+source flow/scan.tcl
 source flow/report.tcl
 load_stage 3_place
 load_constraints
 set_dont_use $repair_dont_use
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
+# SCAN ENABLE TREE
+# Tiles of 8 um hold about 30 scan flops each, and a branch drives a block of 4 x 4 tiles.
+buffer_scan_enable 8.0 4 BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design
 detailed_placement -max_displacement $legalize_reach_um
 
-# SETUP REPAIR
-estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
-detailed_placement -max_displacement $legalize_reach_um
+# Setup is not repaired in this flow yet. repair_timing spent over 20 minutes on the
+# first of 236 endpoints here, and the worst paths (-1,065 ps) need RTL changes first.
 check_placement -verbose
 
 # SUPPLY CONNECTIONS

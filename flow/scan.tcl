@@ -89,12 +89,16 @@ proc walk_columns {flops direction strip} {
 }
 
 # The RTL ties scan_out low. The port is moved onto the chain's last net, and a tie
-# cell left without loads is removed.
+# cell left without loads is removed. Synthesis shares one tie net, which may carry
+# the port's name, so it is renamed: a netlist joins a net and a port of one name.
 proc connect_scan_out {block chain net} {
   set port [$block findBTerm "scan_out\[$chain\]"]
   if {$port eq "NULL"} { error "scan_out\[$chain\] is missing" }
   set old [$port getNet]
   $port disconnect
+  if {$old ne "NULL" && [$old getName] eq [$port getName]} {
+    $old rename "scan_out_tie_$chain"
+  }
   $port connect $net
   if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
     set loads 0
@@ -104,4 +108,83 @@ proc connect_scan_out {block chain net} {
       odb::dbNet_destroy $old
     }
   }
+}
+
+# SCAN ENABLE TREE
+# repair_design rebuilds the 17,000-load scan enable net one buffer at a time and
+# updates its parasitics after each, which took over 45 minutes without finishing.
+# The net is given a two-level tree by location instead: a leaf buffer for the scan
+# flops of each tile, and a branch buffer for each block of tiles, which repair then
+# only sizes.
+proc buffer_scan_enable {tile_um tiles_per_branch leaf_cell branch_cell} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set tile [expr {round($tile_um * $micron)}]
+  set trunk ""
+  set loads {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm SE]
+    set net [$pin getNet]
+    if {$trunk eq ""} { set trunk $net } elseif {$net ne $trunk} { error "scan flop [$inst getName] has its own scan enable net" }
+    lappend loads $pin
+  }
+  if {$trunk eq ""} { error "no scan flops found" }
+
+  # Leaves, one a tile
+  set tiles {}
+  foreach pin $loads {
+    lassign [[$pin getInst] getLocation] x y
+    dict lappend tiles "[expr {$x / $tile}] [expr {$y / $tile}]" $pin
+  }
+  set leaves {}
+  set count 0
+  dict for {key pins} $tiles {
+    set name "scan_en_leaf_$count"
+    set buffer [odb::dbInst_create $block [$db findMaster $leaf_cell] $name]
+    set net [odb::dbNet_create $block $name]
+    [$buffer findITerm Y] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+      lassign [[$pin getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      $pin disconnect
+      $pin connect $net
+    }
+    $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+    $buffer setPlacementStatus PLACED
+    lappend leaves [list $key $buffer]
+    incr count
+  }
+
+  # Branches, one a block of tiles, fed from the original net
+  set branches {}
+  foreach leaf $leaves {
+    lassign $leaf key buffer
+    lassign $key tx ty
+    dict lappend branches "[expr {$tx / $tiles_per_branch}] [expr {$ty / $tiles_per_branch}]" $buffer
+  }
+  set branch_count 0
+  dict for {key buffers} $branches {
+    set name "scan_en_branch_$branch_count"
+    set branch [odb::dbInst_create $block [$db findMaster $branch_cell] $name]
+    set net [odb::dbNet_create $block $name]
+    [$branch findITerm Y] connect $net
+    [$branch findITerm A] connect $trunk
+    set sum_x 0
+    set sum_y 0
+    foreach buffer $buffers {
+      [$buffer findITerm A] connect $net
+      lassign [$buffer getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $branch setLocation [expr {$sum_x / [llength $buffers]}] [expr {$sum_y / [llength $buffers]}]
+    $branch setPlacementStatus PLACED
+    incr branch_count
+  }
+  puts "scan: scan enable of [llength $loads] flops buffered by $count leaves and $branch_count branches"
 }

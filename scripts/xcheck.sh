@@ -18,7 +18,7 @@ elif [ $# -ne 0 ]; then
 fi
 
 # RTL
-scratch=build/xcheck
+scratch=${XCHECK_DIR:-build/xcheck}
 rtl_root=
 if [ -n "$patch_file" ]; then
   work=$scratch/patched
