@@ -31,6 +31,42 @@ test adds them.
 
 The same record list is used for the spread pass and the gather pass.
 
+Saturation cases
+~~~~~~~~~~~~~~~~
+
+The saturation run plays two cases, ``saturation`` toward the upper limit and
+``saturation_negative`` toward the lower. A point needs 257 full-scale charges
+of one sign to reach either limit, and a pass holds at most 512 records, so
+one case cannot reach both. The cases share their tables and their
+coefficients (1.25, 0.25 and 0.125 on every axis).
+
+Each case fills the cube from (1, 11, 11) to (4, 14, 14). Its 64 points hold
+every bank at every row position, and its x = 1 plane is shell, which the
+shell sum folds into x = 17. The records are:
+
+* 256 records of full-scale charge (32767, or -32768 for the lower limit) at
+  phase 64 on every axis, whose four value weights are all 0xFFFF. They leave every point of
+  the cube less than one charge short of the limit.
+* One record of charge 32641 (or -32641) that takes every point over the limit.
+* One more full-scale record, which adds onto the clamped value.
+* One full-scale record at integer position 15 and phase 0 on x, which weighs
+  offset 0 alone. It puts about 2^23 of the same sign at (17, 11..14, 11..14),
+  so that the shell sum clamps there.
+
+The two clamps of each point differ in the carry out of the lower 16 bits. At
+the upper limit the crossing has no carry and the add onto 0x7FFF_FFFF has
+one. At the lower limit the crossing has a carry, and the add onto
+0x8000_0000, whose lower half is zero, has none. Over the two cases every bank
+port thus clamps in both directions at each row position, with and without
+the carry. The
+generator counts these combinations from the model and reports them in
+``tests/cases/README.rst``. It does not stop when one is missing.
+
+The derivative weights of phase 64 are 0x0100, so the gather of a cube record
+reads all 64 filtered values of the cube without reaching the limit, and a
+single value left unclamped changes its force. The last record gathers with
+the derivative weights of phase 0 (0x7FFF) and sets GATHER_SAT.
+
 Testbench
 ---------
 
@@ -162,25 +198,25 @@ Results
 ~~~~~~~
 
 We ran the eleven runs with Verilator 5.046 on the RTL, seed 1, with the
-sign-off bench check (``--only lock,design,bench``, verdict PARTIAL with all
-three checks passed). Its figure ``rtl_simulation_s`` is 19.5 s for all runs
-together. The seconds below are the wall times in the run logs, taken while
-other jobs loaded the machine.
+sign-off bench check (``--only lock,design,bench -j 4``, verdict PARTIAL with
+all three checks passed). Its figure ``rtl_simulation_s`` is 19.1 s for all
+runs together. The seconds below are the wall times in the run logs of that
+check, on a machine shared with other jobs.
 
 ================  ==========  =======  ========================================
 run               clk cycles  seconds  result
 ================  ==========  =======  ========================================
-workload          201,432     6.7      pass, ``FIGURE eval_cycles 47775``
-stalls            57,224      2.5      pass
-holdready         137,016     3.2      pass
-empty             64,704      2.1      pass
-saturation        52,110      1.4      pass
-halo_errors       136,258     4.4      pass
-core_reset        34,946      1.7      pass
-fabric_reset      34,660      1.4      pass
-edges             73,924      2.4      pass
-registers         89,822      3.0      pass
-boundary          28,992      1.1      pass
+workload          201,432     4.1      pass, ``FIGURE eval_cycles 47775``
+stalls            57,224      1.2      pass
+holdready         137,016     3.3      pass
+empty             64,704      1.4      pass
+saturation        77,542      1.7      pass
+halo_errors       136,258     2.8      pass
+core_reset        34,946      0.7      pass
+fabric_reset      34,660      0.6      pass
+edges             73,924      1.4      pass
+registers         89,822      1.7      pass
+boundary          28,992      0.5      pass
 ================  ==========  =======  ========================================
 
 In the workload run the phases measured at the ports take, per evaluation,
@@ -271,8 +307,20 @@ because a minimum fabric reset no longer reaches the core side in time. The
 first read after the release then returns the data or the ERROR of the
 abandoned read.
 
-The draw on the RTL with these checks still leaves five survivors, which
-need better tests:
+After the bank port came to add in two halves, the draw also left the clamp of
+bank 7 at row position 3 that follows a carry out of the lower half
+(``c_clamp_max`` bit 7 stuck at 0 in ``max_pair[c_carry[v]]``). No case
+saturated upward there with that carry. The two saturation cases above now
+clamp every bank port in both directions, at every row position, with and
+without the carry. In a copy of the RTL we disabled each of these 128 clamp
+entries in turn and ran the saturation run, in a bench built by hand with
+Verilator 5.046. It failed on every one, with wrong forces from the first
+record of the case that reaches the entry, and passed with none disabled.
+
+The sign-off mutant check on the current RTL and bench (``--only mutants -j 4``,
+default draw) catches 27 of the 30 mutants over all modules, with 4 more
+proved equivalent, and 18 of the 20 in control logic. The clamp is caught by
+the saturation run. These five survivors remain, and need better tests:
 
 * ``u_halo.token_hot`` bit 17 inverted into the token overflow, and
   ``u_halo.tokens`` bit 35 stuck at 0 in the decrement, and
@@ -312,8 +360,8 @@ holdready         small_0 three times, then small_1. First the READY(PLANE)
                   3,000 cycles. STATUS must show phase 9 just before its
                   release, and small_0 after it must be exact
 empty             small_0, the empty case (one zero force), small_1
-saturation        the saturation case through the reordering network, with
-                  all four saturation flags
+saturation        the saturation and saturation_negative cases through the
+                  reordering network, each with all four saturation flags
 halo_errors       small_0 with twelve malformed messages, each of which must
                   set PROTO_ERR alone, and exact forces. Then small_0 with one
                   SHELL_SUM miscounted and one FINAL cut short, which must

@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 import math
 import random
+import re
 import sys
+import textwrap
 from pathlib import Path
 
 import gse_model as model
@@ -112,18 +114,20 @@ def boundary_records(rng):
 
 
 # SATURATION
-# Phase 0 puts the whole weight on offset 0 and phase 64 adds half a weight on
-# offset -1, so every contribution is close to 2^23 and a few hundred charges
-# of 32767 reach the 32-bit limit at chosen points.
-SAT_CHARGE = 32767
-SAT_SPREAD_COUNT = 257
-SAT_SHELL_COUNT = 130
+# Phase 0 puts the whole weight on offset 0. Phase 64 puts it on all four offsets, so one record
+# adds close to 2^23 into every point of its 4-cube. The small derivative weights of phase 64 keep
+# the gather of such a record under the limit, so every point of the cube shows in its force.
+CUBE_PHASE = 64
+CUBE_DERIV = 0x0100
+FILL_COUNT = 256
+FULL_CHARGE = {1: 32767, -1: -32768}
 
 
 def saturation_tables():
     values = [entry([0, 0xFFFF, 0, 0])] * model.PHASES
-    values[64] = entry([0x8000, 0xFFFF, 0, 0])
+    values[CUBE_PHASE] = entry([0xFFFF] * 4)
     derivs = [entry([0x7FFF] * 4)] * model.PHASES
+    derivs[CUBE_PHASE] = entry([CUBE_DERIV] * 4)
     return values, derivs
 
 
@@ -131,12 +135,61 @@ def saturation_coef():
     return [q2_14(c) for c in (1.25, 0.25, 0.125)] * 3
 
 
-def saturation_records():
-    # Spread: 257 charges at (2, 12, 12) clamp there and put about 1.08e9 at (1, 12, 12).
-    # Shell: (1, 12, 12) folds into (17, 12, 12), which holds about 1.09e9 of its own.
-    spread = model.make_record(SAT_CHARGE, 0x0000 | (64 << 5), 0xA000, 0xA000)
-    shell = model.make_record(SAT_CHARGE, 0xF000, 0xA000, 0xA000)
-    return [spread] * SAT_SPREAD_COUNT + [shell] * SAT_SHELL_COUNT
+def contribution(q):
+    full = 0xFFFF
+    return model.rne(model.rne(model.rne(q * full, 8) * full, 16) * full, 16)
+
+
+def crossing_charge(sign, carry):
+    # Largest charge that takes the filled cube over the limit with the wanted carry out of the
+    # lower 16 bits
+    filled = FILL_COUNT * contribution(FULL_CHARGE[sign])
+    for magnitude in range(abs(FULL_CHARGE[sign]), 0, -1):
+        c = contribution(sign * magnitude)
+        over = not model.INT32_MIN <= filled + c <= model.INT32_MAX
+        if over and ((filled & 0xFFFF) + (c & 0xFFFF)) >> 16 == carry:
+            return sign * magnitude
+    sys.exit(f"no charge crosses the limit with carry {carry}")
+
+
+def saturation_records(sign):
+    # Cube: (1..4, 11..14, 11..14) holds every bank at every row position, and its x = 1 plane is
+    # shell that folds into x = 17. The fill stops less than one charge short of the limit. For the upper
+    # limit the crossing has no carry and the add onto the clamped value has one. For the lower
+    # limit, whose clamped value has a lower half of zero, it is the other way round.
+    # Shell: one record puts about 2^23 of the same sign at (17, 11..14, 11..14).
+    def cube(q):
+        return model.make_record(q, CUBE_PHASE << 5, 0xA000 | (CUBE_PHASE << 5),
+                                 0xA000 | (CUBE_PHASE << 5))
+
+    full = FULL_CHARGE[sign]
+    crossing = crossing_charge(sign, 0 if sign > 0 else 1)
+    shell = model.make_record(full, 0xF000, 0xA000 | (CUBE_PHASE << 5), 0xA000 | (CUBE_PHASE << 5))
+    return [cube(full)] * FILL_COUNT + [cube(crossing), cube(full), shell]
+
+
+def port_clamps(values, records):
+    """Bank, row position, direction and carry of every clamp in the spread."""
+    grid = [0] * model.GRID ** 3
+    clamps = set()
+    for record in records:
+        single = model.Engine(values, [], [])
+        single.spread([record])
+        for point, c in enumerate(single.grid):
+            if not c:
+                continue
+            old = grid[point]
+            total = old + c
+            if model.INT32_MIN <= total <= model.INT32_MAX:
+                grid[point] = total
+                continue
+            gx = point % model.GRID
+            gy = point // model.GRID % model.GRID
+            gz = point // model.GRID ** 2
+            carry = ((old & 0xFFFF) + (c & 0xFFFF)) >> 16
+            clamps.add((model.bank_of(gx, gy, gz), gx % 4, "max" if total > 0 else "min", carry))
+            grid[point] = model.INT32_MAX if total > 0 else model.INT32_MIN
+    return clamps
 
 
 # CASES
@@ -163,7 +216,9 @@ def build_cases():
         "one record of zero charge at the centre of the home cube")
     add("boundary", boundary_records(random.Random(500)),
         "particle pairs that defeat the first start")
-    add("saturation", saturation_records(), "every unit saturates, addends of one sign",
+    add("saturation", saturation_records(1), "every unit saturates upward",
+        (sat_values, sat_derivs, saturation_coef()))
+    add("saturation_negative", saturation_records(-1), "every unit saturates downward",
         (sat_values, sat_derivs, saturation_coef()))
     add("over_513", random_records(random.Random(600), 513), "513 random particles")
     return cases
@@ -191,6 +246,36 @@ def point_text(points):
     return ", ".join("(" + ", ".join(str(value) for value in point) + ")" for point in points)
 
 
+def span_text(points):
+    low = tuple(min(point[axis] for point in points) for axis in range(3))
+    high = tuple(max(point[axis] for point in points) for axis in range(3))
+    if len(points) == 1:
+        return "at " + point_text(points)
+    if len(points) == math.prod(h - l + 1 for l, h in zip(low, high)):
+        return f"at the {len(points)} points from {point_text([low])} to {point_text([high])}"
+    return f"at {len(points)} points"
+
+
+def clamp_text(name, found):
+    combos = {(bank, position, carry) for bank, position, _, carry in found["clamps"]}
+    missing = [(bank, position, carry) for bank in range(8) for position in range(4)
+               for carry in (0, 1) if (bank, position, carry) not in combos]
+    direction = " and ".join(sorted({"upward" if limit == "max" else "downward"
+                                     for _, _, limit, _ in found["clamps"]}))
+    text = (f"In the {name} case the spread clamps {span_text(found['spread'])}, and the "
+            f"shell sum {span_text(found['shell'])}. Every addend of a point has the same "
+            "sign, so the order of arrival cannot change the result. The convolution clamps "
+            f"{span_text(found['conv'])}, and the gather in {found['gather']} of the "
+            f"{found['records']} particles. In the spread the bank ports clamp {direction} in "
+            f"{len(combos)} of the 64 combinations of bank, row position (``gx % 4``) and "
+            "carry out of the lower half.")
+    if missing:
+        text += " Missing (bank, position, carry): " + point_text(missing) + "."
+    # Points are kept whole on a line
+    text = re.sub(r"\([^)]*\)", lambda match: match.group(0).replace(" ", "\0"), text)
+    return [line.replace("\0", " ") for line in textwrap.wrap(text, 78)]
+
+
 def write_readme(root, summary, saturated):
     rows = [("case", "records", "FLAGS", "contents")] + [
         (name, str(count), f"0x{bits:02x}", purpose) for name, count, bits, purpose in summary]
@@ -211,16 +296,10 @@ def write_readme(root, summary, saturated):
         "value of line 1 of ``meta.hex`` (bit 0 SPREAD_SAT, 1 SHELL_SAT, 2 CONV_SAT,",
         "3 GATHER_SAT). The over_513 case also sets COUNT_ERR, which the test adds.",
         "",
-    ] + table + [
-        "",
-        "In the saturation case the spread clamps at " + point_text(saturated["spread"]) + ".",
-        "The shell sum clamps at " + point_text(saturated["shell"]) + ", where every addend is",
-        "positive, so the order of arrival cannot change the result. The convolution",
-        "clamps at " + point_text(saturated["conv"]) + ", and the gather clamps in",
-        str(saturated["gather"]) + " of the " + str(saturated["records"]) + " particles.",
-        "",
-    ]
-    (root / "README.rst").write_text("\n".join(text))
+    ] + table
+    for name, found in saturated.items():
+        text += [""] + clamp_text(name, found)
+    (root / "README.rst").write_text("\n".join(text + [""]))
 
 
 def main():
@@ -232,20 +311,21 @@ def main():
     for name, tables, records, purpose in build_cases():
         flags = write_case(root, name, tables, records)
         summary.append((name, len(records), flags.bits, purpose))
-        print(f"{name:12s} {len(records):4d} records  FLAGS 0x{flags.bits:02x} "
+        print(f"{name:20s} {len(records):4d} records  FLAGS 0x{flags.bits:02x} "
               f"({model.flag_text(flags.bits)})")
-        if name == "saturation":
-            saturated = {
+        if name.startswith("saturation"):
+            saturated[name] = {
                 "spread": flags.points[model.SPREAD_SAT],
                 "shell": flags.points[model.SHELL_SAT],
                 "conv": flags.points[model.CONV_SAT],
                 "records": len(records),
                 "gather": len(flags.points[model.GATHER_SAT]),
+                "clamps": port_clamps(tables[0], records),
             }
             for bit in (model.SPREAD_SAT, model.SHELL_SAT, model.CONV_SAT, model.GATHER_SAT):
                 if not flags.bits & bit:
-                    sys.exit(f"saturation case does not set {model.flag_text(bit)}")
-        elif name != "saturation" and flags.bits:
+                    sys.exit(f"{name} case does not set {model.flag_text(bit)}")
+        elif flags.bits:
             sys.exit(f"{name} saturates: {model.flag_text(flags.bits)}")
     write_readme(root, summary, saturated)
 

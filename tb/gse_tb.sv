@@ -835,6 +835,8 @@ module gse_tb;
   endtask
 
   // SATURATION
+  // A pass holds at most 512 records and each limit needs 257 full-scale charges, so the limits
+  // take two evaluations.
   task automatic run_saturation();
     cycle_limit = 300000;
     reorder = 1'b1;
@@ -843,6 +845,8 @@ module gse_tb;
     wait_idle();
     evaluate_case("saturation");
     if (expected_flags != SATURATION) $display("gse_tb: note: the saturation case sets flags %h", expected_flags);
+    evaluate_case("saturation_negative");
+    if (expected_flags != SATURATION) $display("gse_tb: note: the saturation_negative case sets flags %h", expected_flags);
   endtask
 
   // HALO ERRORS
