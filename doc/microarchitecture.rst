@@ -196,6 +196,63 @@ and, for a writing op, T+4 are clear for ``b`` (the latter arrived in T, the
 former two cycles earlier), and if its own earlier ops leave the slots free.
 The spread runs alone, because no halo traffic exists before ``spread_done``.
 
+Convolution pipeline
+--------------------
+
+The conv filters the grid in place, one line at a time and one output a
+cycle. Two copies of ``gse_conv_walk`` step through the same sequence of
+lines. The front walk runs ten cycles ahead and plans the row reads, and the
+window walk follows it and drives the outputs. A row read at a front step is
+presented on lane 0 six cycles later and is in the five-row window when the
+window walk reaches the same step.
+
+Each output then moves through seven register stages. Stage ``n`` is loaded
+at the end of cycle ``W + n - 1``, where ``W`` is the cycle of the window
+step.
+
+=====  ===============================  ======================================
+stage  registers                        logic in front of them
+=====  ===============================  ======================================
+1      five samples, aux value, bank,   column mux on one-hot selects
+       address, column and flags
+2      ``center``, ``near_sum``,        pre-adds ``s1`` and ``s2``
+       ``far_sum``
+3      carry-save product halves        Booth rows and compressor tree
+4      rounded-up product, tie          48-bit add
+5      three terms                      round half to even, clamp
+6      ``partial_sum``, ``last_term``   ``SAT(p0 + p1)``
+7      ``result``                       ``SAT(partial_sum + p2)``
+row    ``out_row``, WRITE request       column write of ``result``
+=====  ===============================  ======================================
+
+The column selects drive some 650 window outputs. We decode them from the
+window walk's next step into one-hot registers a cycle ahead, as the window
+fill selects are decoded from the read pipe, so that cycle ``W`` holds only
+their buffer trees and the mux.
+
+A row's WRITE 1111 is presented on lane 1 in ``W + 8`` after its last
+output, with its A stage in ``W + 9`` and its write in ``W + 11``. The busy
+vector publishes it from stage 3 for A and from stage 5 for C. ``pass_done``
+follows the last WRITE by four cycles, once that row has been written, so a
+pass ends twelve cycles after the window's last step.
+
+The length of the pipeline is tied to the read schedule:
+
+* A read is presented four cycles before the window step that needs its row,
+  so the read slots cannot move. A WRITE presented eight cycles after its step
+  meets no read of its bank in any pass, neither on the other lane in the
+  same cycle nor as a read in A against its write in C.
+* Seven cycles would put writes on read slots of the same bank in every
+  pass, on the x lines, on the edge lines (``k`` = 0 and 4) of y and z and on
+  the inner lines of z. Of the lengths from five to twelve cycles only six
+  and eight are clear, which is why stage 7 registers the last add. Any
+  change of length must be checked again against the ports' slot assertion
+  in every pass.
+* Every row is read by one line of a pass only, before that line writes it,
+  so a longer pipeline only moves the writes further behind the reads.
+* The halo sends the planes of the next axis only after ``pass_done``, and
+  the next pass starts later still, so both see only filtered rows.
+
 Unit interfaces
 ---------------
 

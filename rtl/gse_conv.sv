@@ -108,6 +108,7 @@ module gse_conv
   logic [2:0] window_k;
   logic [4:0] window_gy;
   logic [4:0] window_gz;
+  logic [2:0] window_next_k;
 
   gse_conv_walk u_window_walk (
     .clk(gated_clk),
@@ -123,7 +124,7 @@ module gse_conv
     .line_k(window_k),
     .line_gy(window_gy),
     .line_gz(window_gz),
-    .next_k(),
+    .next_k(window_next_k),
     .next_gy(),
     .next_gz()
   );
@@ -322,9 +323,36 @@ module gse_conv
     end
   end
 
+  // COLUMN SELECTS
+  // The sample and aux selects drive some 650 window outputs. They are decoded
+  // from the window walk's next step into one-hot registers, so that the
+  // column mux sees a single buffer tree on each select. Every line length is
+  // a multiple of four, so the low step bits need no wrap at a line end.
+  logic [1:0] step_ahead;
+  logic [2:0] k_ahead;
+  logic       edge_ahead;
+  logic [1:0] select_ahead;
+  logic [3:0] pick;            // one-hot sample column
+  logic [3:0] pick_aux;        // y and z, one-hot aux column of window[2]
+  logic       aux_low;         // x, aux from window[0]
+  logic       aux_high;        // x, aux from window[4]
+
+  always_comb begin
+    step_ahead = window_step[1:0] + 2'd1;
+    k_ahead = window_remaining == 7'd1 ? window_next_k : window_k;
+    edge_ahead = !axis_x && (k_ahead == 3'd0 || k_ahead == 3'd4);
+    select_ahead = edge_ahead ? {k_ahead == 3'd0, step_ahead[0]} : step_ahead;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    pick <= 4'b0001 << select_ahead;
+    pick_aux <= axis_x ? '0 : 4'b0001 << (select_ahead ^ 2'b10);
+    aux_low <= axis_x && !step_ahead[1];
+    aux_high <= axis_x && step_ahead[1];
+  end
+
   // WINDOW STEP
   logic       out_valid;
-  logic [1:0] out_select;
   logic [1:0] out_column;
   logic       out_keep;
   logic       out_last;
@@ -335,6 +363,7 @@ module gse_conv
   logic [4:0] out_along;
   logic [4:0] x_position;
   value_t     out_aux;
+  value_t     aux_center;
   value_t     samples [5];     // v[g-2] .. v[g+2]
 
   always_comb begin
@@ -347,18 +376,14 @@ module gse_conv
     out_along = (window_edge ? 5'(window_step[4:1]) : 5'(window_step[5:2])) + 5'd2;
 
     if (axis_x) begin
-      out_select = window_step[1:0];
       out_column = x_position[1:0];
       out_keep = window_step[3:1] == 3'b000 || window_step[3:1] == 3'b111;
       out_last = out_column == 2'd3 || window_step[3:0] == 4'd15;
       out_gx = {x_position[4:2], 2'b00};
-      out_aux = window_step[1] ? window[4][out_select] : window[0][out_select];
     end else begin
-      out_select = window_edge ? {window_k == 3'd0, window_step[0]} : window_step[1:0];
-      out_column = out_select;
+      out_column = window_edge ? {window_k == 3'd0, window_step[0]} : window_step[1:0];
       out_keep = window_edge;
       out_last = window_edge ? window_step[0] : window_step[1:0] == 2'b11;
-      out_aux = window[2][out_select ^ 2'b10];
       if (pass_axis == 2'd1) begin
         out_gy = out_along;
       end else begin
@@ -367,27 +392,42 @@ module gse_conv
     end
 
     for (int i = 0; i < 5; i++) begin
-      samples[i] = window[i][out_select];
+      samples[i] = '0;
+      for (int c = 0; c < 4; c++) begin
+        samples[i] = samples[i] | (pick[c] ? window[i][c] : '0);
+      end
     end
+
+    aux_center = '0;
+    for (int c = 0; c < 4; c++) begin
+      aux_center = aux_center | (pick_aux[c] ? window[2][c] : '0);
+    end
+    out_aux = aux_center | (aux_low ? samples[0] : '0) | (aux_high ? samples[4] : '0);
   end
 
   // PIPELINE CONTROL
-  // Stage 1 pre-adds, 2 reduces the products to carry-save form, 3 adds them,
-  // 4 rounds and clamps, 5 adds the first two terms, and the row register
-  // takes the last add.
-  localparam int STAGES = 5;
+  // Stage 1 holds the selected samples, 2 pre-adds, 3 reduces the products to
+  // carry-save form, 4 adds them, 5 rounds and clamps, 6 and 7 add the three
+  // terms, and the row register takes the result.
+  //
+  // The length also places the row writes in the read schedule. A write is
+  // presented eight cycles after its window step, which keeps it off the
+  // reads of its bank in all three passes. Seven cycles would put writes on
+  // read slots of the same bank in every pass. Of the lengths from five to
+  // twelve cycles, only six and eight are clear.
+  localparam int STAGES = 7;
 
   logic [STAGES:1]      stage_valid;
   logic [STAGES:1]      stage_last;      // completes its row
   logic [STAGES:1]      stage_final;     // completes the pass
   logic [STAGES:1]      stage_keep;      // writes the aux value too
-  logic [STAGES:1]      stage_sat;
+  logic [STAGES:2]      stage_sat;
   logic [STAGES:1][1:0] stage_column;
   logic [STAGES:1][2:0] stage_bank;
   logic [STAGES:1][7:0] stage_addr;
   value_t [STAGES:1]    stage_aux;
 
-  logic [3:1] clamp_stage;
+  logic [4:1] clamp_stage;
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
@@ -403,30 +443,40 @@ module gse_conv
     stage_bank <= {stage_bank[STAGES-1:1], bank_of(out_gx, out_gy, out_gz)};
     stage_addr <= {stage_addr[STAGES-1:1], addr_of(out_gx, out_gy, out_gz)};
     stage_aux <= {stage_aux[STAGES-1:1], out_aux};
-    stage_sat[1] <= clamp_stage[1];
-    stage_sat[2] <= stage_sat[1];
+    stage_sat[2] <= clamp_stage[1];
     stage_sat[3] <= stage_sat[2];
-    stage_sat[4] <= stage_sat[3] | clamp_stage[2];
-    stage_sat[5] <= stage_sat[4] | clamp_stage[3];
+    stage_sat[4] <= stage_sat[3];
+    stage_sat[5] <= stage_sat[4] | clamp_stage[2];
+    stage_sat[6] <= stage_sat[5] | clamp_stage[3];
+    stage_sat[7] <= stage_sat[6] | clamp_stage[4];
   end
 
   // STAGE 1
+  value_t picked [5];
+
+  always_ff @(posedge gated_clk) begin
+    for (int i = 0; i < 5; i++) begin
+      picked[i] <= samples[i];
+    end
+  end
+
+  // STAGE 2
   value_t     center;
   value_t     near_sum;
   value_t     far_sum;
   logic [1:0] pair_clamp;
 
   always_ff @(posedge gated_clk) begin
-    center <= samples[2];
-    near_sum <= add_sat(samples[1], samples[3]);
-    far_sum <= add_sat(samples[0], samples[4]);
+    center <= picked[2];
+    near_sum <= add_sat(picked[1], picked[3]);
+    far_sum <= add_sat(picked[0], picked[4]);
   end
 
-  assign pair_clamp[0] = add_clamps(samples[1], samples[3]);
-  assign pair_clamp[1] = add_clamps(samples[0], samples[4]);
+  assign pair_clamp[0] = add_clamps(picked[1], picked[3]);
+  assign pair_clamp[1] = add_clamps(picked[0], picked[4]);
   assign clamp_stage[1] = |pair_clamp;
 
-  // STAGES 2 AND 3
+  // STAGES 3 AND 4
   value_t      operand [3];
   logic [33:0] rounded_up [3];
   logic        tie [3];
@@ -445,7 +495,7 @@ module gse_conv
     );
   end
 
-  // STAGE 4
+  // STAGE 5
   // Round half to even: on a tie, clearing the LSB of the rounded-up quotient
   // gives the even neighbour.
   logic [33:0] quotient [3];
@@ -467,7 +517,7 @@ module gse_conv
     end
   end
 
-  // STAGE 5
+  // STAGE 6
   value_t partial_sum;
   value_t last_term;
 
@@ -478,18 +528,24 @@ module gse_conv
 
   assign clamp_stage[3] = add_clamps(term[0], term[1]);
 
+  // STAGE 7
+  value_t result;
+
+  always_ff @(posedge gated_clk) begin
+    result <= add_sat(partial_sum, last_term);
+  end
+
+  assign clamp_stage[4] = add_clamps(partial_sum, last_term);
+
   // ROW ASSEMBLY AND WRITE
   // A row at k = 0 or 4 gets its two shell values back unchanged. Each of its
   // outputs carries one of them as the aux value, to be placed two positions
   // away in the row.
   row_t       out_row;
-  value_t     result;
   logic       write_valid;
   logic [2:0] write_bank;
   logic [7:0] write_addr;
   logic [4:0] done_delay;
-
-  assign result = add_sat(partial_sum, last_term);
 
   always_ff @(posedge gated_clk) begin
     if (stage_valid[STAGES]) begin
@@ -510,7 +566,7 @@ module gse_conv
     end else begin
       write_valid <= stage_valid[STAGES] && stage_last[STAGES];
       done_delay <= {done_delay[3:0], stage_final[STAGES]};
-      sat <= stage_valid[STAGES] && (stage_sat[STAGES] || add_clamps(partial_sum, last_term));
+      sat <= stage_valid[STAGES] && stage_sat[STAGES];
     end
   end
 
@@ -528,8 +584,8 @@ module gse_conv
 
   // BUSY VECTOR
   // A bit covers an op in A or a write in C five cycles later. Reads are
-  // published from the planned read, and writes from stage 1 for their A stage
-  // and from stage 3 for their C stage. The A stage of a write uses no SRAM
+  // published from the planned read, and writes from stage 3 for their A stage
+  // and from stage 5 for their C stage. The A stage of a write uses no SRAM
   // cycle, but marking it keeps a halo op off the port in the cycle the write
   // is presented.
   always_ff @(posedge gated_clk) begin
@@ -537,8 +593,8 @@ module gse_conv
       west_busy <= '0;
     end else begin
       west_busy <= (planned_valid ? BANKS'(1) << read_bank : '0)
-                 | ((stage_valid[1] && stage_last[1]) ? BANKS'(1) << stage_bank[1] : '0)
-                 | ((stage_valid[3] && stage_last[3]) ? BANKS'(1) << stage_bank[3] : '0);
+                 | ((stage_valid[STAGES-4] && stage_last[STAGES-4]) ? BANKS'(1) << stage_bank[STAGES-4] : '0)
+                 | ((stage_valid[STAGES-2] && stage_last[STAGES-2]) ? BANKS'(1) << stage_bank[STAGES-2] : '0);
     end
   end
 
