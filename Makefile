@@ -15,7 +15,7 @@ STAGE := scripts/stage.sh
 FLOW_COMMON := flow/config.tcl flow/load.tcl flow/report.tcl constraints/gse_func.sdc
 LOGS := $(BUILD)/logs
 
-.PHONY: synth floorplan global-place place flow-ci early test checks check-cases model cases bumps picture
+.PHONY: synth floorplan global-place place setup cts global-route route finish gds clock-report scan-sim flow-ci early test checks check-cases model cases bumps picture
 
 # FLOW STAGES
 synth:
@@ -36,16 +36,70 @@ global-place: floorplan
 	python3 scripts/vt_mix.py $(BUILD)/3_place.v --stage place
 
 place: global-place
-	$(STAGE) resize "$(BUILD)/3_place.odb flow/resize.tcl $(FLOW_COMMON)" \
+	$(STAGE) resize "$(BUILD)/3_place.odb flow/resize.tcl flow/scan.tcl $(FLOW_COMMON)" \
 	  "$(BUILD)/3_resize.odb $(BUILD)/3_resize.v $(BUILD)/reports/3_resize.rpt" $(LOGS)/3_resize.log \
 	  $(OPENROAD) flow/resize.tcl
 	python3 scripts/vt_mix.py $(BUILD)/3_resize.v --stage resize
+
+# Setup repair loads SS alone, because with both corners it barely moved.
+setup: place
+	$(STAGE) setup "$(BUILD)/3_resize.odb flow/setup.tcl $(FLOW_COMMON)" \
+	  "$(BUILD)/3_setup.odb $(BUILD)/3_setup.v $(BUILD)/reports/3_setup.rpt" $(LOGS)/3_setup.log \
+	  env CORNERS=SS $(OPENROAD) flow/setup.tcl
+	python3 scripts/vt_mix.py $(BUILD)/3_setup.v --stage setup
+
+cts: setup
+	$(STAGE) cts "$(BUILD)/3_setup.odb flow/cts.tcl flow/clock.tcl $(FLOW_COMMON)" \
+	  "$(BUILD)/4_cts.odb $(BUILD)/4_cts.v $(BUILD)/reports/4_cts.rpt" $(LOGS)/4_cts.log \
+	  $(OPENROAD) flow/cts.tcl
+	python3 scripts/vt_mix.py $(BUILD)/4_cts.v --stage cts
+
+global-route: cts
+	$(STAGE) grt "$(BUILD)/4_cts.odb flow/grt.tcl $(FLOW_COMMON)" \
+	  "$(BUILD)/5_1_grt.odb $(BUILD)/5_1_grt.v $(BUILD)/reports/5_1_grt.rpt" $(LOGS)/5_1_grt.log \
+	  $(OPENROAD) flow/grt.tcl
+	python3 scripts/vt_mix.py $(BUILD)/5_1_grt.v --stage grt
+
+route: global-route
+	$(STAGE) drt "$(BUILD)/5_1_grt.odb flow/drt.tcl $(FLOW_COMMON)" \
+	  "$(BUILD)/5_2_route.odb" $(LOGS)/5_2_route.log \
+	  $(OPENROAD) flow/drt.tcl
+
+finish: route
+	$(STAGE) finish "$(BUILD)/5_2_route.odb flow/finish.tcl $(FLOW_COMMON)" \
+	  "$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef $(BUILD)/reports/6_final.rpt" \
+	  $(LOGS)/6_final.log $(OPENROAD) flow/finish.tcl
+	python3 scripts/vt_mix.py $(BUILD)/6_final.v --stage final
+
+# The layout is streamed by the flow's own DEF-to-GDS script, with a technology file
+# generated beside the DEF so that its LEF paths resolve.
+KLAYOUT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef
+KLAYOUT_GDS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+gds: finish
+	cp $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(BUILD)/klayout_tech.lef
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --output $(BUILD)/klayout.lyt --lef-files $(BUILD)/klayout_tech.lef $(KLAYOUT_LEFS) --reference-dir $(BUILD)
+	$(STAGE) gds "$(BUILD)/6_final.def $(BUILD)/klayout.lyt" "$(BUILD)/6_final.gds" $(LOGS)/6_gds.log \
+	  klayout -zz -rd design_name=gse -rd in_def=$(BUILD)/6_final.def -rd in_files="$(KLAYOUT_GDS)" \
+	  -rd seal_file="" -rd out_file=$(BUILD)/6_final.gds -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py
+
+# Skew, insertion delay and the SRAM clock offset, one corner a session
+clock-report: cts
+	CORNERS=SS CHECK_ODB=$(BUILD)/4_cts.odb $(OPENROAD) scripts/clock_report.tcl | tee $(BUILD)/reports/4_cts_clock_SS.txt
+	CORNERS=FF CHECK_ODB=$(BUILD)/4_cts.odb $(OPENROAD) scripts/clock_report.tcl | tee $(BUILD)/reports/4_cts_clock_FF.txt
 
 # CHECKS
 checks: global-place
 	CHECK_ODB=$(BUILD)/2_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl
 	CHECK_ODB=$(BUILD)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
 	python3 scripts/check_reports.py $(BUILD)
+
+scan-sim: global-place
+	scripts/scan_shift.sh $(BUILD)/3_place.v
 
 # Each check must fail on its bad input, with the failure it exists to catch.
 check-cases:
@@ -54,6 +108,8 @@ check-cases:
 	CHECK_ODB=$(BUILD)/cases/floorplan_faults.odb scripts/expect_failure.sh "bank 2 is R0, not MY" \
 	  $(OPENROAD) scripts/check_floorplan.tcl
 	scripts/expect_failure.sh "unconstrained" python3 scripts/check_reports.py tests/cases/reports_unconstrained
+	SCAN_DIR=$(BUILD)/cases/scan_broken_link scripts/expect_failure.sh "is broken after" \
+	  scripts/scan_shift.sh --edit tests/cases/scan_broken_link.py $(BUILD)/3_place.v
 
 flow-ci: global-place checks check-cases
 
@@ -61,7 +117,7 @@ early: global-place
 	$(SIGNOFF) run signoff/gse.toml --early $(BUILD)/3_place.odb
 
 test:
-	$(SIGNOFF) run signoff/gse.toml --only lock,design,bench,mutants -j $(THREADS)
+	$(SIGNOFF) run signoff/gse.toml --only lock,design,bench,mutants,coverage -j $(THREADS)
 	$(MAKE) flow-ci
 	$(MAKE) early
 

@@ -186,6 +186,16 @@ clock tree is built, timing uses ideal clocks. The constraints are read again af
 tree, with ``::clock_tree_built`` set, so that the port budgets count from the mean clock
 arrival.
 
+The tree builder would put the ten SRAMs on a macro tree of their own, clocked well
+ahead of their port registers. Their clock pins are therefore taken off before the
+tree is built and hung on the register tree afterwards. For each SRAM the flow walks
+from one of its port registers (the flops that launch its inputs) up through the clock
+buffers and joins the SRAM to the first net that runs at least 55 ps ahead of those
+registers' mean arrival at SS. The bank SRAMs sit behind their port's clock gate, so
+the highest point they can join is the gate's output. ``scripts/clock_report.tcl``
+reports each clock's insertion delay and skew and each SRAM's offset, one corner a
+session, and fails on an offset under 30 ps at FF.
+
 Synthesis maps every flop to DFFHQN, which has a scan twin. The floorplan stage rebuilds
 each one as the SDFH of the same size and flavour, except the first stages of the
 synchronizers (registers named ``meta_q`` in ``gse_sync`` and ``gse_reset_sync``).
@@ -220,9 +230,10 @@ Flow settings
 -------------
 
 Each stage writes its database, netlist and report to ``build/gse`` (``1_synth.v``,
-``2_floorplan.odb``, ``3_place.odb``, ``3_resize.odb``) and runs again only when the
-content of its inputs changes. The stage scripts hash their inputs and command into a
-stamp. CI builds every stage afresh in its clean checkout.
+``2_floorplan.odb``, ``3_place.odb``, ``3_resize.odb``, ``3_setup.odb``, ``4_cts.odb``,
+``5_1_grt.odb``, ``5_2_route.odb``, ``6_final.odb`` and ``6_final.gds``) and runs
+again only when the content of its inputs changes. The stage scripts hash their
+inputs and command into a stamp. CI builds every stage afresh in its clean checkout.
 
 .. list-table::
    :header-rows: 1
@@ -240,8 +251,11 @@ stamp. CI builds every stage afresh in its clean checkout.
      - DFFHQx4 and the fractional sizes kept out
      - DFFHQx4 has no scan twin, the fractional sizes crowd the pins
    * - Synthesis
-     - ABC with a 1,000 ps target, BUFx2 driver and 3.9 fF load
-     - delay-oriented mapping
+     - ABC's delay-oriented ``map``, BUFx2 driver and 3.9 fF load, flat
+     - ABC relaxes every path to its longest one (about 810 ps without wires), and
+       repair takes the rest. Mapping each unit alone (``read_slang
+       --keep-hierarchy``) gave 163,082 cells in place of 119,470 and paths across
+       the units of up to 1,190 ps, so the design is mapped flat
    * - Floorplan
      - 53% utilization, 1.3 aspect ratio, 2.16 um margin
      - the outline target
@@ -261,9 +275,44 @@ stamp. CI builds every stage afresh in its clean checkout.
      - synthesis buffers removed, a buffer on every port
      - placement starts from the bare logic, and every port has its own driver or load
    * - Repair
-     - ``repair_design``, then ``repair_timing -setup`` at SS, in a stage of its own
+     - the scan enable's tree built by location (8 um tiles, a leaf buffer per tile
+       and a branch per 4 x 4 tiles), then ``repair_design``, in a stage of its own
        (``3_resize``)
-     - CI stops at global placement, and repair takes longer than CI allows
+     - ``repair_design`` buffers the 17,000-load scan enable one buffer at a time and
+       updates its parasitics after each, which did not finish in 45 minutes; with the
+       tree it takes about 10. CI stops at global placement
+   * - Setup repair
+     - ``repair_timing -setup`` on the worst path and the worst 5% of the violating
+       endpoints, with SS loaded alone, in a stage of its own (``3_setup``)
+     - with SS and FF loaded together it spent over 20 minutes on its first
+       endpoints; with SS alone it runs about 100 moves a minute
+   * - Clock tree
+     - SRAM clock pins taken off, trees from ``clk`` and ``hclk`` with BUFx4, BUFx8
+       and BUFx12 (LVT, BUFx12 at the root), sink clustering
+     - the tree builder would put the SRAMs on a macro tree of their own
+   * - Clock tree
+     - each SRAM clock pin joined to the first net above its port registers that runs
+       55 ps ahead of them at SS
+     - covers the SRAM's 50 ps input hold at FF with at least 30 ps of offset
+   * - Clock tree
+     - constraints read again, then ``repair_timing`` for hold with a 10 ps margin
+       and at most 20% more buffers
+     - the port budgets follow the built tree. Setup is not repaired in this flow
+       yet
+   * - Global route
+     - layer adjustment 0.25 on M2 to M7, no repair on routed parasitics
+     - the platform's adjustment. Each ``repair_design`` round on this design takes
+       over half an hour, so repair after routing is left for a later pass
+   * - Detailed route
+     - up to 64 iterations, signals on M2 to M7
+     - the specification's layers
+   * - Antennas
+     - ``check_antennas`` only
+     - the kit's technology LEF has no antenna rules, so there is nothing to repair
+   * - Finish
+     - decap and filler cells in every gap, database and DEF written before
+       extraction, parasitics from the platform's OpenRCX rules
+     - extraction drops the router's patches
    * - Routing
      - signals M2 to M7, clocks M4 to M7, supply M8 and M9
      - the specification's layers

@@ -4,9 +4,11 @@ set_thread_count $threads
 source $platform_dir/liberty_suppressions.tcl
 
 # LIBRARIES
-# SS and FF are loaded together so that repair sees setup at SS and hold at FF.
-define_corners SS FF
-foreach corner {SS FF} {
+# SS and FF are loaded together so that repair sees setup at SS and hold at FF. A
+# report that must not mix corners loads one alone (CORNERS).
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {SS FF}}]
+define_corners {*}$corners
+foreach corner $corners {
   foreach vt {LVT RVT SLVT} {
     foreach lib [cell_libs $vt $corner] { read_liberty -corner $corner $lib }
   }

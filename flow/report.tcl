@@ -1,8 +1,8 @@
 proc report_stage {name} {
-  global report_dir
+  global report_dir corners
   sta::redirect_file_begin $report_dir/$name.rpt
   puts "stage $name"
-  foreach scene {SS FF} {
+  foreach scene $corners {
     foreach {side label} {max setup min hold} {
       set slack [sta::worst_slack_scene [sta::find_scene $scene] $side]
       set tns [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $side]
@@ -14,12 +14,12 @@ proc report_stage {name} {
   puts "\nCHECK SETUP"
   check_setup -verbose
 
-  puts "\nWORST ENDPOINTS AT SS"
-  report_checks -path_delay max -scenes SS -group_path_count 20 -format end
-  puts "\nWORST HOLD ENDPOINTS AT FF"
-  report_checks -path_delay min -scenes FF -group_path_count 10 -format end
-  puts "\nWORST PATH AT SS"
-  report_checks -path_delay max -scenes SS -fields {fanout capacitance slew} -digits 1
+  puts "\nWORST ENDPOINTS AT [lindex $corners 0]"
+  report_checks -path_delay max -scenes [lindex $corners 0] -group_path_count 20 -format end
+  puts "\nWORST HOLD ENDPOINTS AT [lindex $corners end]"
+  report_checks -path_delay min -scenes [lindex $corners end] -group_path_count 10 -format end
+  puts "\nWORST PATH AT [lindex $corners 0]"
+  report_checks -path_delay max -scenes [lindex $corners 0] -fields {fanout capacitance slew} -digits 1
   puts "\nCELL USAGE"
   report_cell_usage
   sta::redirect_file_end

@@ -15,8 +15,7 @@ estimate_parasitics -placement
 repair_design
 detailed_placement -max_displacement $legalize_reach_um
 
-# Setup is not repaired in this flow yet. repair_timing spent over 20 minutes on the
-# first of 236 endpoints here, and the worst paths (-1,065 ps) need RTL changes first.
+# Setup is repaired in the next stage, at SS alone.
 check_placement -verbose
 
 # SUPPLY CONNECTIONS

@@ -1,0 +1,17 @@
+source flow/load.tcl
+source flow/report.tcl
+load_stage 5_1_grt
+set ::clock_tree_built 1
+load_constraints
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# DETAILED ROUTE
+detailed_route -output_drc $report_dir/5_2_route_drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
+  -top_routing_layer [lindex $signal_layers end] -droute_end_iter $route_end_iteration -verbose 1
+
+# ANTENNAS
+# The kit's technology LEF carries no antenna rules, so there is nothing to repair and
+# the check only records that.
+check_antennas -report_file $report_dir/5_2_antennas.rpt
+
+write_stage 5_2_route
