@@ -331,8 +331,6 @@ the saturation run. These five survivors remain, and need better tests:
 * ``u_spread`` carry-save bit 4 of ``x ^ y ^ z`` stuck at 0, which no case
   has yet been found to reach.
 
-The four-state check (below) does not build yet, because Icarus 13 rejects a
-variable index into a two-dimensional packed array in ``gse_halo_rx.sv``.
 
 Testbench runs
 --------------
@@ -422,4 +420,43 @@ they may be unknown while their valid is low, and ``bcast_out`` has no reset.
 seconds and ends with a PASS or FAIL line. To see the check fail, run
 ``scripts/xcheck.sh --expect-fail tests/cases/xcheck_unreset.patch``. It
 applies the patch (the reset of RUN removed) to a copy of the RTL and passes
-only if the check reports an unknown output.
+only if the check reports an unknown output. On the RTL of commit ba8c432 it
+passes in about 4 s, with ID and STATUS read back as expected, and the patch
+makes it fail (``part_ready`` unknown at ``clk`` cycle 265).
+
+Scan shift simulation
+---------------------
+
+``scripts/scan_shift.sh NETLIST`` checks the scan chains of a netlist after
+stitching. ``scripts/scan_chains.py`` first traces each chain from
+``scan_in[n]`` through SI and QN to ``scan_out[n]`` and fails on a break, a
+fork, a loop, an empty chain, a chain that ends on another port, a chain with
+flops of both clocks, a net with two drivers, or an SDFH flop on no chain. It
+prints each chain's length and whether its output is inverted, because SDFH
+has only QN.
+
+The simulation then holds ``scan_en`` and ``test_mode`` at 1, runs ``clk`` and
+``hclk`` (at half the rate, so that a chain on the wrong clock shows), and
+shifts a PRBS31 sequence, longer than the longest chain by 64 bits, into all
+eight chains from random flop states. Each ``scan_out`` must show the sequence
+after exactly its traced length, with its traced polarity. Only the shift cone
+is simulated: with SE at 1 an SDFH ignores D, so the D inputs of every flop
+whose SE comes from ``scan_en`` are tied low and the logic that no longer
+reaches a ``scan_out`` is dropped (17,488 of 121,476 cells). ``--full``
+simulates the whole netlist and gave the same result in 10.5 minutes against
+2 minutes. The kit's functional models are rewritten per output by
+``scripts/cell_models.py``, with L and SL cells mapped to the RVT models,
+because on the kit's gate form Verilator let a flop behind a clock gate see the
+new value of the flop before it.
+
+On the placed netlist of the first full pass the check failed on a real fault:
+synthesis shares one tie-low net, which kept the name ``scan_out[0]`` after the
+port had moved to chain 0, so a netlist joins the tie cell, six D pins and the
+chain's end. ``flow/scan.tcl`` now renames that net. With the net renamed in a
+copy, the eight chains traced as 2,478 flops (chains 0 to 5), 2,479 (chain 6,
+inverted) and 88 (chain 7, on ``hclk``), and all shifted correctly.
+
+Two bad inputs show the check failing: ``tests/cases/scan_broken_link.py``
+cuts one SI link (the trace fails, in ``make check-cases``), and
+``tests/cases/scan_enable_cut.py`` ties one chain's SE low (only the simulation
+can see it: 1,319 of 2,543 bits wrong on chain 4).
