@@ -1,9 +1,10 @@
 Runs
 ====
 
-One row for each flow run that decided something, all on the same netlist of the RTL
-with ``LANES`` = 2. Slack is in ps, setup at SS and hold at FF, after placement repair,
-with ideal clocks and placement parasitics. No run has been routed yet.
+One row for each flow run that decided something, all with ``LANES`` = 2. Slack is
+in ps, setup at SS and hold at FF, with placement parasitics; before the clock tree
+the clocks are ideal. No run has been routed in detail yet. Each run has a record
+of its own in this folder (``first-full-pass.rst`` and the others).
 
 .. list-table::
    :header-rows: 1
@@ -15,6 +16,8 @@ with ideal clocks and placement parasitics. No run has been routed yet.
      - WNS
      - TNS
      - Hold WNS
+     - Overflow
+     - DRC
    * - first-placement
      - placement repair
      - 116,796
@@ -22,6 +25,8 @@ with ideal clocks and placement parasitics. No run has been routed yet.
      - -185.0
      - -247,086
      - -9.7
+     - not routed
+     - not routed
    * - test-mode-held
      - placement repair
      - 116,805
@@ -29,6 +34,8 @@ with ideal clocks and placement parasitics. No run has been routed yet.
      - -52.3
      - -16,533
      - -10.1
+     - not routed
+     - not routed
    * - test-mode-held, banded chains
      - placement repair
      - 116,801
@@ -36,6 +43,8 @@ with ideal clocks and placement parasitics. No run has been routed yet.
      - -56.1
      - -22,294
      - -12.0
+     - not routed
+     - not routed
    * - legalization (plain placement, commit 2b2d09c)
      - global placement, not repaired
      - 113,319
@@ -43,3 +52,32 @@ with ideal clocks and placement parasitics. No run has been routed yet.
      - not judged
      - not judged
      - not judged
+     - not routed
+     - not routed
+   * - first-full-pass, electrical repair (commit 1ad73d9)
+     - placement repair, scan enable tree
+     - 119,176
+     - 29,675
+     - -1,065.3
+     - -1,142,333
+     - -7.8
+     - not routed
+     - not routed
+   * - first-full-pass, setup repair at SS alone
+     - setup repair
+     - 119,437
+     - 29,717
+     - -41.6
+     - -5,451
+     - not read (SS alone)
+     - not routed
+     - not routed
+   * - first-full-pass, clock trees
+     - clock trees, hold repair
+     - 132,308
+     - 31,002
+     - -359.8
+     - -105,426
+     - 0.0
+     - not routed
+     - not routed
