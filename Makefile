@@ -15,7 +15,7 @@ STAGE := scripts/stage.sh
 FLOW_COMMON := flow/config.tcl flow/load.tcl flow/report.tcl constraints/gse_func.sdc
 LOGS := $(BUILD)/logs
 
-.PHONY: synth floorplan global-place place setup cts global-route route finish gds clock-report scan-sim flow-ci early test checks check-cases model cases bumps picture
+.PHONY: synth floorplan global-place place setup cts global-route route finish gds clock-report clock-cases scan-sim flow-ci early test checks check-cases model cases bumps picture
 
 # FLOW STAGES
 synth:
@@ -91,6 +91,12 @@ gds: finish
 clock-report: cts
 	CORNERS=SS CHECK_ODB=$(BUILD)/4_cts.odb $(OPENROAD) scripts/clock_report.tcl | tee $(BUILD)/reports/4_cts_clock_SS.txt
 	CORNERS=FF CHECK_ODB=$(BUILD)/4_cts.odb $(OPENROAD) scripts/clock_report.tcl | tee $(BUILD)/reports/4_cts_clock_FF.txt
+
+# The clock report must fail on a tree whose bank 0 SRAM is clocked at a leaf.
+clock-cases: cts
+	$(OPENROAD) tests/cases/clock_offset_fault.tcl
+	CORNERS=FF CHECK_ODB=$(BUILD)/cases/clock_offset_fault.odb scripts/expect_failure.sh "SRAM clock offsets under" \
+	  $(OPENROAD) scripts/clock_report.tcl
 
 # CHECKS
 checks: global-place
