@@ -456,6 +456,10 @@ chain's end. ``flow/scan.tcl`` now renames that net. With the net renamed in a
 copy, the eight chains traced as 2,478 flops (chains 0 to 5), 2,479 (chain 6,
 inverted) and 88 (chain 7, on ``hclk``), and all shifted correctly.
 
+On the placed netlist of commit 5a42d9e, with the renamed net, the check
+passes: 17,738 scan flops in chains of 2,521 or 2,522 flops on ``clk`` and 88
+on ``hclk``, traced in 18 s, built in 62 s and shifted in under a second.
+
 Two bad inputs show the check failing: ``tests/cases/scan_broken_link.py``
 cuts one SI link (the trace fails, in ``make check-cases``), and
 ``tests/cases/scan_enable_cut.py`` ties one chain's SE low (only the simulation
