@@ -15,7 +15,7 @@ STAGE := scripts/stage.sh
 FLOW_COMMON := flow/config.tcl flow/load.tcl flow/report.tcl constraints/gse_func.sdc
 LOGS := $(BUILD)/logs
 
-.PHONY: synth floorplan global-place place setup cts global-route route finish gds clock-report clock-cases scan-sim flow-ci early test checks check-cases model cases bumps picture
+.PHONY: synth floorplan global-place place setup cts global-route route finish gds clock-report clock-cases scan-sim signoff final-clock final-scan final-xcheck final-floorplan final-signoff flow-ci early test checks check-cases model cases bumps picture
 
 # FLOW STAGES
 synth:
@@ -91,6 +91,31 @@ gds: finish
 clock-report: cts
 	CORNERS=SS CHECK_ODB=$(BUILD)/4_cts.odb $(OPENROAD) scripts/clock_report.tcl | tee $(BUILD)/reports/4_cts_clock_SS.txt
 	CORNERS=FF CHECK_ODB=$(BUILD)/4_cts.odb $(OPENROAD) scripts/clock_report.tcl | tee $(BUILD)/reports/4_cts_clock_FF.txt
+
+# SIGN-OFF
+# Everything from a clean checkout to GDS, the project's own scripts on the final
+# database and netlist, and the sign-off command. It takes hours. Run it as
+# make -k signoff, so that a failing script does not keep the others from running.
+signoff: final-clock final-scan final-xcheck final-floorplan final-signoff
+
+final-clock: gds
+	CORNERS=SS CHECK_ODB=$(BUILD)/6_final.odb CHECK_SPEF=$(BUILD)/6_final.spef $(OPENROAD) scripts/clock_report.tcl \
+	  | tee $(BUILD)/reports/6_final_clock_SS.txt
+	CORNERS=FF CHECK_ODB=$(BUILD)/6_final.odb CHECK_SPEF=$(BUILD)/6_final.spef $(OPENROAD) scripts/clock_report.tcl \
+	  | tee $(BUILD)/reports/6_final_clock_FF.txt
+
+final-scan: gds
+	scripts/scan_shift.sh $(BUILD)/6_final.v
+
+final-xcheck:
+	scripts/xcheck.sh
+	scripts/xcheck.sh --expect-fail tests/cases/xcheck_unreset.patch
+
+final-floorplan: gds clock-cases
+	CHECK_ODB=$(BUILD)/5_2_route.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+final-signoff: gds
+	$(SIGNOFF) run signoff/gse.toml
 
 # The clock report must fail on a tree whose bank 0 SRAM is clocked at a leaf.
 clock-cases: cts
