@@ -161,3 +161,36 @@ other ports, the conv and the gather). Each gate sits near the top of its
 branch, so its clock arrives about 400 ps before the registers that launch
 its enable, and the enable crosses the die from ``gse_ctrl``. The first data
 path follows at -138.9 ps (``u_halo.u_tx.slot_data[534]``).
+
+Global routing
+--------------
+
+Global routing started from the clock-tree database with the platform's 0.25
+adjustment on M2 to M7. Pin access took about 20 minutes. The supply grid and
+the macros' blockages take a quarter to a third of every layer:
+
+::
+
+   M2         Horizontal    1561890       1122982          28.10%
+   M5         Vertical      1702838       1249905          26.60%
+   M6         Horizontal    1427814        962834          32.57%
+   M7         Vertical      1523053       1034006          32.11%
+   [INFO GRT-0101] Running extra iterations to remove overflow.
+
+The first routing pass overflowed, and the router was still in its extra
+iterations (11 of 50, about two minutes each) when this pass had to stop, so
+no overflow figure, congestion map or routed timing was read. Detailed
+routing, fill, the GDS and the sign-off run were not reached.
+
+Next
+----
+
+* Place the RTL of commit 42d4a88, which removes the conv's select path and the
+  west lanes' phase decode.
+* Give each bank SRAM a clock gate of its own, joined higher up the tree than
+  its port's gate, and let the SRAM walk count the wire to the SRAM's pin.
+* Move the clock gates' enables to flip-flops beside the gates, and tune the
+  tree (insertion and skew).
+* Repair setup after the tree, at SS alone, as at placement.
+* Read the overflow and congestion map at global route before any detailed
+  routing.

@@ -81,3 +81,12 @@ of its own in this folder (``first-full-pass.rst`` and the others).
      - 0.0
      - not routed
      - not routed
+   * - first-full-pass, global route
+     - global route, stopped in its overflow iterations
+     - 132,308
+     - 31,002
+     - not read
+     - not read
+     - not read
+     - overflow after the first pass, figure not read
+     - not routed
