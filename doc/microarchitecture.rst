@@ -48,6 +48,17 @@ during reset. A unit's enable rises at least two cycles before its start pulse
 and falls no earlier than two cycles after its done pulse, and a unit is
 quiescent (every valid low) whenever its clock stops.
 
+The gate registers its enable in a flip-flop of its own beside the ICG, so a
+unit's clock starts and stops one cycle after its ``clk_en``. The tree builder
+places the gates near the top of the tree, about 300 ps ahead of the registers
+in ``gse_ctrl``, and the enables cross the die, which cost up to 360 ps of setup
+in run first-full-pass. The flip-flops are kept apart in synthesis, which would
+otherwise merge the ones on one enable.
+
+Each bank port has a second gate, on the same enable, that clocks only its
+SRAM. The flow joins that gate's clock input higher up the tree than the port's
+gate, so that the SRAM is clocked ahead of its port registers.
+
 =================  ==============================================================
 unit               clock enable
 =================  ==============================================================

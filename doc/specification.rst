@@ -400,9 +400,9 @@ its neighbors run is outside this specification, because tokens and messages
 in flight would be lost.
 
 ``rst_n`` may fall at any time and is synchronized into ``clk`` by two stages. It
-must stay low for at least 8 ``clk`` cycles. While the synchronized reset is
-asserted, every clock gate of the ``clk`` domain is forced open so that gated
-flip-flops are reset too.
+must stay low for at least 8 ``clk`` cycles. From the second cycle of the
+synchronized reset on, every clock gate of the ``clk`` domain is open, so that
+gated flip-flops are reset too.
 
 * Within 3 ``clk`` cycles of ``rst_n`` falling, ``part_ready``, ``force_valid``,
   ``halo_tx_valid`` and ``halo_rx_ready`` are low, and they stay low during the

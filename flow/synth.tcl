@@ -18,6 +18,11 @@ read_slang -D SYNTHESIS --ignore-assertions --top gse -j $threads {*}$::env(RTL_
 setattr -unset init
 hierarchy -check -top gse
 
+# CLOCK GATE ENABLES
+# The enable flops of the gates on one enable hold the same value, and synthesis
+# would merge them into one flop far from most of the gates.
+setattr -set keep 1 w:*.enable_q %ci1 {t:$dff} %i
+
 # GENERIC SYNTHESIS
 # Booth multipliers and Kogge-Stone carry chains suit the 32x16 products at 1 GHz.
 # The fine-grained abc pass is left out, so that the only mapping is the one below.

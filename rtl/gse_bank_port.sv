@@ -23,12 +23,22 @@ module gse_bank_port
   localparam logic [2:0] BANK_INDEX = 3'(BANK);
 
   logic gated_clk;
+  logic sram_clk;
 
   gse_clock_gate u_gate (
     .clk(clk),
     .enable(clk_en),
     .test_enable(test_en),
     .gated_clk(gated_clk)
+  );
+
+  // The SRAM has a gate of its own, so that its clock can join the tree above the
+  // port registers' gate and arrive ahead of them.
+  gse_clock_gate u_sram_gate (
+    .clk(clk),
+    .enable(clk_en),
+    .test_enable(test_en),
+    .gated_clk(sram_clk)
   );
 
   function automatic logic [ROW_BITS-1:0] value_mask(input logic [3:0] mask);
@@ -308,7 +318,7 @@ module gse_bank_port
 
   // SRAM
   gse_bank_sram u_sram (
-    .clk(gated_clk),
+    .clk(sram_clk),
     .ce(a_sram_read | c_write),
     .we(c_write),
     .addr(c_write ? c_addr : a_addr),

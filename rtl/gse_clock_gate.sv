@@ -1,4 +1,4 @@
-// Integrated clock gate of one unit.
+// Integrated clock gate of one unit, with its enable registered beside it.
 module gse_clock_gate (
   input  logic clk,
   input  logic enable,
@@ -6,9 +6,19 @@ module gse_clock_gate (
   output logic gated_clk
 );
 
+  // The gate's clock arrives near the top of the tree, about 300 ps ahead of the
+  // registers in gse_ctrl, so the enable is taken from a flop next to the gate.
+  // Every enable rises two cycles ahead of its unit's start, which leaves room for
+  // this cycle. Synthesis keeps one flop per gate (see flow/synth.tcl).
+  logic enable_q;
+
+  always_ff @(posedge clk) begin
+    enable_q <= enable;
+  end
+
   ICGx1_ASAP7_75t_R u_cell (
     .CLK(clk),
-    .ENA(enable),
+    .ENA(enable_q),
     .SE(test_enable),
     .GCLK(gated_clk)
   );
