@@ -2,7 +2,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 BUILD ?= build/gse
 THREADS ?= 8
-PLACE_TIMING_DRIVEN ?= 1
+PLACE_TIMING_DRIVEN ?= 0
 DESIGN_JSON ?= design.json
 RTL_FILES ?= $(shell python3 scripts/design_files.py $(DESIGN_JSON))
 SIGNOFF ?= signoff
@@ -15,7 +15,7 @@ STAGE := scripts/stage.sh
 FLOW_COMMON := flow/config.tcl flow/load.tcl flow/report.tcl constraints/gse_func.sdc
 LOGS := $(BUILD)/logs
 
-.PHONY: synth floorplan global-place place setup cts global-route route finish gds clock-report clock-cases scan-sim signoff final-clock final-scan final-xcheck final-floorplan final-signoff flow-ci early test checks check-cases model cases bumps picture
+.PHONY: synth floorplan global-place place setup cts hold global-route route finish gds clock-report clock-cases scan-sim signoff final-clock final-scan final-xcheck final-floorplan final-signoff flow-ci early test checks check-cases model cases bumps picture
 
 # FLOW STAGES
 synth:
@@ -48,14 +48,21 @@ setup: place
 	  env CORNERS=SS $(OPENROAD) flow/setup.tcl
 	python3 scripts/vt_mix.py $(BUILD)/3_setup.v --stage setup
 
+# The tree stage repairs setup at SS alone, and the hold stage loads both corners.
 cts: setup
 	$(STAGE) cts "$(BUILD)/3_setup.odb flow/cts.tcl flow/clock.tcl $(FLOW_COMMON)" \
 	  "$(BUILD)/4_cts.odb $(BUILD)/4_cts.v $(BUILD)/reports/4_cts.rpt" $(LOGS)/4_cts.log \
-	  $(OPENROAD) flow/cts.tcl
+	  env CORNERS=SS $(OPENROAD) flow/cts.tcl
 	python3 scripts/vt_mix.py $(BUILD)/4_cts.v --stage cts
 
-global-route: cts
-	$(STAGE) grt "$(BUILD)/4_cts.odb flow/grt.tcl $(FLOW_COMMON)" \
+hold: cts
+	$(STAGE) hold "$(BUILD)/4_cts.odb flow/hold.tcl $(FLOW_COMMON)" \
+	  "$(BUILD)/4_hold.odb $(BUILD)/4_hold.v $(BUILD)/reports/4_hold.rpt" $(LOGS)/4_hold.log \
+	  $(OPENROAD) flow/hold.tcl
+	python3 scripts/vt_mix.py $(BUILD)/4_hold.v --stage hold
+
+global-route: hold
+	$(STAGE) grt "$(BUILD)/4_hold.odb flow/grt.tcl $(FLOW_COMMON)" \
 	  "$(BUILD)/5_1_grt.odb $(BUILD)/5_1_grt.v $(BUILD)/reports/5_1_grt.rpt" $(LOGS)/5_1_grt.log \
 	  $(OPENROAD) flow/grt.tcl
 	python3 scripts/vt_mix.py $(BUILD)/5_1_grt.v --stage grt
@@ -88,9 +95,9 @@ gds: finish
 	  -r $(FLOW_HOME)/util/def2stream.py
 
 # Skew, insertion delay and the SRAM clock offset, one corner a session
-clock-report: cts
-	CORNERS=SS CHECK_ODB=$(BUILD)/4_cts.odb $(OPENROAD) scripts/clock_report.tcl | tee $(BUILD)/reports/4_cts_clock_SS.txt
-	CORNERS=FF CHECK_ODB=$(BUILD)/4_cts.odb $(OPENROAD) scripts/clock_report.tcl | tee $(BUILD)/reports/4_cts_clock_FF.txt
+clock-report: hold
+	CORNERS=SS CHECK_ODB=$(BUILD)/4_hold.odb $(OPENROAD) scripts/clock_report.tcl | tee $(BUILD)/reports/4_hold_clock_SS.txt
+	CORNERS=FF CHECK_ODB=$(BUILD)/4_hold.odb $(OPENROAD) scripts/clock_report.tcl | tee $(BUILD)/reports/4_hold_clock_FF.txt
 
 # SIGN-OFF
 # Everything from a clean checkout to GDS, the project's own scripts on the final

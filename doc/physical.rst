@@ -187,14 +187,16 @@ tree, with ``::clock_tree_built`` set, so that the port budgets count from the m
 arrival.
 
 The tree builder would put the ten SRAMs on a macro tree of their own, clocked well
-ahead of their port registers. Their clock pins are therefore taken off before the
-tree is built and hung on the register tree afterwards. For each SRAM the flow walks
-from one of its port registers (the flops that launch its inputs) up through the clock
-buffers and joins the SRAM to the first net that runs at least 55 ps ahead of those
-registers' mean arrival at SS. The bank SRAMs sit behind their port's clock gate, so
-the highest point they can join is the gate's output. ``scripts/clock_report.tcl``
-reports each clock's insertion delay and skew and each SRAM's offset, one corner a
-session, and fails on an offset under 30 ps at FF.
+ahead of their port registers. Their clock inputs are therefore taken off before the
+tree is built and joined to the register tree afterwards. A table SRAM's input is its
+own clock pin, and a bank SRAM's is the clock pin of its own gate. For each SRAM the
+flow walks from one of its port registers (the flops that launch its inputs) up through
+the clock buffers, and across any clock gate to the gate's input, and lists the nets
+of the free-running tree above the last gate. The SRAM joins the lowest of them and
+moves one net up, timed again with the wire to its pin, until it runs at least 80 ps
+ahead of those registers' mean arrival at SS. ``scripts/clock_report.tcl`` reports
+each clock's insertion delay and skew and each SRAM's offset, one corner a session,
+from the rising edge's arrival, and fails on an offset under 30 ps at FF.
 
 Synthesis maps every flop to DFFHQN, which has a scan twin. The floorplan stage rebuilds
 each one as the SDFH of the same size and flavour, except the first stages of the

@@ -8,25 +8,37 @@ proc sram_insts {} {
   return $found
 }
 
+# A bank SRAM is clocked by a gate of its own, whose clock input is taken off. A table
+# SRAM runs on the free clock and its own pin is taken off.
+proc sram_clock_pin {inst} {
+  set net [[$inst findITerm clk] getNet]
+  if {$net eq "NULL"} { error "[$inst getName]/clk is not connected" }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    return [[$driver getInst] findITerm CLK]
+  }
+  return [$inst findITerm clk]
+}
+
 proc detach_sram_clocks {} {
   set detached {}
   foreach inst [sram_insts] {
-    set pin [$inst findITerm clk]
+    set pin [sram_clock_pin $inst]
     set net [$pin getNet]
-    if {$net eq "NULL"} { error "[$inst getName]/clk is not connected" }
-    lappend detached [list [$inst getName] [$net getName]]
+    if {$net eq "NULL"} { error "[$inst getName] clock input is not connected" }
+    lappend detached [list [$inst getName] [[$pin getInst] getName] [[$pin getMTerm] getName] [$net getName]]
     $pin disconnect
   }
-  puts "clock: [llength $detached] SRAM clock pins taken off before the tree"
+  puts "clock: [llength $detached] SRAM clock inputs taken off before the tree"
   return $detached
 }
 
-# Clock arrival at a pin in ps, the latest (max) or earliest (min) over the loaded corners
+# Clock arrival of the rising edge at a pin in ps, the latest (max) or earliest (min)
 proc clock_arrival_ps {pin_name side} {
   set pin [get_pins $pin_name]
   set worst ""
   foreach vertex [$pin vertices] {
-    set path [sta::vertex_worst_arrival_path $vertex [expr {$side eq "min" ? "min" : "max"}]]
+    set path [sta::vertex_worst_arrival_path_rf $vertex rise [expr {$side eq "min" ? "min" : "max"}]]
     if {$path eq "NULL"} continue
     set arrival [expr {[$path arrival] * 1e12}]
     if {$worst eq "" || ($side eq "max" && $arrival > $worst) || ($side eq "min" && $arrival < $worst)} {
@@ -78,8 +90,9 @@ proc mean_register_arrival_ps {registers} {
 }
 
 # Walks up from one port register through the clock buffers and returns the nets of
-# its clock path, leaf first.
-proc clock_path_nets {register} {
+# the free clock's tree on its path, lowest first. At a clock gate the walk goes on
+# from the gate's clock input and drops the gated nets below it.
+proc free_clock_nets {register} {
   set block [ord::get_db_block]
   set nets {}
   set net [[[$block findInst $register] findITerm CLK] getNet]
@@ -87,40 +100,53 @@ proc clock_path_nets {register} {
     lappend nets $net
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} break
-    set master [[$driver getInst] getMaster]
-    if {![string match BUF* [$master getName]] && ![string match INV* [$master getName]]} break
-    set input [[$driver getInst] findITerm A]
-    set net [$input getNet]
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match ICG* $master]} {
+      set nets {}
+      set net [[[$driver getInst] findITerm CLK] getNet]
+      continue
+    }
+    if {![string match BUF* $master]} break
+    set net [[[$driver getInst] findITerm A] getNet]
   }
+  if {[llength $nets] == 0} { error "no free clock net above $register" }
   return $nets
 }
 
-# Each SRAM clock pin is joined to the net closest to its port registers whose
-# arrival at SS runs at least the target ahead of their mean arrival. Where no
-# buffer level is early enough, the root of the branch (a gate or the port) is used.
-# Every choice is made before any pin is connected, so that all are read from one
-# timing of the built tree.
+proc sram_offset_ps {sram_name registers} {
+  expr {[mean_register_arrival_ps $registers] - [clock_arrival_ps $sram_name/clk max]}
+}
+
+# Each SRAM's clock input joins the lowest net of the free clock's tree above its port
+# registers, and moves one net up for as long as the SRAM is not the target ahead of
+# their mean arrival at SS. Each round is timed with the wire to the pin.
 proc attach_sram_clocks {detached target_ps} {
   set block [ord::get_db_block]
-  report_wns
-  set choices {}
+  set open {}
   foreach entry $detached {
-    lassign $entry sram_name original
+    lassign $entry sram_name inst_name term original
     set registers [sram_port_registers $sram_name]
-    set goal [expr {[mean_register_arrival_ps $registers] - $target_ps}]
-    set chosen ""
-    foreach net [clock_path_nets [lindex $registers 0]] {
-      set chosen $net
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} break
-      set driver_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
-      if {[clock_arrival_ps $driver_pin max] <= $goal} break
-    }
-    lappend choices [list $sram_name $original $chosen]
+    set pin [[$block findInst $inst_name] findITerm $term]
+    dict set open $sram_name [list $pin $registers [free_clock_nets [lindex $registers 0]] 0]
   }
-  foreach choice $choices {
-    lassign $choice sram_name original chosen
-    [[$block findInst $sram_name] findITerm clk] connect $chosen
-    puts "clock: $sram_name/clk joins [$chosen getName] (was $original)"
+  for {set round 0} {[dict size $open] > 0} {incr round} {
+    dict for {sram_name entry} $open {
+      lassign $entry pin registers nets level
+      if {[$pin getNet] ne "NULL"} { $pin disconnect }
+      $pin connect [lindex $nets $level]
+    }
+    estimate_parasitics -placement
+    dict for {sram_name entry} $open {
+      lassign $entry pin registers nets level
+      set offset [sram_offset_ps $sram_name $registers]
+      set top [expr {$level + 1 >= [llength $nets]}]
+      if {$offset >= $target_ps || $top} {
+        puts [format "clock: %s joins %s, %.1f ps ahead of %d port registers" $sram_name \
+          [[lindex $nets $level] getName] $offset [llength $registers]]
+        dict unset open $sram_name
+      } else {
+        dict set open $sram_name [list $pin $registers $nets [expr {$level + 1}]]
+      }
+    }
   }
 }

@@ -74,25 +74,7 @@ set place_timing_driven [expr {[info exists ::env(PLACE_TIMING_DRIVEN)] ? $::env
 set timing_reweight_overflow 30
 set setup_margin_ps 0
 
-# CLOCK TREE
-# The SRAM clock pins are hung on the register tree about 55 ps ahead of their port
-# registers at SS, which is at least 30 ps at FF, where the clock cells run faster
-# while the SRAM's 50 ps input hold stays.
-set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set sram_offset_target_ps 55
-set sram_offset_min_ff_ps 30
-set hold_margin_ps 10
-set hold_buffer_percent 20
-
 # ROUTING
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 set supply_layers {M8 M9}
-set route_adjustment 0.25
-set route_congestion_iterations 50
-set route_end_iteration 64
-
-# FINISH
-set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-                DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -6,6 +6,8 @@ load_constraints
 
 # FILL
 # Decaps go first so that the remaining gaps take plain fillers.
+set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+                DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

@@ -8,6 +8,8 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # GLOBAL ROUTE
 # Signals stay on M2 to M7. M8 and M9 belong to the supply mesh.
+set route_adjustment 0.25
+set route_congestion_iterations 50
 set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
 pin_access
 global_route -congestion_iterations $route_congestion_iterations \

@@ -7,7 +7,8 @@ load_constraints
 if {[info exists ::env(CHECK_SPEF)]} { read_spef $::env(CHECK_SPEF) } else { estimate_parasitics -placement }
 report_wns
 set corner $::env(CORNERS)
-set offset_min_ps [expr {$corner eq "FF" ? $sram_offset_min_ff_ps : 0}]
+# The SRAMs need 30 ps ahead of their port registers at FF, for their 50 ps input hold.
+set offset_min_ps [expr {$corner eq "FF" ? 30 : 0}]
 set failures 0
 
 # INSERTION DELAY AND SKEW
