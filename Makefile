@@ -145,6 +145,8 @@ check-cases:
 	$(OPENROAD) tests/cases/floorplan_faults.tcl
 	CHECK_ODB=$(BUILD)/cases/floorplan_faults.odb scripts/expect_failure.sh "bank 2 is R0, not MY" \
 	  $(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_ODB=$(BUILD)/cases/floorplan_faults.odb scripts/expect_failure.sh "u_value_table.u_macro closes the middle band" \
+	  $(OPENROAD) scripts/check_floorplan.tcl
 	scripts/expect_failure.sh "unconstrained" python3 scripts/check_reports.py tests/cases/reports_unconstrained
 	SCAN_DIR=$(BUILD)/cases/scan_broken_link scripts/expect_failure.sh "is broken after" \
 	  scripts/scan_shift.sh --edit tests/cases/scan_broken_link.py $(BUILD)/3_place.v

@@ -104,8 +104,12 @@ them. Banks 0 to 3 form the south row and banks 4 to 7 the north row:
 
 The macro script finds the banks by their master and takes the index from the instance
 name (``g_bank[b].u_port.u_sram.u_macro``). The two tables stand against the west edge of
-the field at mid-height, value table below and derivative table above, at R0, so their
-pins face the spread and gather logic in the west column.
+the field at R0, so their pins face the spread and gather logic in the west column. The
+value table's top is level with the south bank row's top and the derivative table's
+bottom with the north row's bottom, so that the middle band stays open at its west end.
+In run first-full-pass both tables stood at mid-height and closed it: the lane buses
+then crossed the first bank column on M6, and global routing found 22,705 overflows,
+13,570 of them on M6 and most within 40 um of the field's west edge.
 
 Standard-cell rows stop 1.08 um beside a macro and 0.54 um above or below it. Tap cells
 are placed every 25 um, under the kit's 30 um limit. In the 14 um channels the rows keep
@@ -265,11 +269,11 @@ inputs and command into a stamp. CI builds every stage afresh in its clean check
      - SS and FF loaded together
      - setup repaired at SS without losing sight of hold at FF
    * - Placement
-     - density 0.62, timing-driven, one net reweight at 30% overflow, trial repairs
-       not kept
-     - each reweight costs a full trial repair of the design. CI places without it
-       (``PLACE_TIMING_DRIVEN=0``), because it judges only the floorplan, the
-       constraints and the taps of the placement
+     - density 0.62, not timing-driven by default (``PLACE_TIMING_DRIVEN=1`` turns
+       it on, with one net reweight at 30% overflow and trial repairs not kept)
+     - the trial repair of a timing-driven placement made no progress in 45
+       minutes on this design (run first-full-pass). Setup is repaired in its own
+       stage instead
    * - Placement
      - legalization may move a cell 200 um across and 40 um up or down
      - with the default reach, four port buffers found no free site (DPL-0036)
@@ -293,14 +297,18 @@ inputs and command into a stamp. CI builds every stage afresh in its clean check
        and BUFx12 (LVT, BUFx12 at the root), sink clustering
      - the tree builder would put the SRAMs on a macro tree of their own
    * - Clock tree
-     - each SRAM clock pin joined to the first net above its port registers that runs
-       55 ps ahead of them at SS
+     - each SRAM's clock input joined to the lowest net of the free-running tree
+       above its port registers that puts it 80 ps ahead of them at SS
      - covers the SRAM's 50 ps input hold at FF with at least 30 ps of offset
    * - Clock tree
-     - constraints read again, then ``repair_timing`` for hold with a 10 ps margin
-       and at most 20% more buffers
-     - the port budgets follow the built tree. Setup is not repaired in this flow
-       yet
+     - constraints read again, then ``repair_timing`` for setup on the worst path and
+       the worst 5% of the violating endpoints, SS loaded alone (``4_cts``)
+     - the port budgets follow the built tree, and the gated branches shift the
+       clock gates' enable paths
+   * - Hold repair
+     - ``repair_timing -hold`` with a 10 ps margin and at most 20% more buffers, SS
+       and FF loaded together, in a stage of its own (``4_hold``)
+     - hold is judged at FF while setup stays visible at SS
    * - Global route
      - layer adjustment 0.25 on M2 to M7, no repair on routed parasitics
      - the platform's adjustment. Each ``repair_design`` round on this design takes

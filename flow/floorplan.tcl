@@ -66,15 +66,18 @@ foreach inst [$block getInsts] {
 if {$banks != 8} { error "found $banks banks, expected 8" }
 
 # TABLES
-# Both tables stand against the macro field at mid-height, pins facing west towards
-# the spread and gather logic. The value table is below the derivative table.
-set mid [expr {$core_margin_um + round($height / 2 / $y_grid) * $y_grid}]
+# Both tables stand against the macro field, pins facing west towards the spread and
+# gather logic, the derivative table above the middle band and the value table below
+# it. At mid-height they closed the band's west end, and the lane buses then crossed
+# the first banks on M6 (13,570 of 22,705 overflows at global route).
+set band_bottom [expr {[lindex $row_bottom 0] + $bank_height}]
+set band_top [lindex $row_bottom 1]
 set tables 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $table_master} continue
   switch -glob [$inst getName] {
-    *u_value_table* { set y [expr {$mid - $table_height}] }
-    *u_deriv_table* { set y $mid }
+    *u_value_table* { set y [expr {$band_bottom - $table_height}] }
+    *u_deriv_table* { set y $band_top }
     default { error "unknown table [$inst getName]" }
   }
   place_macro -macro_name [$inst getName] -location [list [expr {$field_left - $table_width}] $y] -orientation R0

@@ -125,7 +125,10 @@ was repaired at FF:
 
 Most hold misses were on the chains' SI pins, where each flop's QN drives the
 next flop directly. ``scripts/clock_report.tcl`` read the tree one corner a
-session:
+session. Its first version took the later of the rising and the falling edge's
+arrival, so it reported the falling edge (888.7 to 1,037.0 ps of ``clk``
+insertion at SS). The figures below were read again from the same database with
+the corrected script, which takes the rising edge (commit 0be83c7):
 
 .. list-table::
    :header-rows: 1
@@ -136,15 +139,15 @@ session:
      - ``hclk`` insertion (ps)
      - SRAM offsets (ps)
    * - SS
-     - 888.7 to 1,037.0
-     - 148.3
-     - 1,138.8 to 1,147.3
-     - -0.1 to 58.5
+     - 382.3 to 516.9
+     - 134.5
+     - 133.8 to 142.8
+     - -9.5 to 49.8
    * - FF
-     - 720.5 to 822.1
-     - 101.5
-     - 1,075.6 to 1,081.9
-     - -34.5 to 25.7
+     - 216.3 to 317.1
+     - 100.8
+     - 74.1 to 80.4
+     - -38.9 to 21.9
 
 Every SRAM misses the 30 ps offset at FF, so the report fails, as it should.
 The bank SRAMs sit behind their port's clock gate, and the gate's output is
@@ -152,14 +155,13 @@ only two buffer levels above the port registers, so no net of that branch runs
 55 ps ahead of them. The walk also judges a net by its driver's arrival and
 leaves out the wire to the SRAM's pin. A clock gate of its own for each bank
 SRAM, joined higher up the tree than the port's gate, would give the offset
-room. The insertion delay is about three times what the tree on M5 should
-give, and the skew is 148 ps at SS.
+room. The skew is 134.5 ps at SS.
 
 Setup after the tree, still without repair, is -359.8 ps. The worst paths end
 at the clock gates' enables (``g_bank[3].u_port.u_gate.u_cell/ENA``, then the
 other ports, the conv and the gather). Each gate sits near the top of its
-branch, so its clock arrives about 400 ps before the registers that launch
-its enable, and the enable crosses the die from ``gse_ctrl``. The first data
+branch, so its clock arrives well before the registers that launch
+its enable (about 300 ps by the rising edge), and the enable crosses the die from ``gse_ctrl``. The first data
 path follows at -138.9 ps (``u_halo.u_tx.slot_data[534]``).
 
 Global routing

@@ -115,6 +115,7 @@ if {$banks == 8} {
   if {$tables == 2} {
     dict for {name box} $table_box {
       if {![near [lindex $box 2] $field_left 0.001]} { fail "$name does not stand against the macro field" }
+      if {[lindex $box 1] < $north_y0 - 0.001 && [lindex $box 3] > $south_y1 + 0.001} { fail "$name closes the middle band" }
     }
   }
 }

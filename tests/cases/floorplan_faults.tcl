@@ -32,5 +32,15 @@ foreach inst [$block getInsts] {
   }
 }
 
+# VALUE TABLE ACROSS THE MIDDLE BAND
+set table [$block findInst {u_value_table.u_macro}]
+set south [[$block findInst {g_bank\[0\].u_port.u_sram.u_macro}] getBBox]
+set north [[$block findInst {g_bank\[4\].u_port.u_sram.u_macro}] getBBox]
+set middle [expr {([$south yMax] + [$north yMin]) / 2}]
+set table_box [$table getBBox]
+$table setPlacementStatus PLACED
+$table setLocation [$table_box xMin] [expr {$middle - [$table_box getDY] / 2}]
+$table setPlacementStatus LOCKED
+
 file mkdir $build_dir/cases
 write_db $build_dir/cases/floorplan_faults.odb
