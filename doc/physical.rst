@@ -155,7 +155,7 @@ The grid follows the rows and the macros:
   reach them.
 * An M8 (horizontal) and M9 (vertical) mesh, straps 1.6 um wide at a 5.4 um pitch for
   each net, with the block's supply pins on M9.
-* Via stacks from M5 to M8 wherever the straps cross.
+* Via stacks from M5 to M8 wherever the straps cross, two rows of cuts each.
 * Over each SRAM, M5 straps 0.12 um wide at a 2.7 um pitch take its M4 supply stripes up
   to M8.
 
@@ -169,6 +169,15 @@ tracks.
 The cut pitches are set where pdngen's defaults break the rules: 0.078 um in the M5 to
 M8 stacks (V6 spacing) and 0.114 um between M8 and M9.
 
+A stack as tall as the M8 strap it lands on closes every M6 track under that strap, at
+every M5 strap along the row, so 59% of the M6 tracks could not cross the die. Over the
+banks, where the SRAMs block M1 to M4, M6 is the only horizontal layer, and global
+routing found 7,132 overflows in the first bank column (placement of the RTL of commit
+768a871, probe with M6 not derated). Each stack therefore has two rows of cuts, about
+0.2 um tall, which leaves M6 almost free and brought the same probe to 247 overflows.
+Each stack carries the current of about 30 um2 of logic, so the extra via resistance
+is small against the straps'.
+
 The drop analysis is fed from the chip's bumps: 16 um pads on a 40 um array over the
 block, VDD and VSS alternating along each row and from row to row. Each pad feeds the M9
 straps of its own net that run under it, at the pad's centre line.
@@ -178,7 +187,8 @@ floorplan database.
 Track budget
 ~~~~~~~~~~~~
 
-Over the standard cells the M5 straps take about 8 of every 112 M5 tracks (7%). Over a
+The two-row stacks take about 3 of every 84 M6 tracks (4%). Over the standard cells the
+M5 straps take about 8 of every 112 M5 tracks (7%). Over a
 bank, the SRAM straps take about 8 of every 56 tracks (14%). The broadcast bus takes 288
 of the M7 tracks over the field, about 20% of them.
 

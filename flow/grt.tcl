@@ -1,18 +1,23 @@
 source flow/load.tcl
 source flow/report.tcl
-load_stage 4_cts
+load_stage 4_hold
 set ::clock_tree_built 1
 load_constraints
 set_dont_use $repair_dont_use
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # GLOBAL ROUTE
-# Signals stay on M2 to M7. M8 and M9 belong to the supply mesh.
-set route_adjustment 0.25
-set route_congestion_iterations 50
-set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
-pin_access
-global_route -congestion_iterations $route_congestion_iterations \
+# Signals stay on M2 to M7. M8 and M9 belong to the supply mesh. The first pass takes
+# under a minute here and each extra iteration about three, so the stage stops after
+# 20 and writes what it has. The overflow is judged from the report before any
+# detailed routing.
+# The lower layers keep room for pin access. M6 and M7 carry no pins, and their
+# supply stacks are already counted as blockages.
+set route_congestion_iterations 20
+foreach {layer adjustment} {M2 0.25 M3 0.2 M4 0.15 M5 0.15 M6 0.1 M7 0.1} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
   -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
 
 # Repair on routed parasitics is left out of this pass: at 120,000 cells each

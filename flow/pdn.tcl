@@ -19,8 +19,11 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # The default via arrays in the stacks break the V6 spacing rule and the M8 to M9 cuts
-# break the GDS wires check, so both take the cut pitches that pass.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# break the GDS wires check, so both take the cut pitches that pass. A stack as tall as
+# the 1.6 um M8 strap closes every M6 track under the strap, 59% of them, and over the
+# banks M6 is the only horizontal layer. Two rows of cuts keep the stack to about
+# 0.2 um (global routing overflow 7,132 with full stacks, 247 with two rows).
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAM GRIDS
@@ -28,6 +31,6 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells [list $bank_master $table_master] -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 2
 
 pdngen
