@@ -105,8 +105,8 @@ them. Banks 0 to 3 form the south row and banks 4 to 7 the north row:
 The macro script finds the banks by their master and takes the index from the instance
 name (``g_bank[b].u_port.u_sram.u_macro``). The two tables stand against the west edge of
 the field at R0, so their pins face the spread and gather logic in the west column. The
-value table's top is level with the south bank row's top and the derivative table's
-bottom with the north row's bottom, so that the middle band stays open at its west end.
+value table's top is level with the south bank row's top (less up to 2.16 um, to stay on
+the row and M4 grids) and the derivative table's bottom with the north row's bottom, so that the middle band stays open at its west end.
 In run first-full-pass both tables stood at mid-height and closed it: the lane buses
 then crossed the first bank column on M6, and global routing found 22,705 overflows,
 13,570 of them on M6 and most within 40 um of the field's west edge.

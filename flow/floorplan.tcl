@@ -69,14 +69,15 @@ if {$banks != 8} { error "found $banks banks, expected 8" }
 # Both tables stand against the macro field, pins facing west towards the spread and
 # gather logic, the derivative table above the middle band and the value table below
 # it. At mid-height they closed the band's west end, and the lane buses then crossed
-# the first banks on M6 (13,570 of 22,705 overflows at global route).
+# the first banks on M6 (13,570 of 22,705 overflows at global route). The bank's top
+# is off the row grid, so the value table drops to the grid below it.
 set band_bottom [expr {[lindex $row_bottom 0] + $bank_height}]
 set band_top [lindex $row_bottom 1]
 set tables 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $table_master} continue
   switch -glob [$inst getName] {
-    *u_value_table* { set y [expr {$band_bottom - $table_height}] }
+    *u_value_table* { set y [expr {$core_margin_um + floor(($band_bottom - $table_height - $core_margin_um) / $y_grid) * $y_grid}] }
     *u_deriv_table* { set y $band_top }
     default { error "unknown table [$inst getName]" }
   }
