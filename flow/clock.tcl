@@ -136,6 +136,7 @@ proc attach_sram_clocks {detached target_ps} {
       $pin connect [lindex $nets $level]
     }
     estimate_parasitics -placement
+    report_wns
     dict for {sram_name entry} $open {
       lassign $entry pin registers nets level
       set offset [sram_offset_ps $sram_name $registers]
