@@ -7,8 +7,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # DETAILED ROUTE
 set route_end_iteration 64
-detailed_route -output_drc $report_dir/5_2_route_drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
-  -top_routing_layer [lindex $signal_layers end] -droute_end_iter $route_end_iteration -verbose 1
+detailed_route -output_drc $report_dir/5_2_route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 
 # ANTENNAS
 # The kit's technology LEF carries no antenna rules, so there is nothing to repair and
