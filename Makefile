@@ -79,7 +79,8 @@ finish: route
 	python3 scripts/vt_mix.py $(BUILD)/6_final.v --stage final
 
 # The layout is streamed by the flow's own DEF-to-GDS script, with a technology file
-# generated beside the DEF so that its LEF paths resolve.
+# generated beside the DEF so that its LEF paths resolve. The kit's fakerams come with
+# a LEF and no layout, so their cells stay empty in the GDS.
 KLAYOUT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -90,7 +91,7 @@ gds: finish
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	  --output $(BUILD)/klayout.lyt --lef-files $(BUILD)/klayout_tech.lef $(KLAYOUT_LEFS) --reference-dir $(BUILD)
 	$(STAGE) gds "$(BUILD)/6_final.def $(BUILD)/klayout.lyt" "$(BUILD)/6_final.gds" $(LOGS)/6_gds.log \
-	  klayout -zz -rd design_name=gse -rd in_def=$(BUILD)/6_final.def -rd in_files="$(KLAYOUT_GDS)" \
+	  env GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=gse -rd in_def=$(BUILD)/6_final.def -rd in_files="$(KLAYOUT_GDS)" \
 	  -rd seal_file="" -rd out_file=$(BUILD)/6_final.gds -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py
 
