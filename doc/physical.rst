@@ -320,9 +320,12 @@ inputs and command into a stamp. CI builds every stage afresh in its clean check
        and FF loaded together, in a stage of its own (``4_hold``)
      - hold is judged at FF while setup stays visible at SS
    * - Global route
-     - layer adjustment 0.25 on M2 to M7, no repair on routed parasitics
-     - the platform's adjustment. Each ``repair_design`` round on this design takes
-       over half an hour, so repair after routing is left for a later pass
+     - layer adjustments 0.25 on M2, 0.2 on M3, 0.15 on M4 and M5, 0.1 on M6 and M7,
+       at most 20 extra iterations, no repair on routed parasitics
+     - the lower layers keep room for pin access, and the supply stacks on M6 and M7
+       are counted as blockages already. Each ``repair_design`` round on this
+       design takes over half an hour, so repair after routing is left for a later
+       pass
    * - Detailed route
      - up to 64 iterations, signals on M2 to M7
      - the specification's layers
@@ -333,6 +336,10 @@ inputs and command into a stamp. CI builds every stage afresh in its clean check
      - decap and filler cells in every gap, database and DEF written before
        extraction, parasitics from the platform's OpenRCX rules
      - extraction drops the router's patches
+   * - GDS
+     - the flow's DEF-to-GDS script, with the fakeram cells left empty
+       (``GDS_ALLOW_EMPTY``)
+     - the kit ships the fakeram LEFs without layouts
    * - Routing
      - signals M2 to M7, clocks M4 to M7, supply M8 and M9
      - the specification's layers
