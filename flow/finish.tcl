@@ -5,9 +5,14 @@ set ::clock_tree_built 1
 load_constraints
 
 # FILL
-# Decaps go first so that the remaining gaps take plain fillers.
-set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-                DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Decaps go first so that the remaining gaps take plain fillers. Each flavour brings
+# its own, because the filler must match the implant of the cells beside it.
+set fill_cells {}
+foreach vt {L R SL} {
+  foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${size}_ASAP7_75t_$vt
+  }
+}
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
