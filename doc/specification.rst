@@ -14,6 +14,16 @@ given in :doc:`interface`. The internal buses and unit contracts are in
 :doc:`microarchitecture`. Floorplan, power grid and clock trees are derived in
 :doc:`physical`.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit f49b2ce. From there on, an RTL change needs a
+reason from a run's report, a review finding or a failing test, and its
+commit names that reason. At freeze the core is 203.904 x 265.680 um
+(54,173 um2) inside a die of 208.224 x 270.000 um (56,220 um2). The cells and
+macros fill 52.8% of the core after synthesis and 57% after hold repair (run
+second-full-pass).
+
 Parameters
 ----------
 
