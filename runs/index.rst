@@ -3,7 +3,7 @@ Runs
 
 One row for each flow run that decided something, all with ``LANES`` = 2. Slack is
 in ps, setup at SS and hold at FF, with placement parasitics; before the clock tree
-the clocks are ideal. No run has been routed in detail yet. Each run has a record
+the clocks are ideal. Each run has a record
 of its own in this folder (``first-full-pass.rst`` and the others).
 
 .. list-table::
@@ -89,4 +89,40 @@ of its own in this folder (``first-full-pass.rst`` and the others).
      - not read
      - not read
      - overflow after the first pass, figure not read
+     - not routed
+   * - second-full-pass, setup repair at SS alone (commit f49b2ce)
+     - setup repair
+     - 119,035
+     - 29,787
+     - -38.8
+     - -2,884
+     - not read (SS alone)
+     - not routed
+     - not routed
+   * - second-full-pass, clock trees and setup repair at SS
+     - clock trees
+     - 123,304
+     - 30,444
+     - -19.1
+     - -141
+     - not read (SS alone)
+     - not routed
+     - not routed
+   * - second-full-pass, hold repair
+     - hold repair
+     - 132,290
+     - 31,099
+     - -18.6
+     - -83
+     - 0.0
+     - not routed
+     - not routed
+   * - second-full-pass, global route (global-route parasitics)
+     - global route
+     - 132,290
+     - 31,099
+     - -100.5
+     - -25,474
+     - -19.8
+     - 0
      - not routed

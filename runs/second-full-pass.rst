@@ -1,0 +1,138 @@
+Second full pass
+================
+
+The second run past placement, on the RTL of commit f49b2ce (clock gate enables
+registered beside the gates, and a gate of its own for each bank SRAM) with the
+flow of commit 0b32f2b. Its stages ran through ``make`` in order.
+
+Routing probes
+--------------
+
+Before this run, global routing was tried without extra iterations on run
+first-full-pass's clock-tree database. The first pass took 23 seconds and
+overflowed:
+
+::
+
+   M2             1122982        364763           32.48%             9 /  1 / 2894
+   M4             1177343        233296           19.82%             7 /  1 / 5860
+   M6              962834        179912           18.69%             9 /  0 / 13570
+   Total          7076785       1865712           26.36%            28 / 19 / 22705
+
+Nearly all of it was horizontal and lay within 40 um of the macro field's west
+edge, the worst at the middle band's mouth, where both tables stood. The
+tables now flank the band (commit 768a871). A probe on the new placement
+still overflowed on M6 (10,617 of 14,756), and with M6 not derated it kept
+6,790. Many of the overflowing cells had no horizontal capacity at all: each
+M5 to M8 stack was as tall as its 1.6 um M8 strap, so the stacks closed every
+M6 track under the straps, 59% of them, and over the banks M6 is the only
+horizontal layer. With two rows of cuts in each stack (commit 466479e) the
+same probe read:
+
+::
+
+   M2             1119976        313967           28.03%             4 /  0 / 97
+   M4             1313060        196701           14.98%             4 /  0 / 86
+   M6             1522415        217828           14.31%             4 /  0 / 63
+   Total          8423420       1761851           20.92%            13 /  0 / 247
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe (global route, no extra iterations)
+     - Overflow
+     - On M6
+   * - first-full-pass clock trees, tables at mid-height, 0.25 on every layer
+     - 22,705
+     - 13,570
+   * - placement of commit 768a871, tables beside the band, 0.25 on every layer
+     - 14,756
+     - 10,617
+   * - same, M6 and M7 not derated
+     - 7,132
+     - 6,790
+   * - same, two rows of cuts in each M5 to M8 stack
+     - 247
+     - 63
+
+Synthesis, floorplan and placement
+----------------------------------
+
+::
+
+   vt_mix synth: 119237 cells, LVT 23.2%, RVT 76.8%, SLVT 0.0%
+   floorplan: cells 16663 um2, macros 11958 um2, core 203.904 x 265.680 um
+   scan: 17757 flops swapped, 4 synchronizer first stages kept
+   scan: chain 0 clk 2524; ... chain 6 clk 2525; chain 7 hclk 88
+   scan: scan enable of 17757 flops buffered by 614 leaves and 55 branches
+   [INFO RSZ-0038] Inserted 5624 buffers in 2078 nets.
+
+The enable flops that commit f49b2ce adds (one a gate, 19 in all) survive
+synthesis as separate cells. Setup repair at SS alone took 21 minutes and
+ended at -38.8 ps (TNS -2.9 ns), against -41.6 ps (TNS -5.5 ns) in run
+first-full-pass.
+
+Clock trees
+-----------
+
+The SRAM walk joined every bank SRAM's gate to a net of the free-running
+tree, most of them one to three levels above the port gates' nets, and the
+tables to the register tree:
+
+::
+
+   clock: g_bank\[0\].u_port.u_sram.u_macro joins clknet_1_0__leaf_clk, 117.0 ps ahead of 246 port registers
+   clock: g_bank\[4\].u_port.u_sram.u_macro joins delaynet_7_clk, 80.3 ps ahead of 246 port registers
+   clock: u_value_table.u_macro joins clknet_1_1_0_clk_regs, 166.8 ps ahead of 93 port registers
+
+Setup repair after the tree, at SS alone, took about 8 minutes and ended at
+-19.1 ps (TNS -0.14 ns). The clock gates' enables, which missed by 359.8 ps
+in run first-full-pass, no longer appear among the worst endpoints. Hold
+repair then added 6,380 buffers for 4,349 endpoints and met hold at FF with
+setup at -18.6 ps. ``scripts/clock_report.tcl`` on the hold-repaired
+database (placement parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` insertion (ps)
+     - ``clk`` skew (ps)
+     - ``hclk`` insertion (ps)
+     - SRAM offsets (ps)
+   * - SS
+     - 348.2 to 553.2
+     - 205.0
+     - 104.5 to 110.6
+     - 53.1 to 166.3
+   * - FF
+     - 185.9 to 329.9
+     - 144.0
+     - 60.4 to 65.1
+     - 43.3 to 88.8
+
+Every SRAM is at least 30 ps ahead of its port registers at FF, so the
+report passes. Hold repair and legalization moved the offsets from the values
+that the walk read (bank 6 went from 88.1 to 53.1 ps at SS). The skew grew
+from 134.5 ps (first-full-pass) to 205.0 ps at SS.
+
+Global routing
+--------------
+
+Global routing took 5.6 minutes and left no overflow after its extra
+iterations:
+
+::
+
+   M2             1120709        366431           32.70%             0 /  0 /  0
+   M6             1349876        222405           16.48%             0 /  0 /  0
+   Total          8114632       1888969           23.28%             0 /  0 /  0
+
+With parasitics from the global routes, setup reads -100.5 ps (TNS -25.5 ns)
+at SS and hold -19.8 ps at FF. The worst setup endpoints are the particle
+record register (``rec_data[14]``), a conv window register and the halo
+transmitter's slot data; the worst hold endpoints are scan inputs in the
+bank ports, whose paths are timed only in shift. Detailed routing was
+started from this database although setup was not nearly met, so that the
+pass reaches GDS and a sign-off run; repair on routed parasitics is the next
+work.
