@@ -15,7 +15,7 @@ STAGE := scripts/stage.sh
 FLOW_COMMON := flow/config.tcl flow/load.tcl flow/report.tcl constraints/gse_func.sdc
 LOGS := $(BUILD)/logs
 
-.PHONY: synth floorplan global-place place setup cts hold global-route route finish gds clock-report clock-cases scan-sim signoff final-clock final-scan final-xcheck final-floorplan final-signoff flow-ci early test checks check-cases model cases bumps picture
+.PHONY: synth floorplan global-place place setup cts hold global-route route finish gds clock-report clock-cases scan-sim signoff final-clock final-scan final-xcheck final-floorplan final-signoff flow-ci early test checks check-cases model cases bumps picture placement-picture
 
 # FLOW STAGES
 synth:
@@ -173,8 +173,12 @@ cases:
 bumps: floorplan
 	$(OPENROAD) scripts/bump_sources.tcl
 
-# Layout picture of the repaired placement, committed in runs/
-picture: place
+# Layout pictures committed in runs/: the routed layout (M3 to M7, from the GDS) and
+# the repaired placement, coloured by unit
+picture: gds
+	$(PYTHON_EXE) scripts/route_picture.py $(BUILD)/6_final.gds runs/layout.png
+
+placement-picture: place
 	echo "read_db $(BUILD)/3_resize.odb\nwrite_def $(BUILD)/3_resize.def" > $(BUILD)/write_def.tcl
 	$(OPENROAD) $(BUILD)/write_def.tcl
-	python3 scripts/layout_picture.py $(BUILD)/3_resize.def runs/layout.png
+	python3 scripts/layout_picture.py $(BUILD)/3_resize.def runs/placement.png
