@@ -122,8 +122,10 @@ final-xcheck:
 final-floorplan: gds clock-cases
 	CHECK_ODB=$(BUILD)/5_2_route.odb $(OPENROAD) scripts/check_floorplan.tcl
 
+# SIGNOFF_FLAGS=--record writes runs/signoff.csv from this run, after a change that
+# moves the figures.
 final-signoff: gds
-	$(SIGNOFF) run signoff/gse.toml
+	$(SIGNOFF) run signoff/gse.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # The clock report must fail on a tree whose bank 0 SRAM is clocked at a leaf.
 clock-cases: cts
