@@ -3,6 +3,7 @@ SHELL := /bin/bash
 BUILD ?= build/gse
 THREADS ?= 8
 PLACE_TIMING_DRIVEN ?= 0
+ROUTE_END_ITERATION ?= 64
 DESIGN_JSON ?= design.json
 RTL_FILES ?= $(shell python3 scripts/design_files.py $(DESIGN_JSON))
 SIGNOFF ?= signoff
@@ -70,7 +71,7 @@ global-route: hold
 route: global-route
 	$(STAGE) drt "$(BUILD)/5_1_grt.odb flow/drt.tcl $(FLOW_COMMON)" \
 	  "$(BUILD)/5_2_route.odb" $(LOGS)/5_2_route.log \
-	  $(OPENROAD) flow/drt.tcl
+	  env ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) $(OPENROAD) flow/drt.tcl
 
 finish: route
 	$(STAGE) finish "$(BUILD)/5_2_route.odb flow/finish.tcl $(FLOW_COMMON)" \

@@ -6,7 +6,9 @@ load_constraints
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # DETAILED ROUTE
-set route_end_iteration 64
+# A short pass may stop the router early (ROUTE_END_ITERATION), and leaves its
+# violations in the report.
+set route_end_iteration [expr {[info exists ::env(ROUTE_END_ITERATION)] ? $::env(ROUTE_END_ITERATION) : 64}]
 detailed_route -output_drc $report_dir/5_2_route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 
 # ANTENNAS
