@@ -136,3 +136,32 @@ bank ports, whose paths are timed only in shift. Detailed routing was
 started from this database although setup was not nearly met, so that the
 pass reaches GDS and a sign-off run; repair on routed parasitics is the next
 work.
+
+Detailed routing
+----------------
+
+The router's first attempt ran with its default of up to 64 iterations on 14
+threads. Pin access and track assignment took about 13 minutes and the first
+iteration 35 minutes, with a peak of 46.3 GB on a 47 GB machine:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 49035.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   EOL                  0   3258      0    678      0    239      0     23      0      9      0      0
+   Metal Spacing      143   1233      0   2592      0    413      0    125      0    224      0     22
+   Recheck             14   5695      0   3771      0   1012      0    215      0     10      0      6
+   Short                0   4143    145   1269     42    502     53    328      0     67      0     13
+   eolKeepOut           0  18351      0   2272      0   1184      0    127      0     26      0      5
+   [INFO DRT-0267] cpu time = 07:35:19, elapsed time = 00:35:29, memory = 43617.85 (MB), peak = 46294.91 (MB)
+
+The second iteration was on course for 40 minutes, so the router could not
+converge within the pass, and we stopped it. Three quarters of the
+violations are on M2 and M3, where the cells' pins are reached, and the
+end-of-line keep-outs on M2 alone are 37% of them. The wires above M4 are
+nearly clean, so the supply stacks and the macro field no longer decide the
+routing; the density of pins in the standard-cell rows does.
+
+The pass then routed again with one iteration (``make gds
+ROUTE_END_ITERATION=1``), so that it reaches fill, GDS and a sign-off run with
+those violations left in place. Everything below comes from that short route.
