@@ -162,6 +162,8 @@ end-of-line keep-outs on M2 alone are 37% of them. The wires above M4 are
 nearly clean, so the supply stacks and the macro field no longer decide the
 routing; the density of pins in the standard-cell rows does.
 
-The pass then routed again with one iteration (``make gds
-ROUTE_END_ITERATION=1``), so that it reaches fill, GDS and a sign-off run with
-those violations left in place. Everything below comes from that short route.
+The pass then routed again with ``make gds ROUTE_END_ITERATION=1``, so that
+it reaches fill, GDS and a sign-off run with the remaining violations left in
+place. The router counts its iterations from 0, so this short route runs two
+of them. Its first iteration gave the same 49,035 violations on 12 threads as
+on 14. Everything below comes from that short route.
