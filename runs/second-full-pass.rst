@@ -167,3 +167,19 @@ it reaches fill, GDS and a sign-off run with the remaining violations left in
 place. The router counts its iterations from 0, so this short route runs two
 of them. Its first iteration gave the same 49,035 violations on 12 threads as
 on 14. Everything below comes from that short route.
+
+The second iteration took about 40 minutes and brought the violations from
+49,035 to 12,872, still mostly end-of-line keep-outs and shorts on M2 and
+metal spacing on M3:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 12872.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Metal Spacing       70    286      0   1211      0    138      0     18      0    138      0      6
+   Short                0    945     31    415      5    184      0     13      0     22      0      4
+   eolKeepOut           0   5329      0    759      0    678      0     72      0      9      0      3
+
+The stage took 99 minutes with 12 threads. A route to convergence needs more
+iterations than a pass of this length allows; whether fewer pins per row
+(padding or a lower density) or more time is the better fix is open.
