@@ -126,3 +126,12 @@ of its own in this folder (``first-full-pass.rst`` and the others).
      - -19.8
      - 0
      - not routed
+   * - second-full-pass, detailed route (two iterations), fill, extraction
+     - GDS
+     - 132,290
+     - 31,099
+     - -151.0
+     - -104,003
+     - -24.6
+     - 0
+     - 12,872 router violations

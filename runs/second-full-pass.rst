@@ -183,3 +183,22 @@ metal spacing on M3:
 The stage took 99 minutes with 12 threads. A route to convergence needs more
 iterations than a pass of this length allows; whether fewer pins per row
 (padding or a lower density) or more time is the better fix is open.
+
+Fill, extraction and GDS
+------------------------
+
+Fill took decaps and fillers of all three flavours, and the GDS streamed in
+31 seconds with the fakerams' cells empty. With the OpenRCX parasitics of
+the routed wires, the stage report reads (scan enable free, as in the flow):
+
+::
+
+   setup_SS wns -151.0 tns -104002.6
+   hold_SS wns -19.6 tns -132.2
+   hold_FF wns -24.6 tns -2133.9
+   vt_mix final: 132290 cells, LVT 22.6%, RVT 74.8%, SLVT 2.6%
+
+The worst setup endpoints are the halo transmitter's slot data and the
+gather's term products, 147 to 151 ps short. The hold misses are on scan
+inputs in the bank ports. These figures rest on a route with 12,872
+violations, shorts among them, so they are a guide only.
