@@ -141,9 +141,8 @@ proc buffer_scan_enable {tile_um tiles_per_branch leaf_cell branch_cell} {
   set leaves {}
   set count 0
   dict for {key pins} $tiles {
-    set name "scan_en_leaf_$count"
-    set buffer [odb::dbInst_create $block [$db findMaster $leaf_cell] $name]
-    set net [odb::dbNet_create $block $name]
+    set buffer [odb::dbInst_create $block [$db findMaster $leaf_cell] "scan_en_leaf_$count"]
+    set net [odb::dbNet_create $block "scan_en_leaf_net_$count"]
     [$buffer findITerm Y] connect $net
     set sum_x 0
     set sum_y 0
@@ -169,9 +168,8 @@ proc buffer_scan_enable {tile_um tiles_per_branch leaf_cell branch_cell} {
   }
   set branch_count 0
   dict for {key buffers} $branches {
-    set name "scan_en_branch_$branch_count"
-    set branch [odb::dbInst_create $block [$db findMaster $branch_cell] $name]
-    set net [odb::dbNet_create $block $name]
+    set branch [odb::dbInst_create $block [$db findMaster $branch_cell] "scan_en_branch_$branch_count"]
+    set net [odb::dbNet_create $block "scan_en_branch_net_$branch_count"]
     [$branch findITerm Y] connect $net
     [$branch findITerm A] connect $trunk
     set sum_x 0
