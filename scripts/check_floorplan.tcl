@@ -226,15 +226,34 @@ foreach inst [$block getInsts] {
 if {!$stitched} {
   note "[dict size $scan_flops] scan flops, chains not stitched yet"
 } else {
+  # The next scan flop from a net, through the port, hold and repair buffers between.
+  # Every net reached on the way is left in reached.
+  proc next_scan_flop {start} {
+    upvar reached reached
+    set reached {}
+    set queue [list $start]
+    while {[llength $queue] > 0 && [llength $reached] < 50} {
+      set queue [lassign $queue net]
+      if {$net eq "NULL" || [lsearch -exact $reached $net] >= 0} continue
+      lappend reached $net
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[[$iterm getMTerm] getName] eq "SI"} { return [$iterm getInst] }
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[string match BUF* $master] || [string match INV* $master] || [string match HB* $master]} {
+          lappend queue [[[$iterm getInst] findITerm Y] getNet]
+        }
+      }
+    }
+    return "NULL"
+  }
   set chains 0
   for {set chain 0} {$chain < $scan_chains_clk + $scan_chains_hclk} {incr chain} {
     set net [$block findNet "scan_in\[$chain\]"]
     set length 0
+    set reached {}
     while {$net ne "NULL"} {
-      set next "NULL"
-      foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI"} { set next [$iterm getInst]; break }
-      }
+      set next [next_scan_flop $net]
       if {$next eq "NULL"} break
       set name [$next getName]
       if {[dict get $scan_flops $name]} { fail "$name is on two chains"; break }
@@ -243,7 +262,11 @@ if {!$stitched} {
       set net [[$next findITerm QN] getNet]
     }
     set out [$block findBTerm "scan_out\[$chain\]"]
-    if {$length == 0 || $out eq "NULL" || [$out getNet] ne $net} { fail "chain $chain does not run from scan_in to scan_out" } else { incr chains }
+    if {$length == 0 || $out eq "NULL" || [lsearch -exact $reached [$out getNet]] < 0} {
+      fail "chain $chain does not run from scan_in to scan_out"
+    } else {
+      incr chains
+    }
     note "chain $chain: $length flops"
   }
   set loose [llength [lmap {name on} $scan_flops {if {$on} continue; set name}]]
