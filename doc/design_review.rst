@@ -59,9 +59,9 @@ which already handled all four.
      - Gated flip-flops keep stale valid bits when their gate is closed
        during a synchronous reset.
      - serious
-     - Every clock gate of a domain is open from the second cycle of its
-       synchronized reset (the gate registers its enable). The minimum reset
-       length is 8 ``clk`` cycles.
+     - Every clock gate of a domain is forced open while its synchronized
+       reset is asserted, through a path of its own beside the registered
+       enable. The minimum reset length is 8 ``clk`` cycles.
      - four-state Icarus run (``scripts/xcheck.sh``, passes on commit f49b2ce and in
        ``make signoff``); bench run ``core_reset`` from idle
        with the gates closed

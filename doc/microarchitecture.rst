@@ -49,7 +49,9 @@ and falls no earlier than two cycles after its done pulse, and a unit is
 quiescent (every valid low) whenever its clock stops.
 
 The gate registers its enable in a flip-flop of its own beside the ICG, so a
-unit's clock starts and stops one cycle after its ``clk_en``. The tree builder
+unit's clock starts and stops one cycle after its ``clk_en``. The reset opens
+the gate at once, bypassing that flip-flop, so that gated outputs are low
+within three cycles of ``rst_n`` falling from any start. The tree builder
 places the gates near the top of the tree, about 300 ps ahead of the registers
 in ``gse_ctrl``, and the enables cross the die, which cost up to 360 ps of setup
 in run first-full-pass. The flip-flops are kept apart in synthesis, which would

@@ -19,7 +19,10 @@ RTL freeze
 
 The RTL is frozen at commit f49b2ce. From there on, an RTL change needs a
 reason from a run's report, a review finding or a failing test, and its
-commit names that reason. At freeze the core is 203.904 x 265.680 um
+commit names that reason. One change followed the freeze: the clock gates open
+at once on reset, because a gate-level run from a random start failed with
+``force_valid`` still high in the third cycle of the core reset, the gates'
+enables being registered. At freeze the core is 203.904 x 265.680 um
 (54,173 um2) inside a die of 208.224 x 270.000 um (56,220 um2). The cells and
 macros fill 52.8% of the core after synthesis and 57% after hold repair (run
 second-full-pass).
@@ -410,9 +413,9 @@ its neighbors run is outside this specification, because tokens and messages
 in flight would be lost.
 
 ``rst_n`` may fall at any time and is synchronized into ``clk`` by two stages. It
-must stay low for at least 8 ``clk`` cycles. From the second cycle of the
-synchronized reset on, every clock gate of the ``clk`` domain is open, so that
-gated flip-flops are reset too.
+must stay low for at least 8 ``clk`` cycles. While the synchronized reset is
+asserted, every clock gate of the ``clk`` domain is forced open so that gated
+flip-flops are reset too.
 
 * Within 3 ``clk`` cycles of ``rst_n`` falling, ``part_ready``, ``force_valid``,
   ``halo_tx_valid`` and ``halo_rx_ready`` are low, and they stay low during the

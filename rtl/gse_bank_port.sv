@@ -27,6 +27,7 @@ module gse_bank_port
 
   gse_clock_gate u_gate (
     .clk(clk),
+    .reset(rst),
     .enable(clk_en),
     .test_enable(test_en),
     .gated_clk(gated_clk)
@@ -36,6 +37,7 @@ module gse_bank_port
   // port registers' gate and arrive ahead of them.
   gse_clock_gate u_sram_gate (
     .clk(clk),
+    .reset(rst),
     .enable(clk_en),
     .test_enable(test_en),
     .gated_clk(sram_clk)

@@ -1,6 +1,7 @@
 // Integrated clock gate of one unit, with its enable registered beside it.
 module gse_clock_gate (
   input  logic clk,
+  input  logic reset,
   input  logic enable,
   input  logic test_enable,
   output logic gated_clk
@@ -9,7 +10,9 @@ module gse_clock_gate (
   // The gate's clock arrives near the top of the tree, about 300 ps ahead of the
   // registers in gse_ctrl, so the enable is taken from a flop next to the gate.
   // Every enable rises two cycles ahead of its unit's start, which leaves room for
-  // this cycle. Synthesis keeps one flop per gate (see flow/synth.tcl).
+  // this cycle. Synthesis keeps one flop per gate (see flow/synth.tcl). The reset
+  // opens the gate at once, because the outputs must be low within three cycles of
+  // rst_n falling.
   logic enable_q;
 
   always_ff @(posedge clk) begin
@@ -18,7 +21,7 @@ module gse_clock_gate (
 
   ICGx1_ASAP7_75t_R u_cell (
     .CLK(clk),
-    .ENA(enable_q),
+    .ENA(enable_q | reset),
     .SE(test_enable),
     .GCLK(gated_clk)
   );

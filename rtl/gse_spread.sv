@@ -21,6 +21,7 @@ module gse_spread
 
   gse_clock_gate u_gate (
     .clk(clk),
+    .reset(rst),
     .enable(clk_en),
     .test_enable(test_en),
     .gated_clk(gated_clk)
