@@ -202,3 +202,89 @@ The worst setup endpoints are the halo transmitter's slot data and the
 gather's term products, 147 to 151 ps short. The hold misses are on scan
 inputs in the bank ports. These figures rest on a route with 12,872
 violations, shorts among them, so they are a guide only.
+
+Sign-off and the project's own scripts
+--------------------------------------
+
+``make -k signoff`` ran its parts on this database (``ROUTE_END_ITERATION=1``,
+every stage up to date): the sign-off command in full with ``--record``, and
+the clock report, scan shift simulation, four-state check and floorplan check.
+
+The final netlist could not be read by any netlist tool:
+
+::
+
+   ERROR: Cannot add cell `\scan_en_branch_0' because a signal with the same name was already created
+
+Each buffer of the scan enable tree had a net of its own name. Commit
+436e345 names the nets apart; this database predates it. To see past the
+fault, ``scripts/rename_scan_enable_nets.tcl`` renamed the 664 tree nets in a
+copy of the database, and the netlist checks ran again on that copy (``signoff
+run --only power,ir,rtl,structure,crossings,equiv``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, bench, coverage, mutants, size, placement, grid, macros,
+       corners
+     - pass
+   * - antenna, frozen, rebuilt
+     - not applicable
+   * - routing, clocks, sdc, constrained, exceptions, goals, faults, levels,
+       record
+     - not finished when this record was written (the router's own check was
+       still running on its tiles after 40 minutes)
+   * - slack
+     - setup -151.0 ps at SS (1,848 endpoints), hold -24.6 ps at FF (279)
+   * - electrical
+     - slew over 0.32 ns on 1,141 pins at SS, four scan ports without a buffer
+   * - parasitics
+     - 663 scan enable tree nets without parasitics (the name fault)
+   * - drc
+     - 12 rules fail, up to 120 markers each, at the middle band's west end
+   * - lvs
+     - 552 shorts, from the unfinished route
+   * - gatesim
+     - the final netlist cannot be read; the synthesized netlist fails from a
+       random start (``force_valid`` high in the third reset cycle)
+   * - equiv, power (renamed copy)
+     - pass, 129.5 mW on the workload
+   * - ir (renamed copy)
+     - VDD 3.06% (21.4 mV) at (97.2, 150.4), over the 3% limit; VSS passes
+   * - rtl (renamed copy)
+     - 112 registers of ``u_spread.c_carry_save`` differ from the RTL, with one
+       RTL register and four netlist registers unpaired; cause not found
+   * - structure (renamed copy)
+     - 16 unread inputs not listed
+   * - crossings (renamed copy)
+     - the listed crossings name RTL registers that synthesis renamed; 84
+       crossings unlisted
+
+The gate-level failure is a fault of commit f49b2ce: with the gate's enable
+registered, the reset opened the gather's clock a cycle late. Commit 9ac57ef
+gives the reset a direct path to the gate's enable; on it the synthesized
+netlist passes 11 of 11 gate-level runs, and bench, design and the fault
+patches pass. The routed database still carries the earlier RTL.
+
+The clock report passes on the routed database with extracted parasitics at
+SS and FF. The four-state check passes and catches its fault. The scan shift
+simulation traced all eight chains but Verilator could not build the netlist
+(the same name fault); on the renamed copy's netlist every chain shifts its
+pattern after exactly its length. The floorplan check failed every chain,
+because it stepped from QN straight to SI and the port and hold buffers sit
+between; after the fix to the check it passes on the routed database.
+
+Next
+----
+
+* Rebuild from commit 9ac57ef, which carries the reset fix and the scan enable
+  net names, and run the netlist checks on the real final netlist.
+* Route to convergence: judge at a few router iterations whether placement
+  padding or a lower density takes the M2 end-of-line violations down.
+* Repair setup, slew and hold on routed parasitics, as an ECO stage on the
+  routed database.
+* Find the cause of the ``u_spread.c_carry_save`` mismatch, list the unread
+  inputs under ``[[allow]]``, and name the crossings as the netlist does.
+* Take the VDD drop at the field's west edge under 3%.
