@@ -331,6 +331,12 @@ the saturation run. These five survivors remain, and need better tests:
 * ``u_spread`` carry-save bit 4 of ``x ^ y ^ z`` stuck at 0, which no case
   has yet been found to reach.
 
+A weakness found by a sign-off run, not by a mutant: the RTL bench passed on
+commit f49b2ce, where a gated output (``force_valid``) could stay high in the
+third cycle of a core reset from a random start. The reset's direct path to
+each clock gate's enable (commit 9ac57ef) is therefore checked only by the
+gate-level runs from random starts, which found its absence.
+
 
 Testbench runs
 --------------
