@@ -228,14 +228,15 @@ run --only power,ir,rtl,structure,crossings,equiv``).
    * - Check
      - Result
    * - lock, design, bench, coverage, mutants, size, placement, grid, macros,
-       corners
+       corners, sdc, constrained, exceptions
      - pass
+   * - clocks
+     - port skew 67.2 ps at SS (limit 50), 28 of 1,133 port registers
    * - antenna, frozen, rebuilt
      - not applicable
-   * - routing, clocks, sdc, constrained, exceptions, goals, faults, levels,
-       record
+   * - routing, goals, faults, levels, record
      - not finished when this record was written (the router's own check was
-       still running on its tiles after 40 minutes)
+       still running on its tiles after an hour)
    * - slack
      - setup -151.0 ps at SS (1,848 endpoints), hold -24.6 ps at FF (279)
    * - electrical
