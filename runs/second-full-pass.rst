@@ -207,7 +207,8 @@ Sign-off and the project's own scripts
 --------------------------------------
 
 ``make -k signoff`` ran its parts on this database (``ROUTE_END_ITERATION=1``,
-every stage up to date): the sign-off command in full with ``--record``, and
+every stage up to date): the sign-off command in full with ``--record``, which
+ended ``SIGNOFF FAIL`` with 15 checks passed in 62 minutes, and
 the clock report, scan shift simulation, four-state check and floorplan check.
 
 The final netlist could not be read by any netlist tool:
@@ -234,9 +235,13 @@ run --only power,ir,rtl,structure,crossings,equiv``).
      - port skew 67.2 ps at SS (limit 50), 28 of 1,133 port registers
    * - antenna, frozen, rebuilt
      - not applicable
-   * - routing, goals, faults, levels, record
-     - not finished when this record was written (the router's own check was
-       still running on its tiles after an hour)
+   * - goals, faults
+     - pass
+   * - levels, record
+     - not applicable (a flat block; the run wrote ``runs/signoff.csv``)
+   * - routing
+     - 35 of 39 items fail, the router's violations found again (end-of-line
+       keep-outs 5,329 on M2)
    * - slack
      - setup -151.0 ps at SS (1,848 endpoints), hold -24.6 ps at FF (279)
    * - electrical
