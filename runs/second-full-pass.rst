@@ -208,7 +208,7 @@ Sign-off and the project's own scripts
 
 ``make -k signoff`` ran its parts on this database (``ROUTE_END_ITERATION=1``,
 every stage up to date): the sign-off command in full with ``--record``, which
-ended ``SIGNOFF FAIL`` with 15 checks passed in 62 minutes, and
+ended ``SIGNOFF FAIL`` with 15 checks passed in about 70 minutes, and
 the clock report, scan shift simulation, four-state check and floorplan check.
 
 The final netlist could not be read by any netlist tool:
