@@ -4,6 +4,10 @@ BUILD ?= build/gse
 THREADS ?= 8
 PLACE_TIMING_DRIVEN ?= 0
 ROUTE_END_ITERATION ?= 64
+# The detailed router peaked at 46.3 GB on 14 threads (run second-full-pass); ROUTE_THREADS
+# bounds its threads
+# apart from the other stages.
+ROUTE_THREADS ?= $(THREADS)
 DESIGN_JSON ?= design.json
 RTL_FILES ?= $(shell python3 scripts/design_files.py $(DESIGN_JSON))
 SIGNOFF ?= signoff
@@ -71,7 +75,7 @@ global-route: hold
 route: global-route
 	$(STAGE) drt "$(BUILD)/5_1_grt.odb flow/drt.tcl $(FLOW_COMMON)" \
 	  "$(BUILD)/5_2_route.odb" $(LOGS)/5_2_route.log \
-	  env ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) $(OPENROAD) flow/drt.tcl
+	  env ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/drt.tcl
 
 finish: route
 	$(STAGE) finish "$(BUILD)/5_2_route.odb flow/finish.tcl $(FLOW_COMMON)" \

@@ -13,7 +13,7 @@ digest=$( { for file in $inputs; do
               [ -f "$file" ] || { echo "stage $name: missing input $file" >&2; exit 1; }
               printf '%s ' "$file"; sha256sum < "$file"
             done
-            printf '%s\n' "$*" | sed 's/-threads [0-9]*//'; } | sha256sum | cut -d' ' -f1 )
+            printf '%s\n' "$*" | sed -e 's/-threads [0-9]*//' -e 's/ THREADS=[0-9]*//'; } | sha256sum | cut -d' ' -f1 )
 
 fresh=1
 [ -f "$stamps/$name" ] && [ "$(cat "$stamps/$name")" = "$digest" ] || fresh=0
