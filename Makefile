@@ -5,8 +5,7 @@ THREADS ?= 8
 PLACE_TIMING_DRIVEN ?= 0
 ROUTE_END_ITERATION ?= 64
 # The detailed router peaked at 46.3 GB on 14 threads (run second-full-pass); ROUTE_THREADS
-# bounds its threads
-# apart from the other stages.
+# bounds its threads apart from the other stages.
 ROUTE_THREADS ?= $(THREADS)
 DESIGN_JSON ?= design.json
 RTL_FILES ?= $(shell python3 scripts/design_files.py $(DESIGN_JSON))
