@@ -78,7 +78,26 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped to scan flops and stitched into eight chains after synthesis, by location"
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["part_data[0]", "part_data[1]", "part_data[2]", "part_data[3]", "part_data[4]",
+         "part_data[16]", "part_data[17]", "part_data[18]", "part_data[19]", "part_data[20]",
+         "part_data[32]", "part_data[33]", "part_data[34]", "part_data[35]", "part_data[36]"]
+reason = "a position is unsigned 4.12 and the phase is its top 7 fraction bits, so the 5 lowest bits of x, y and z are not used"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "a transfer is taken on NONSEQ or SEQ (htrans 2'b10, 2'b11), which htrans[1] alone tells apart from IDLE and BUSY"
+
 # CROSSINGS
+# Registers go by their names in the final netlist. Synthesis names a flop after the
+# net it drives, and where that net is a port of a unit the top-level name wins:
+# u_ahb.fabric_reset_q is fabric_reset_q, u_ahb.req_q is ahb_req, u_ctrl.ack_q is
+# ahb_ack, u_ahb.write_q, addr_q and wdata_q are ahb_req_write, ahb_req_addr and
+# ahb_req_wdata, u_ctrl.ack_error_q and ack_rdata_q are ahb_ack_error and ahb_ack_rdata.
+# ahb_hresetn itself is an input timed on hclk, so it is no crossing; its register is.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
@@ -87,26 +106,25 @@ reason = "chip-wide core reset, asynchronous to clk, synchronized by u_core_rese
 
 [[crossing]]
 scheme = "reset"
-from = ["ahb_hresetn"]
-to = ["u_fabric_reset_sync.meta_q"]
+from = ["fabric_reset_q"]
 modes = ["func"]
-reason = "fabric reset, released with hclk, synchronized into clk by u_fabric_reset_sync"
+reason = "fabric reset: ahb_hresetn registered on hclk (u_ahb.fabric_reset_q), synchronized into clk by u_fabric_reset_sync"
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "ahb_hresetn"]
+from = ["rst_n"]
 modes = ["shift"]
-reason = "in shift test_mode bypasses the reset synchronizers, and the tester drives both resets as timed inputs"
+reason = "in shift test_mode bypasses the reset synchronizers, and the tester drives the reset as a timed input"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb.req_q", "u_ctrl.ack_q"]
-reason = "request and acknowledge levels of the AHB handshake, each through a gse_sync"
+from = ["ahb_req", "ahb_ack"]
+reason = "request and acknowledge levels of the AHB handshake (u_ahb.req_q, u_ctrl.ack_q), each through a gse_sync"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb.write_q", "u_ahb.addr_q", "u_ahb.wdata_q", "u_ctrl.ack_error_q", "u_ctrl.ack_rdata_q"]
-reason = "request and response words, held while the handshake level is high and taken only after it has passed its gse_sync"
+from = ["ahb_req_write", "ahb_req_addr", "ahb_req_wdata", "ahb_ack_error", "ahb_ack_rdata"]
+reason = "request and response words (u_ahb.write_q, addr_q, wdata_q, u_ctrl.ack_error_q, ack_rdata_q), held while the handshake level is high and taken only after it has passed its gse_sync"
 
 # FAULTS
 # Each patch puts back a fault that the design handles, and the bench must catch it.
