@@ -23,10 +23,22 @@ hierarchy -check -top gse
 # would merge them into one flop far from most of the gates.
 setattr -set keep 1 w:*.enable_q %ci1 {t:$dff} %i
 
+# ARRAYS
+# Register arrays and case tables become flops and logic here, word by word at full
+# width, so that each flop keeps the name and bit of its RTL register. Left as memories,
+# optimisation drops their constant bit lanes and renumbers the rest (u_spread.c_digits
+# lost lanes 24 and 26), and table outputs are folded into anonymous read registers.
+# Both left the final netlist unmatched to its RTL. -nordff below keeps synthesis from
+# folding registers into the read ports of the tables that it finds later.
+yosys proc -norom
+memory_collect
+memory_map
+opt_clean
+
 # GENERIC SYNTHESIS
 # Booth multipliers and Kogge-Stone carry chains suit the 32x16 products at 1 GHz.
 # The fine-grained abc pass is left out, so that the only mapping is the one below.
-synth -top gse -flatten -booth -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+synth -top gse -flatten -booth -noabc -nordff -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
 delete {t:$print}
 opt -purge
