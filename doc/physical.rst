@@ -272,6 +272,15 @@ inputs and command into a stamp. CI builds every stage afresh in its clean check
        repair takes the rest. Mapping each unit alone (``read_slang
        --keep-hierarchy``) gave 163,082 cells in place of 119,470 and paths across
        the units of up to 1,190 ps, so the design is mapped flat
+   * - Synthesis
+     - register arrays and case tables mapped to flops and logic before any
+       optimisation, and no register folded into a table's read port (``-nordff``)
+     - each flop keeps the name and bit of its RTL register, which the sign-off
+       ``rtl`` check pairs by name: left as memories, ``u_spread.c_digits`` and
+       ``c_carry_save`` lost constant bit lanes and the rest were renumbered, and
+       four table registers became anonymous, so 112 registers were paired with the
+       wrong flops. With the change the check proves every register of the
+       synthesized netlist (commit b6d1d81)
    * - Floorplan
      - 53% utilization, 1.3 aspect ratio, 2.16 um margin
      - the outline target
