@@ -4,8 +4,9 @@ BUILD ?= build/gse
 THREADS ?= 8
 PLACE_TIMING_DRIVEN ?= 0
 ROUTE_END_ITERATION ?= 64
-# The detailed router peaked at 46.3 GB on 14 threads (run second-full-pass); ROUTE_THREADS
-# bounds its threads apart from the other stages.
+# The detailed router takes most of the machine's memory on this block: 46.3 GB on 14
+# threads (run second-full-pass), 44.7 GB on 12 (run third-full-pass). ROUTE_THREADS sets
+# its threads apart from the other stages.
 ROUTE_THREADS ?= $(THREADS)
 DESIGN_JSON ?= design.json
 RTL_FILES ?= $(shell python3 scripts/design_files.py $(DESIGN_JSON))
