@@ -76,10 +76,17 @@ The field is ``2 x (2 x 16.72 + 14) = 94.88`` um wide. In the first floorplan it
 from x = 92.016 to 186.896 um, which leaves the west column 89.9 um wide and the east
 strip 15.3 um.
 
-The three bands share the height left over by the two bank rows equally,
-``(H - 168) / 3`` rounded down to 2.16 um, so each is at least 14 um and a tap fits in
-every row beside a macro. In the first floorplan the bands are 30.2 um (south), 32.6 um
-(middle) and 30.5 um (north).
+The north and south bands keep the plan's 14 um, rounded up to 15.12 um on the 2.16 um
+grid, so that a tap fits in every row beside a macro, and the middle band takes the rest
+of the height left over by the two bank rows: 67.2 um in a core 265.68 um tall, with
+15.36 um for the north band. The runs up to third-full-pass shared that height
+equally among the three bands (30.2, 32.6 and 30.5 um). The outer bands hold only the two
+broadcast stages, 95 um2 of cells each, and stood almost empty east of x = 100 um,
+while the router's violations gathered in the middle band and the channels beside it
+(``runs/third-full-pass.rst``). A global-route probe with tighter layer adjustments
+(0.5 on M2 down to 0.2 on M7) on the hold-repaired placement of each floorplan found
+412 overflows in 359 places, nearly all horizontal at the field's west end, with equal
+bands, and 1 with the tall middle band.
 
 Banks and tables
 ~~~~~~~~~~~~~~~~

@@ -43,12 +43,14 @@ source $platform_dir/openRoad/make_tracks.tcl
 
 # MACRO FIELD
 # Two rows of four banks, each row two facing pairs: a bank mirrored (pins east), a
-# channel for both bank ports, a bank at R0 (pins west). Spare height goes to the three bands.
+# channel for both bank ports, a bank at R0 (pins west). The north and south bands hold
+# only the broadcast stages and keep the plan's 14 um; the spare height goes to the
+# middle band, which carries the lane buses and the bank ports' fan-out.
 set pair_width [expr {2 * $bank_width + $bank_channel_um}]
 set field_right [expr {$core_margin_um + $width - $east_strip_um}]
 set field_left [expr {$field_right - 2 * $pair_width}]
 set field_left [expr {$core_margin_um + floor(($field_left - $core_margin_um) / $x_grid) * $x_grid}]
-set band [expr {floor(($height - 2 * $bank_height) / 3 / $y_grid) * $y_grid}]
+set band [expr {ceil($band_um / $y_grid) * $y_grid}]
 set north_row [expr {floor(($height - $band - $bank_height) / $y_grid) * $y_grid}]
 set row_bottom [list [expr {$core_margin_um + $band}] [expr {$core_margin_um + $north_row}]]
 
