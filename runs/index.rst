@@ -135,3 +135,31 @@ of its own in this folder (``first-full-pass.rst`` and the others).
      - -24.6
      - 0
      - 12,872 router violations
+   * - third-full-pass, hold repair (one ``make -k signoff`` from a clean clone
+       of commit 4c73ede)
+     - hold repair
+     - 134,286
+     - 31,203
+     - -87.9
+     - -1,155
+     - 0.0
+     - not routed
+     - not routed
+   * - third-full-pass, global route (global-route parasitics)
+     - global route
+     - 134,286
+     - 31,203
+     - -218.8
+     - -67,909
+     - -29.9
+     - 0
+     - not routed
+   * - third-full-pass, detailed route (three iterations), fill, extraction
+     - GDS
+     - 134,286
+     - 31,203
+     - -259.9
+     - -154,909
+     - -29.1
+     - 0
+     - 12,556 router violations
