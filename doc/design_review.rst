@@ -63,8 +63,8 @@ which already handled all four.
        reset is asserted, through a path of its own beside the registered
        enable. The minimum reset length is 8 ``clk`` cycles.
      - four-state Icarus run (``scripts/xcheck.sh``, passes in ``make signoff`` on
-       commit f49b2ce and alone on commit 9ac57ef); bench run ``core_reset`` from idle
-       with the gates closed
+       commit f49b2ce and in run third-full-pass's ``make signoff`` on commit
+       4c73ede); bench run ``core_reset`` from idle with the gates closed
    * - R6
      - A synchronizer on ``hresetn`` loses the first AHB transfer after the
        fabric reset.
@@ -91,9 +91,9 @@ which already handled all four.
      - serious
      - Vertical M5 straps over the standard cells tie every rail, with stacks
        from M5 to M8 where they cross.
-     - sign-off grid check passes on run second-full-pass (7 of 7, both nets in
-       one piece); its ir check reads 3.06% on VDD and passes VSS (see R14);
-       the floorplan check
+     - sign-off grid check passes on runs second-full-pass and third-full-pass
+       (7 of 7, both nets in one piece); the ir check of run third-full-pass
+       reads 4.22% on VDD and 3.19% on VSS (see R14); the floorplan check
    * - R10
      - Received shell sums need about 1,250 row updates against 790 link
        beats, so one shared row bus gives about 49,400 cycles.
@@ -113,9 +113,11 @@ which already handled all four.
      - minor
      - At least 30 ps at FF (80 ps at SS), each bank SRAM on a clock gate of
        its own joined above its port's gate.
-     - ``scripts/clock_report.tcl`` passes on run second-full-pass's routed
-       database, at SS and FF; sign-off hold at FF on that run misses by
-       24.6 ps, the worst endpoints on scan inputs (signoff/pending)
+     - ``scripts/clock_report.tcl`` passes on the routed databases of runs
+       second-full-pass and third-full-pass, at SS and FF (offsets 44.6 to
+       97.4 ps at FF on the latter); sign-off hold at FF on run
+       third-full-pass misses by 29.1 ps, the worst endpoints on scan inputs
+       (signoff/pending)
    * - R13
      - The bank-port loop was budgeted at 550 ps, but the SRAM's typical-only
        view with both derates, a 32-bit add and the forwarding give about
@@ -128,9 +130,9 @@ which already handled all four.
        ordinary straps.
      - minor
      - M8 and M9 straps over the banks sized for about half that resistance.
-     - sign-off ir with the bump feed points on run second-full-pass: VDD
-       3.06% at the field's west edge, over the 3% limit (signoff/pending);
-       VSS within it
+     - sign-off ir with the bump feed points: VDD 3.06% at the field's west
+       edge on run second-full-pass; VDD 4.22% and VSS 3.19% in the middle
+       band on run third-full-pass, both over the 3% limit (signoff/pending)
    * - R15
      - With a reordering network a saturating shell sum depends on arrival
        order, so a fixed-order check fails.
