@@ -11,25 +11,27 @@ Floorplan
 Outline
 ~~~~~~~
 
-The core is a rectangle, 1.3 tall to 1 wide, sized from the synthesized netlist at 53%
-starting utilization. The area that sets it is the standard-cell area after the scan
-swap plus the macros:
+The outline was frozen with the RTL. The core is a rectangle, 1.3 tall to 1 wide, at
+53% starting utilization of the frozen netlist, counting the standard cells after the
+scan swap and the macros:
 
 * banks: 8 x 16.72 x 84.0 um = 11,236 um2
 * tables: 2 x 16.72 x 21.6 um = 722 um2
-* core width ``W = sqrt((A_cells + 11,958 um2) / 0.53 / 1.3)``, rounded up to 0.432 um,
-  and height ``H = 1.3 W``, rounded up to 2.16 um
+* standard cells of the frozen netlist: 16,720 um2 (run third-full-pass)
+* core width ``W = sqrt((16,720 + 11,958) / 0.53 / 1.3) = 204.02`` um, rounded up to
+  0.432 um, gives 204.336 um, and ``H = 1.3 W`` rounded up to 2.16 um gives 265.680 um
+* die: 208.656 x 270.000 um (56,337 um2, within the specification's 56,400 um2)
 
-The first synthesis of the RTL gave 15,564 um2 of cells after the scan swap, so
-``W = sqrt(27,522 / 0.53 / 1.3) = 199.9`` um, rounded to a core of 200.016 x 261.360 um
-inside a die of 204.336 x 265.680 um. The early estimate of 52,000 cells gave about
-160 x 210 um, but the netlist has 115,000 cells.
+flow/config.tcl holds these two figures and the floorplan no longer derives them from
+the netlist, so a later RTL change moves the utilization and leaves the die where it is.
+The early estimate of 52,000 cells gave about 160 x 210 um, but the netlist has 115,000
+cells.
 
 The grid of 0.432 um in x is a whole number of placement sites (0.054 um) and M5 tracks
 (0.048 um). The grid of 2.16 um in y is a whole number of rows (0.27 um) and M4 tracks
 (0.048 um), so a macro placed on it has its M4 pins on track and its edges on row
-boundaries. The height can never drop below two bank rows and three bands of 14 um
-(210 um), so ``W`` is at least 161.5 um.
+boundaries. The height must hold two bank rows and three bands of 14 um (210 um), and
+the floorplan stops with an error if it does not.
 
 The die is the core plus 2.16 um on every side. With the core flush to the die, pdngen
 drops the vias of the outermost rails, which then float.
@@ -289,8 +291,8 @@ inputs and command into a stamp. CI builds every stage afresh in its clean check
        wrong flops. With the change the check proves every register of the
        synthesized netlist (commit b6d1d81)
    * - Floorplan
-     - 53% utilization, 1.3 aspect ratio, 2.16 um margin
-     - the outline target
+     - core 204.336 x 265.680 um, 2.16 um margin
+     - the outline frozen with the RTL
    * - Placement
      - SS and FF loaded together
      - setup repaired at SS without losing sight of hold at FF

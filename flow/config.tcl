@@ -42,8 +42,9 @@ set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 
 # FLOORPLAN
-set core_utilization 0.53
-set aspect_ratio 1.3
+# Outline frozen with the RTL (doc/physical.rst derives it)
+set core_width_um 204.336
+set core_height_um 265.680
 set site asap7sc7p5t
 set core_margin_um 2.16
 set row_height 0.27

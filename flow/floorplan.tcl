@@ -7,8 +7,8 @@ load_constraints
 swap_scan_flops
 
 # CORE SIZE
-# The core is sized from the cell area after the scan swap, macros included, at the
-# starting utilization and aspect ratio. It is never lower than the macro field and its bands.
+# The outline was frozen with the RTL, so a later netlist moves the utilization and
+# never the die. The cell and macro areas are reported against it.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -27,11 +27,11 @@ set table_height [expr {double([$table getHeight]) / $micron}]
 
 set x_grid 0.432
 set y_grid 2.16
-set width [expr {sqrt(($cell_area + $macro_area) / $core_utilization / $aspect_ratio)}]
-set width [expr {max($width, (2 * $bank_height + 3 * $band_um) / $aspect_ratio)}]
-set width [expr {ceil($width / $x_grid) * $x_grid}]
-set height [expr {ceil($width * $aspect_ratio / $y_grid) * $y_grid}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um" $cell_area $macro_area $width $height]
+set width $core_width_um
+set height $core_height_um
+if {$height < 2 * $bank_height + 3 * $band_um} { error "core height $height um cannot hold two bank rows and three bands" }
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, utilization %.1f%%" \
+  $cell_area $macro_area $width $height [expr {100.0 * ($cell_area + $macro_area) / $width / $height}]]
 
 # The die is wider than the core by one margin all round, so that the outer rails keep
 # their vias to the M5 straps.

@@ -10,8 +10,7 @@ proc near {a b tolerance} { expr {abs($a - $b) <= $tolerance} }
 proc on_grid {value pitch} { expr {abs($value / $pitch - round($value / $pitch)) < 1e-6} }
 
 # SETTINGS
-if {$core_utilization != 0.53} { fail "starting utilization is $core_utilization, not 0.53" }
-if {$aspect_ratio != 1.3} { fail "aspect ratio is $aspect_ratio, not 1.3" }
+if {$core_width_um != 204.336 || $core_height_um != 265.680} { fail "core is set to $core_width_um x $core_height_um um, not the frozen 204.336 x 265.680 um" }
 if {[lindex $signal_layers end] ne "M7" || [lindex $clock_layers end] ne "M7"} { fail "signals may be routed above M7" }
 if {$supply_layers ne {M8 M9}} { fail "supply layers are $supply_layers, not M8 M9" }
 if {$scan_chains_clk != 7 || $scan_chains_hclk != 1} { fail "scan chains are $scan_chains_clk on clk and $scan_chains_hclk on hclk" }
@@ -35,6 +34,7 @@ set die [$block getDieArea]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 if {![near [expr {$core_height / $core_width}] 1.3 0.02]} { fail "core is [format %.2f $core_width] x [format %.2f $core_height] um, not 1.3 tall to 1 wide" }
+if {![near $die_width 208.656 0.001] || ![near $die_height 270.0 0.001]} { fail "die is [format %.3f $die_width] x [format %.3f $die_height] um, not the frozen 208.656 x 270.000 um" }
 set cell_area 0.0
 set macro_area 0.0
 set macros {}

@@ -68,3 +68,10 @@ macro_mw.fakeram7_128x64 = 2.0
 [[goal]]
 figure = "bench_eval_cycles"
 max = 48000
+
+# OUTLINE
+# Frozen at RTL freeze: 53% starting utilization of the frozen netlist's cells and
+# macros at 1.3 tall to 1 wide (core 204.336 x 265.680 um, die 208.656 x 270.000 um).
+[[goal]]
+figure = "die_area_um2"
+max = 56400
