@@ -151,3 +151,131 @@ proc attach_sram_clocks {detached target_ps} {
     }
   }
 }
+
+# TREE BALANCE
+# The clock port at the top of a clock net, found through buffers and gates
+proc clock_source {net} {
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+  return [$net getName]
+}
+
+# Registers of one clock grouped by the clock buffer that drives them. Registers hung
+# straight on a gate or the port have no leaf and are left out.
+proc clock_leaves {clock} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [string match ICG* [$master getName]]} continue
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+    set driver [[$pin getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    dict lappend leaves [[$driver getInst] getName] [$inst getName]
+  }
+  set found {}
+  dict for {leaf registers} $leaves {
+    if {[clock_source [[[[ord::get_db_block] findInst $leaf] findITerm Y] getNet]] eq $clock} { dict set found $leaf $registers }
+  }
+  return $found
+}
+
+# Puts a buffer between a pin and the net that drove it, beside the pin's cell.
+proc insert_clock_delay {pin master_name} {
+  set block [ord::get_db_block]
+  set name clkdelay_[incr ::clock_delay_count]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect [$pin getNet]
+  $pin disconnect
+  $pin connect $output
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation {*}[[$pin getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc add_clock_delay {pin master_name count} {
+  for {set buffer 0} {$buffer < $count} {incr buffer} { insert_clock_delay $pin $master_name }
+}
+
+proc percentile {values fraction} {
+  set sorted [lsort -real $values]
+  lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]
+}
+
+# The clock cells above a leaf, from the leaf up to the port, each with its clock input
+proc clock_ancestors {leaf} {
+  set found {}
+  set inst $leaf
+  while 1 {
+    set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+    lappend found [list $inst $input]
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+  }
+  return $found
+}
+
+# Brings every leaf of one clock to within the tolerance of a common arrival at SS. The
+# target is the 95th percentile of the leaves, or the latest leaf less the window if
+# that is later, so that the whole tree ends within the window of its latest leaf, and
+# no tighter, which would only add delay.
+# Each round counts the whole steps of delay that each leaf lacks, and puts each buffer
+# as high in the tree as every leaf below that point lacks it, so that a gated sub-tree
+# or a branch is delayed once at its top. The step is set above a buffer's delay, so
+# that no leaf overshoots.
+proc balance_clock_tree {clock window_ps tolerance_ps delay_master step_ps rounds} {
+  set block [ord::get_db_block]
+  set leaves [clock_leaves $clock]
+  estimate_parasitics -placement
+  report_wns
+  set leaf_means {}
+  dict for {leaf registers} $leaves { lappend leaf_means [mean_register_arrival_ps $registers] }
+  set latest [tcl::mathfunc::max {*}$leaf_means]
+  set target [expr {max($latest - $window_ps, [percentile $leaf_means 0.95])}]
+  puts [format "clock: %s has %d leaves, arrivals %.1f to %.1f ps at SS, target %.1f ps" $clock \
+    [dict size $leaves] [tcl::mathfunc::min {*}$leaf_means] $latest $target]
+
+  set added 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    if {$round > 1} {
+      estimate_parasitics -placement
+      report_wns
+    }
+    set fewest {}
+    set parent {}
+    set early 0
+    dict for {leaf registers} $leaves {
+      set missing [expr {$target - [mean_register_arrival_ps $registers]}]
+      set count [expr {$missing > $tolerance_ps ? max(1, int($missing / $step_ps)) : 0}]
+      if {$count > 0} { incr early }
+      set above ""
+      foreach entry [lreverse [clock_ancestors [$block findInst $leaf]]] {
+        set pin [lindex $entry 1]
+        if {![dict exists $fewest $pin] || $count < [dict get $fewest $pin]} { dict set fewest $pin $count }
+        dict set parent $pin $above
+        set above $pin
+      }
+    }
+    puts "clock: round $round, $early leaves more than $tolerance_ps ps early"
+    if {$early == 0} break
+    dict for {pin count} $fewest {
+      set above [dict get $parent $pin]
+      set extra [expr {$count - ($above eq "" ? 0 : [dict get $fewest $above])}]
+      if {$extra > 0} {
+        add_clock_delay $pin $delay_master $extra
+        incr added $extra
+      }
+    }
+  }
+  puts "clock: $added delay buffers added to $clock"
+  return $target
+}

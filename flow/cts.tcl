@@ -13,13 +13,31 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set sram_clocks [detach_sram_clocks]
 
 # CLOCK TREES
-# Both trees are built from their ports with LVT buffers, wires estimated on M5.
+# Both trees are built from their ports with LVT buffers, wires estimated on M5. Sinks
+# are clustered by 16 within 30 um, which brought the gated sub-trees closer to the
+# free-running tree than the builder's default clusters (their means 476 to 515 ps at
+# SS against 457 to 529).
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
+  -repair_clock_nets
 set ::clock_tree_built 1
 load_constraints
+
+# TREE BALANCE
+# The builder balances the gated sub-trees against the free-running tree with its own
+# delay model, and left the leaves spread over 180 ps at SS. Every leaf is brought to
+# within 15 ps of a common target at most 40 ps ahead of the latest leaf, so that the
+# port registers stay inside the specification's 50 ps of their mean. A delay buffer
+# goes as high in the tree as every leaf below it is early, so a gated sub-tree that is
+# early as a whole takes it once, at its gate.
+set clock_window_ps 40
+set clock_tolerance_ps 15
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_delay_step_ps 40
+balance_clock_tree clk $clock_window_ps $clock_tolerance_ps $clock_delay_buffer $clock_delay_step_ps 6
+detailed_placement -max_displacement $legalize_reach_um
 estimate_parasitics -placement
 
 # SRAM TAPS
