@@ -11,10 +11,12 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # under a minute here and each extra iteration about three, so the stage stops after
 # 20 and writes what it has. The overflow is judged from the report before any
 # detailed routing.
-# The lower layers keep room for pin access. M6 and M7 carry no pins, and their
-# supply stacks are already counted as blockages.
+# The adjustments are calibrated against the detailed route of run third-full-pass:
+# with 0.25 on M2 down to 0.1 on M7 the global route showed no overflow over a region
+# that the router could not finish, and with these values its 412 overflows fell in
+# the 20 um squares that held 53% of the router's 12,556 violations.
 set route_congestion_iterations 20
-foreach {layer adjustment} {M2 0.25 M3 0.2 M4 0.15 M5 0.15 M6 0.1 M7 0.1} {
+foreach {layer adjustment} {M2 0.5 M3 0.45 M4 0.3 M5 0.3 M6 0.2 M7 0.2} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
