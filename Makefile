@@ -72,7 +72,9 @@ global-route: hold
 	  $(OPENROAD) flow/grt.tcl
 	python3 scripts/vt_mix.py $(BUILD)/5_1_grt.v --stage grt
 
+# Detailed routing starts only from a global route without overflow.
 route: global-route
+	python3 scripts/check_overflow.py $(BUILD)/logs/5_1_grt.log
 	$(STAGE) drt "$(BUILD)/5_1_grt.odb flow/drt.tcl $(FLOW_COMMON)" \
 	  "$(BUILD)/5_2_route.odb" $(LOGS)/5_2_route.log \
 	  env ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/drt.tcl
@@ -156,6 +158,7 @@ check-cases:
 	CHECK_ODB=$(BUILD)/cases/floorplan_faults.odb scripts/expect_failure.sh "u_value_table.u_macro closes the middle band" \
 	  $(OPENROAD) scripts/check_floorplan.tcl
 	scripts/expect_failure.sh "unconstrained" python3 scripts/check_reports.py tests/cases/reports_unconstrained
+	scripts/expect_failure.sh "15 global-route overflows" python3 scripts/check_overflow.py tests/cases/grt_overflow.log
 	SCAN_DIR=$(BUILD)/cases/scan_broken_link scripts/expect_failure.sh "is broken after" \
 	  scripts/scan_shift.sh --edit tests/cases/scan_broken_link.py $(BUILD)/3_place.v
 
