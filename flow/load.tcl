@@ -29,11 +29,15 @@ proc load_stage {name} {
 
 # The flow leaves the scan enable free, so that shift paths are repaired too.
 proc load_constraints {} {
-  global platform_dir
+  global platform_dir layer_rc signal_wire_rc clock_wire_layer
   set ::gse_scan_free 1
   read_sdc constraints/gse_func.sdc
   source $platform_dir/setRC.tcl
-  set_wire_rc -clock -layer M5
+  foreach {layer resistance capacitance} $layer_rc {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+  }
+  set_wire_rc -signal -resistance [lindex $signal_wire_rc 0] -capacitance [lindex $signal_wire_rc 1]
+  set_wire_rc -clock -layer $clock_wire_layer
 }
 
 proc write_stage {name} {
