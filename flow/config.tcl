@@ -81,20 +81,25 @@ set clock_layers {M4 M7}
 set supply_layers {M8 M9}
 
 # PARASITICS
-# Estimated wires until extraction, in kohm and fF per um. Each layer takes the
-# extraction rules' resistance of its wire and the capacitance that extraction found
-# per um of routed wire on it (run third-full-pass). Vias keep the platform's values.
+# Estimated wires until extraction, in kohm and fF per um, from the routed database of
+# run third-full-pass. A layer's capacitance is what extraction found per um of routed
+# wire on it. Its resistance is the extraction rules' for the wire, plus the vias that
+# the detailed router added beyond the global route's, spread over the layers they join.
+# Vias keep the platform's values.
 set layer_rc {
-  M2 0.0297 0.181
-  M3 0.0313 0.159
-  M4 0.0180 0.195
-  M5 0.0190 0.171
+  M2 0.0355 0.181
+  M3 0.0363 0.159
+  M4 0.0236 0.195
+  M5 0.0192 0.171
   M6 0.0119 0.198
   M7 0.0125 0.212
 }
-# Placement has no vias, while the router put 1.3 of them in every um of signal wire.
-# The signal estimate therefore takes the series resistance per um of routed signal
-# wire with its vias, and its mean capacitance.
-set signal_wire_rc {0.0460 0.180}
+# Placement has no vias, while the router put 1.3 of them in every um of signal wire,
+# most on M2 and M3. The signal estimate takes, for each direction, the series
+# resistance per um of routed signal wire with all its vias, and the mean capacitance.
+set signal_wire_rc {
+  horizontal {0.0546 0.190}
+  vertical {0.0388 0.169}
+}
 # Clock trunks run on M4 and M5.
 set clock_wire_layer M5

@@ -36,7 +36,10 @@ proc load_constraints {} {
   foreach {layer resistance capacitance} $layer_rc {
     set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
   }
-  set_wire_rc -signal -resistance [lindex $signal_wire_rc 0] -capacitance [lindex $signal_wire_rc 1]
+  lassign [dict get $signal_wire_rc horizontal] h_resistance h_capacitance
+  lassign [dict get $signal_wire_rc vertical] v_resistance v_capacitance
+  set_wire_rc -signal -h_resistance $h_resistance -h_capacitance $h_capacitance \
+    -v_resistance $v_resistance -v_capacitance $v_capacitance
   set_wire_rc -clock -layer $clock_wire_layer
 }
 
