@@ -163,3 +163,13 @@ of its own in this folder (``first-full-pass.rst`` and the others).
      - -29.1
      - 0
      - 12,556 router violations
+   * - parasitics-correlation, placement parasitics with the wire RC of commit
+       49f9b0e on the routed database of third-full-pass (SS alone)
+     - estimates only, no stage run
+     - 134,286
+     - 31,203
+     - -164.7
+     - -60,440
+     - not read (SS alone)
+     - not routed again
+     - not routed again
