@@ -21,7 +21,9 @@ propagated:
   loaded);
 * global route: ``5_1_grt.odb`` and ``estimate_parasitics -global_routing`` on the
   routes stored in it, which gives the flow's -218.8 ps again. It holds the same
-  netlist and placement as ``6_final.odb``;
+  netlist and placement as ``6_final.odb``, and a new ``global_route`` on
+  ``6_final.odb`` with the adjustments of ``flow/grt.tcl`` read within 0.3 ps of
+  it (-218.5 ps, and -212.7 ps against -212.8 with the new values);
 * extraction: ``6_final.odb`` and ``read_spef 6_final.spef``, which gives the
   flow's -259.9 ps again.
 
@@ -233,11 +235,27 @@ good. Two probes beside the chosen values:
   they use M6 for 39% of their length). We did not take it, since it would act
   as a margin.
 
+Electrical repair
+-----------------
+
+To see what the new values cost repair, ``flow/resize.tcl`` was run alone on run
+third-full-pass's ``3_place.odb`` (4 threads, both corners, 15.8 minutes)::
+
+   [INFO RSZ-0034] Found 2146 slew violations.
+   [INFO RSZ-0038] Inserted 5978 buffers in 2146 nets.
+   setup_SS wns -1053.6 tns -684377.5
+   Design area 29832 um^2 55% utilization.
+
+Run third-full-pass's own electrical repair found 1,999 slew violations and
+inserted 5,430 buffers, for 29,726 um2 and a WNS of -823.5 ps. The 548 further
+buffers add 106 um2 (0.4%), and setup repair now starts from -1,053.6 ps,
+because it sees the resistance of the routed wire.
+
 Open points
 -----------
 
-* The flow was not run again with the new values. Their effect on repair (buffer
-  count, area, run time) and on hold at FF is unknown until the next pass.
+* The flow was not run past electrical repair with the new values. Their effect
+  on setup and hold repair, area and run time is unknown until the next pass.
 * What placement still misses lies in how the route spreads its R and C over
   long nets with many loads (daisy chains and detours through the middle band),
   which no value per um can carry. It was not broken down further.
@@ -246,9 +264,8 @@ Open points
 * The global route's vias were counted from overlapping guides on adjacent
   layers (1.26 million in all, where the router reported 1.18 million), so the
   extra vias per layer are approximate.
-* The global route was read from the routes in ``5_1_grt.odb`` and not run again
-  on ``6_final.odb``. Only setup at SS was compared. The kit has one set of
-  extraction rules, so FF uses the same wire RC.
+* Only setup at SS was compared. The kit has one set of extraction rules, so FF
+  uses the same wire RC.
 * The reference is an unfinished route (three iterations, 12,556 violations).
   Its detours and vias may shrink once a route converges, and these figures
   should then be measured again.
