@@ -235,6 +235,29 @@ good. Two probes beside the chosen values:
   they use M6 for 39% of their length). We did not take it, since it would act
   as a margin.
 
+Hold at FF was read the same way on ``6_final.odb``, with FF loaded alone. The
+new values show misses of the extracted size, which the platform's values hid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Estimate
+     - Hold WNS at FF (ps)
+     - Hold TNS at FF (ns)
+   * - extraction
+     - -29.1
+     - -2.38
+   * - placement, platform RC
+     - 4.0
+     - 0.00
+   * - placement, new RC
+     - -30.5
+     - -2.84
+
+The worst endpoints differ, though: the bank ports' scan inputs under
+extraction, the broadcast stages' inputs and the coefficient scan inputs with
+the new values. Hold was not compared path by path.
+
 Electrical repair
 -----------------
 
@@ -256,6 +279,11 @@ Open points
 
 * The flow was not run past electrical repair with the new values. Their effect
   on setup and hold repair, area and run time is unknown until the next pass.
+  Hold repair will meet more misses than before.
+* The input budgets come from the mean clock arrival when the constraints are
+  read, which the flow does before any parasitics are estimated. Each estimate
+  here was read in that order too. No port path is among the 200 worst setup
+  paths, but the broadcast inputs lead the hold list above.
 * What placement still misses lies in how the route spreads its R and C over
   long nets with many loads (daisy chains and detours through the middle band),
   which no value per um can carry. It was not broken down further.
