@@ -110,8 +110,9 @@ longer than 20 um.
 The extracted wire resistance of each layer is, within 0.1%, the value that the
 platform's OpenRCX rules give a minimum-width wire. The vias come out at 17.5 to
 17.8 ohm (V1 to V3), 12.2 ohm (V4 and V5) and 8.6 ohm (V6), close to the
-platform's 17.2, 11.8 and 8.2. Half of the series resistance of the signal wire lies in its vias: 46.0 ohm
-per um of routed signal wire in all, where the placement estimate takes 32.3.
+platform's 17.2, 11.8 and 8.2. Half of the series resistance of the signal wire
+lies in its vias: 46.0 ohm per um of routed signal wire in all, where the
+placement estimate takes 32.3.
 The capacitance, coupling included (59% of it), averages 0.180 fF/um on signal
 wire against the estimate's 0.173, and 0.164 fF/um on clock wire.
 
@@ -167,8 +168,8 @@ provides M1 and the vias:
   54.6 ohm/um and 0.190 fF/um. Vertical wire (M3, M5 and M7): 38.8 ohm/um and
   0.169 fF/um.
 * Clock wires stay on M5, now 19.2 ohm/um and 0.171 fF/um. The trunks run on M4
-  and M5 (over 80% of their length), and the clock arrivals with this value are within
-  4% of the extracted insertion delay, the closest of those tried.
+  and M5 (over 80% of their length), and the clock arrivals with this value are
+  within 4% of the extracted insertion delay, the closest of those tried.
 
 Result
 ------
@@ -222,18 +223,18 @@ Setup TNS with SS alone reads -153.6 ns extracted, -0.85 ns (now -60.4 ns) with
 placement parasitics and -67.1 ns (now -81.5 ns) after global route.
 
 Global route now agrees with extraction within 5% on the data arrival of every
-one of the 200 paths. Placement has come from 12% to 6% short on average, but
-its worst 50 paths are still 7.9% short, and no estimate agrees within 5% on the
-clock of global route. The slack under both estimates stays 50 to 150 ps too
-good. Two probes beside the chosen values:
+one of the 200 paths, but its clock arrives 9.7% late. Placement has come from
+12% to 6% short on average, and its worst 50 paths are still 7.9% short. The
+slack under both estimates stays 50 to 150 ps too good. Two probes beside the
+chosen values:
 
 * The block's mean signal RC without the split by direction (46.0 ohm/um and
   0.180 fF/um, commit 811f52f) left placement 6.6% short on average.
 * A signal RC of 55 ohm/um and 0.188 fF/um brings placement within 2.1% on
-  average (4.4% on the worst 50, 8.7% at most), but both lie above any measured average, even
-  on the nets of the worst paths themselves (37 ohm/um and 0.184 fF/um, because
-  they use M6 for 39% of their length). We did not take it, since it would act
-  as a margin.
+  average (4.4% on the worst 50, 8.7% at most), but both lie above any measured
+  average, even on the nets of the worst paths themselves (37 ohm/um and
+  0.184 fF/um, because they use M6 for 39% of their length). We did not take
+  it, since it would act as a margin.
 
 Hold at FF was read the same way on ``6_final.odb``, with FF loaded alone. The
 new values show misses of the extracted size, which the platform's values hid:
@@ -292,8 +293,8 @@ Open points
 * The global route's vias were counted from overlapping guides on adjacent
   layers (1.26 million in all, where the router reported 1.18 million), so the
   extra vias per layer are approximate.
-* Only setup at SS was compared. The kit has one set of extraction rules, so FF
-  uses the same wire RC.
+* Setup was compared path by path at SS alone, and hold at FF only in totals.
+  The kit has one set of extraction rules, so FF uses the same wire RC.
 * The reference is an unfinished route (three iterations, 12,556 violations).
   Its detours and vias may shrink once a route converges, and these figures
   should then be measured again.
