@@ -322,8 +322,14 @@ inputs and command into a stamp. CI builds every stage afresh in its clean check
        endpoints; with SS alone it runs about 100 moves a minute
    * - Clock tree
      - SRAM clock pins taken off, trees from ``clk`` and ``hclk`` with BUFx4, BUFx8
-       and BUFx12 (LVT, BUFx12 at the root), sink clustering
+       and BUFx12 (LVT, BUFx12 at the root), sinks clustered by 16 within 30 um
      - the tree builder would put the SRAMs on a macro tree of their own
+   * - Clock tree
+     - every leaf of ``clk`` delayed with BUFx4 to within 15 ps of a target at most
+       40 ps ahead of the latest leaf, each buffer as high in the tree as all leaves
+       below it are early
+     - the port registers must lie within 50 ps of their mean, and the builder's
+       own balance left its leaves 180 ps apart
    * - Clock tree
      - each SRAM's clock input joined to the lowest net of the free-running tree
        above its port registers that puts it 80 ps ahead of them at SS
@@ -338,12 +344,15 @@ inputs and command into a stamp. CI builds every stage afresh in its clean check
        and FF loaded together, in a stage of its own (``4_hold``)
      - hold is judged at FF while setup stays visible at SS
    * - Global route
-     - layer adjustments 0.25 on M2, 0.2 on M3, 0.15 on M4 and M5, 0.1 on M6 and M7,
+     - layer adjustments 0.5 on M2, 0.45 on M3, 0.3 on M4 and M5, 0.2 on M6 and M7,
        at most 20 extra iterations, no repair on routed parasitics
-     - the lower layers keep room for pin access, and the supply stacks on M6 and M7
-       are counted as blockages already. Each ``repair_design`` round on this
-       design takes over half an hour, so repair after routing is left for a later
-       pass
+     - calibrated against the detailed route of run third-full-pass: with 0.25 down
+       to 0.1 the global route showed no overflow where the router could not finish,
+       and with these values its overflows fell where the router's violations were
+       (runs/parasitics-correlation.rst has the wire figures of the same run)
+   * - Detailed route
+     - starts only from a global route without overflow (``scripts/check_overflow.py``)
+     - a route over overflowed cells does not converge in the time budget
    * - Detailed route
      - up to 64 iterations, signals on M2 to M7
      - the specification's layers
@@ -362,5 +371,13 @@ inputs and command into a stamp. CI builds every stage afresh in its clean check
      - signals M2 to M7, clocks M4 to M7, supply M8 and M9
      - the specification's layers
    * - Parasitics
-     - clock wires estimated on M5
-     - the platform's default resistance is about 2.7 times that of M5
+     - M2 to M7 take the resistance and capacitance per um that extraction found on
+       the routed database of run third-full-pass, with the detailed router's extra
+       vias counted in M2 to M5; signal wires are estimated by direction (54.6 and
+       38.8 ohm, 0.190 and 0.169 fF per um), clock wires on M5
+     - the platform's values left placement about 210 ps optimistic on the worst
+       paths (runs/parasitics-correlation.rst)
+   * - Parasitics
+     - a built tree's wires are estimated before the constraints are read
+     - the port budgets take as reference the register nearest the mean clock
+       arrival, which without the tree's wires is the wrong one

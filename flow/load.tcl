@@ -27,11 +27,13 @@ proc load_stage {name} {
   read_db $build_dir/$name.odb
 }
 
-# The flow leaves the scan enable free, so that shift paths are repaired too.
+# The flow leaves the scan enable free, so that shift paths are repaired too. The port
+# budgets take as reference the register nearest the mean clock arrival, which is only
+# right with the tree's wires, so a built tree's parasitics are estimated before the
+# constraints are read.
 proc load_constraints {} {
   global platform_dir layer_rc signal_wire_rc clock_wire_layer
   set ::gse_scan_free 1
-  read_sdc constraints/gse_func.sdc
   source $platform_dir/setRC.tcl
   foreach {layer resistance capacitance} $layer_rc {
     set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
@@ -41,6 +43,8 @@ proc load_constraints {} {
   set_wire_rc -signal -h_resistance $h_resistance -h_capacitance $h_capacitance \
     -v_resistance $v_resistance -v_capacitance $v_capacitance
   set_wire_rc -clock -layer $clock_wire_layer
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} { estimate_parasitics -placement }
+  read_sdc constraints/gse_func.sdc
 }
 
 proc write_stage {name} {
