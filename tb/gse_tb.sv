@@ -27,6 +27,7 @@ module gse_tb;
   localparam logic [1:0] FINAL = 2'd3;
 
   localparam int IDLE_LIMIT = 30000;
+  localparam int AHB_WAIT_LIMIT = 2000;
   localparam int PASS_CYCLES = 4096;
   localparam real HCLK_HALF_NS = 1.0;
   localparam real HCLK_OFFSET_NS = 0.37;
@@ -244,8 +245,9 @@ module gse_tb;
   endtask
 
   // WATCHDOG
-  // A stream that is owed data and moves nothing for IDLE_LIMIT cycles, or a
-  // run longer than its cycle limit, ends the run.
+  // A stream that is owed data and moves nothing for IDLE_LIMIT cycles, an AHB
+  // data phase of AHB_WAIT_LIMIT hclk cycles, or a run longer than its cycle
+  // limit, ends the run.
   int idle_cycles = 0;
 
   always @(posedge clk) begin
@@ -258,6 +260,10 @@ module gse_tb;
     if (!finished && idle_cycles == IDLE_LIMIT) begin
       report($sformatf("watchdog: no stream has moved for %0d cycles, %0d records and %0d forces owed", IDLE_LIMIT,
                        u_source.pending(), u_sink.pending_count));
+      finish_run();
+    end
+    if (!finished && u_master.wait_cycles >= AHB_WAIT_LIMIT) begin
+      report($sformatf("watchdog: an AHB data phase has lasted %0d hclk cycles", AHB_WAIT_LIMIT));
       finish_run();
     end
     if (!finished && cycle == cycle_limit) begin
@@ -951,8 +957,63 @@ module gse_tb;
     check_messages(1);
   endtask
 
+  // Every token counter is filled to 3 in IDLE, PLANE ones toward edges and corners too, which
+  // must not set PROTO_ERR. Then each takes a fourth READY alone, which must. The kept tokens
+  // carry three evaluations whose own READY messages are all dropped, and a fourth evaluation
+  // runs as usual.
+  task automatic token_counters();
+    int overflows;
+    int dropped;
+    logic [31:0] value;
+
+    for (int kind = 1; kind < 4; kind++) begin
+      for (int toward = 0; toward < 27; toward++) begin
+        if (toward != 13) repeat (3 - u_network.tokens[kind][toward]) grant(2'(kind), toward);
+      end
+    end
+    while (u_network.injected_delivered < injections) @(negedge clk);
+    repeat (40) @(negedge clk);
+    ahb_read(FLAGS_ADDR, value);
+    if (value[4]) report("PROTO_ERR with every token counter at 3");
+    ahb_write(FLAGS_ADDR, 32'h3f);
+
+    overflows = u_network.overflows;
+    for (int kind = 1; kind < 4; kind++) begin
+      for (int toward = 0; toward < 27; toward++) begin
+        if (toward == 13) continue;
+        grant(2'(kind), toward);
+        while (u_network.injected_delivered < injections) @(negedge clk);
+        check_protocol_error($sformatf("a fourth READY of type %0d from %0d", kind, toward));
+      end
+    end
+    if (u_network.overflows - overflows != 78) begin
+      report($sformatf("%0d of 78 fourth READY messages overflowed a token counter", u_network.overflows - overflows));
+    end
+
+    load_case("single");
+    if (!same_setup()) begin
+      program_tables();
+      program_coefficients();
+    end
+    for (int evaluation = 0; evaluation < 4; evaluation++) begin
+      snapshot_messages();
+      dropped = u_network.dropped;
+      if (evaluation < 3) begin
+        for (int kind = 1; kind < 4; kind++) u_network.drop_ready(2'(kind));
+      end
+      queue_evaluation(record_count, 1'b1);
+      wait_evaluation();
+      if (evaluation < 3 && u_network.dropped - dropped != 58) begin
+        report($sformatf("%0d of the engine's 58 READY messages were dropped", u_network.dropped - dropped));
+      end
+      check_flags(expected_flags, 6'h3f);
+      check_messages(1);
+    end
+    $display("gse_tb: token counters of every type and direction overflowed, then used over three evaluations");
+  endtask
+
   task automatic run_halo_errors();
-    cycle_limit = 300000;
+    cycle_limit = 400000;
     power_up();
     wait_idle();
 
@@ -1055,6 +1116,8 @@ module gse_tb;
     while (u_network.messages_waiting() != 0) @(negedge clk);
     repeat (40) @(negedge clk);
     check_flags(6'h00, PROTO_ERR);
+
+    token_counters();
   endtask
 
   // CORE RESET
@@ -1231,9 +1294,9 @@ module gse_tb;
   // The fall of the reset steps by 0.5 ns, kept 0.1 ns off the clock edges,
   // from the address phase of a read to past the return of its acknowledge to
   // zero. Every release is followed at once by a read of ID. The reset is held
-  // for the minimum of 4 hclk cycles, so the abandoned acknowledge is as
+  // for the given hclk cycles, the minimum, so the abandoned acknowledge is as
   // recent as it can be.
-  task automatic fabric_reset_sweep(input real span_ns);
+  task automatic fabric_reset_sweep(input real span_ns, input int low_cycles);
     logic [31:0] rdata;
     logic        error;
     logic        aborted;
@@ -1260,7 +1323,7 @@ module gse_tb;
       end else if (error !== (address != COEF_ADDR) || (!error && rdata !== {16'd0, coef[0]})) begin
         report($sformatf("read of %h before the fabric reset returned %h, error %b", address, rdata, error));
       end
-      repeat (4) @(posedge hclk);
+      repeat (low_cycles) @(posedge hclk);
       u_master.release_reset();
       u_master.transfer(1'b0, ID_ADDR, 3'd2, '0, rdata, error, aborted, 1'b1);
       if (error || aborted || rdata !== ID_VALUE) begin
@@ -1268,7 +1331,8 @@ module gse_tb;
                          address, rdata, error));
       end
     end
-    $display("gse_tb: fabric reset swept over %0d positions, %0d accesses abandoned", steps, abandoned);
+    $display("gse_tb: fabric reset of %0d hclk cycles swept over %0d positions, %0d accesses abandoned", low_cycles,
+             steps, abandoned);
   endtask
 
   // The fall of the reset steps by 0.5 ns from the address phase of a write to
@@ -1360,7 +1424,7 @@ module gse_tb;
     while (u_source.spread_passes == 0 || u_source.in_spread) @(negedge clk);
     repeat (3000) @(negedge clk);
     fabric_reset_in_access(1'b0, STATUS_ADDR, 32'h0, 1.2, 5, 1'b0, ID_ADDR, 32'h0, ID_VALUE);
-    fabric_reset_sweep(30.0);
+    fabric_reset_sweep(30.0, 4);
 
     // in the gather
     while (u_source.gather_passes == 0) @(negedge clk);
@@ -1374,6 +1438,42 @@ module gse_tb;
     check_table_entry(0);
     check_status_idle();
     fabric_reset_write_sweep(77, 8, 20.0);
+    slow_core_clock();
+  endtask
+
+  // SLOW CORE CLOCK
+  // With clk at 5 ns, two hclk cycles can pass between two clk edges. A pipelined read
+  // follows the one before two hclk cycles after its request fell, while the core side may
+  // still hold that acknowledge, and the request of the next read must then wait until it
+  // falls. Each group of four reads starts one hclk cycle later against clk, so the five
+  // phases of the two clocks are all met. Then the read sweep is repeated with the minimum
+  // fabric reset at this clock, 8 hclk cycles for 3 clk cycles, after which the fabric side
+  // still sees the abandoned acknowledge.
+  task automatic slow_core_clock();
+    logic [11:0] address [4];
+    logic [31:0] expected [4];
+    logic [31:0] rdata [4];
+    logic [3:0]  error;
+
+    for (int index = 0; index < 4; index++) begin
+      address[index] = index % 2 == 0 ? ID_ADDR : COEF_ADDR + 12'(4 * index);
+      expected[index] = index % 2 == 0 ? ID_VALUE : {16'd0, loaded_coef[index]};
+    end
+    period_ns = 5.0;
+    for (int start = 0; start < 10; start++) begin
+      @(posedge clk);
+      repeat (start % 5) @(negedge hclk);
+      u_master.read_pipelined(address, rdata, error);
+      for (int index = 0; index < 4; index++) begin
+        if (error[index] || rdata[index] !== expected[index]) begin
+          report($sformatf("pipelined read %0d of %h with clk at 5 ns returned %h, error %b, expected %h", index,
+                           address[index], rdata[index], error[index], expected[index]));
+        end
+      end
+    end
+    $display("gse_tb: 40 pipelined reads with clk at 5 ns complete by cycle %0d", cycle);
+    fabric_reset_sweep(60.0, 8);
+    period_ns = period_from_plusargs();
   endtask
 
   // EDGES
@@ -1384,6 +1484,7 @@ module gse_tb;
     evaluate_case("single");
     if (record_count != 1) report("the single case does not have one record");
     evaluate_case("edges");
+    evaluate_case("rounding");
   endtask
 
   // BOUNDARY

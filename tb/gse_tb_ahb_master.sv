@@ -135,4 +135,37 @@ module gse_tb_ahb_master (
     transfers++;
   endtask
 
+  // PIPELINED READS
+  // Each address phase is driven in the data phase of the read before it, so that it is
+  // taken at the edge where that read completes. The data phase of the next read then
+  // starts at once, two hclk cycles after the request of the last one fell.
+  task automatic read_pipelined(input logic [11:0] address [4], output logic [31:0] rdata [4],
+                                output logic [3:0] error);
+    @(negedge hclk);
+    while (!ahb_hresetn || ahb_hreadyout !== 1'b1) @(negedge hclk);
+    address_time = $realtime;
+    drive_read(address[0]);
+    for (int index = 0; index < 4; index++) begin
+      @(negedge hclk);
+      if (index < 3) drive_read(address[index + 1]);
+      else bus_idle();
+      wait_cycles = 0;
+      while (ahb_hreadyout !== 1'b1) begin
+        wait_cycles++;
+        @(negedge hclk);
+      end
+      rdata[index] = ahb_hrdata;
+      error[index] = ahb_hresp;
+      transfers++;
+    end
+  endtask
+
+  task automatic drive_read(input logic [11:0] address);
+    ahb_hsel = 1'b1;
+    ahb_haddr = address;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+  endtask
+
 endmodule

@@ -100,8 +100,7 @@ module gse_tb_halo_network (
   logic [1:0]   parity_copy_type;
   logic         duplicate_armed;
   logic [1:0]   duplicate_type;
-  logic [1:0]   drop_sub;
-  logic         drop_armed [27];        // by the header's direction
+  logic         drop_armed [4][27];     // by granted type and the header's direction
 
   // RESULTS
   int           errors;
@@ -327,8 +326,7 @@ module gse_tb_halo_network (
     parity_copy_type = SHELL_SUM;
     duplicate_armed = 1'b0;
     duplicate_type = FINAL;
-    drop_sub = SHELL_SUM;
-    for (int direction = 0; direction < 27; direction++) drop_armed[direction] = 1'b0;
+    for (int index = 0; index < 4 * 27; index++) drop_armed[index / 27][index % 27] = 1'b0;
   endtask
 
   initial begin
@@ -366,10 +364,14 @@ module gse_tb_halo_network (
   endtask
 
   // Drop the engine's own READY of the given type toward every direction once,
-  // for a run that injects early READY messages in their place.
+  // for a run that injects early READY messages in their place. READY(PLANE)
+  // goes to the faces only.
   task automatic drop_ready(input logic [1:0] sub);
-    drop_sub = sub;
-    for (int direction = 0; direction < 27; direction++) drop_armed[direction] = direction != 13;
+    for (int direction = 0; direction < 27; direction++) begin
+      drop_armed[sub][direction] = direction != 13 && (sub != PLANE || direction == 4 || direction == 10 ||
+                                                       direction == 12 || direction == 14 || direction == 16 ||
+                                                       direction == 22);
+    end
   endtask
 
   // INJECTION
@@ -578,8 +580,8 @@ module gse_tb_halo_network (
       capturing = 1'b1;
       return;
     end
-    if (kind == READY && beat[3:2] == drop_sub && drop_armed[beat[8:4]]) begin
-      drop_armed[beat[8:4]] = 1'b0;
+    if (kind == READY && drop_armed[beat[3:2]][beat[8:4]]) begin
+      drop_armed[beat[3:2]][beat[8:4]] = 1'b0;
       capture_drop = 1'b1;
       capturing = 1'b1;
       return;
