@@ -150,7 +150,7 @@ scan-sim: global-place
 	scripts/scan_shift.sh $(BUILD)/3_place.v
 
 # Each check must fail on its bad input, with the failure it exists to catch.
-check-cases:
+check-cases: global-place
 	scripts/expect_failure.sh "SLVT 75.0% is over 28%" python3 scripts/vt_mix.py tests/cases/vt_mix_slvt_heavy.v --stage case
 	$(OPENROAD) tests/cases/floorplan_faults.tcl
 	CHECK_ODB=$(BUILD)/cases/floorplan_faults.odb scripts/expect_failure.sh "bank 2 is R0, not MY" \
@@ -167,10 +167,13 @@ flow-ci: global-place checks check-cases
 early: global-place
 	$(SIGNOFF) run signoff/gse.toml --early $(BUILD)/3_place.odb
 
+# The function checks read only the sources, so they run beside the flow. The flow's
+# checks, the bad-input cases and the early run share one make, which builds every stage
+# once, and run side by side after global placement.
 test:
-	$(SIGNOFF) run signoff/gse.toml --only lock,design,bench,mutants,coverage -j $(THREADS)
-	$(MAKE) flow-ci
-	$(MAKE) early
+	$(SIGNOFF) run signoff/gse.toml --only lock,design,bench,mutants,coverage -j $(THREADS) & function=$$!; \
+	$(MAKE) -j 3 --output-sync=target flow-ci early; flow=$$?; \
+	wait $$function && [ $$flow -eq 0 ]
 
 # OTHER ENGINEERS' TARGETS
 model:
