@@ -67,6 +67,20 @@ reads all 64 filtered values of the cube without reaching the limit, and a
 single value left unclamped changes its force. The last record gathers with
 the derivative weights of phase 0 (0x7FFF) and sets GATHER_SAT.
 
+Rounding case
+~~~~~~~~~~~~~
+
+The ``rounding`` case is written by ``tests/cases/gen_rounding_case.py``
+from the reference model, with the tables of the other cases and three
+entries replaced. Its first 256 records carry charge 32720 at phases 10, 20
+and 30 on x, y and z, whose entries hold 0x8000, 1 and 513 in all four
+weights. Every spread product is then ``t1`` = RNE(32720 * 513, 8) = 65568,
+``t2`` = 0x8010 and ``c`` = RNE(0x8010 * 1, 16) = 1, which rounds up by
+16 / 2^16 only, so each of the 64 points of the stencil holds 256 after the
+spread. Sixteen records of charge 32767 or -32767 with Gaussian weights
+gather them. The generator is not part of ``make cases``, and the case is not
+listed in ``tests/cases/README.rst``.
+
 Testbench
 ---------
 
@@ -74,8 +88,9 @@ The testbench ``gse_tb`` holds the engine as ``dut`` and checks it at its
 ports. A model of the network carries ``halo_tx`` back to ``halo_rx``, so the
 engine is its own neighbor in all 26 directions, as in the reference model. A
 run is selected with ``+test=NAME`` and ``+seed=N`` (default 1). The ``clk``
-period comes from ``+period_ns`` (default 1.0 ns). ``hclk`` runs at 2.0 ns with
-a phase offset of 0.37 ns, so its edges never meet those of ``clk``.
+period comes from ``+period_ns`` (default 1.0 ns), and the fabric_reset run
+sets 5 ns for its last part. ``hclk`` runs at 2.0 ns with a phase offset of
+0.37 ns, so its edges never meet those of ``clk``.
 
 ======================  ==========================================================
 module                  role
@@ -132,7 +147,8 @@ These checks are made in every run:
 * ``halo_rx_ready`` is not held low for 2,000 cycles against a waiting beat.
 * An ERROR response takes two cycles, and a read with ERROR returns zero.
 * A watchdog ends the run when a stream that is owed data moves nothing for
-  30,000 cycles, or when the run passes its cycle limit.
+  30,000 cycles, when an AHB data phase lasts 2,000 ``hclk`` cycles, or when
+  the run passes its cycle limit.
 
 The last line is ``BENCH PASS``, or ``BENCH FAIL`` with the error count and
 the first error of each module.
@@ -180,9 +196,9 @@ send a copy of a real message with its parity flipped ahead of it or unchanged
 after it, raise the count in a real header, and cut a real message short. Two
 held messages can be paired, so that the first waits until the second has
 been captured and the second is then the next message delivered after it.
-The network can also drop the engine's own READY of one type toward every
-direction once, for a run that injects those READY messages early in their
-place.
+The network can also drop the engine's own READY of a type toward every
+direction once (the six faces for PLANE), for a run that injects those READY
+messages early in their place or runs on kept tokens.
 
 The network can also record the planes of one evaluation. When a held
 READY(PLANE) is marked for it, the plane that this READY grants is delivered
@@ -197,39 +213,42 @@ lines without valid is caught.
 Results
 ~~~~~~~
 
-We ran the eleven runs with Verilator 5.046 on the RTL, seed 1, with the
-sign-off bench check (``--only lock,design,bench -j 4``, verdict PARTIAL with
-all three checks passed). Its figure ``rtl_simulation_s`` is 19.1 s for all
-runs together. The seconds below are the wall times in the run logs of that
-check, on a machine shared with other jobs.
+We ran the eleven runs with Verilator 5.046 on the RTL, seed 1, in the
+sign-off bench check of ``make test THREADS=8`` on a clean clone of commit
+f5423a7 (verdict PARTIAL with design, bench, coverage and mutants passed). Its
+figure ``rtl_simulation_s`` is 22.7 s for all runs together. The seconds below
+are the wall times in the run logs of that check, on a machine shared with
+other jobs.
 
 ================  ==========  =======  ========================================
 run               clk cycles  seconds  result
 ================  ==========  =======  ========================================
-workload          201,432     4.1      pass, ``FIGURE eval_cycles 47775``
-stalls            57,224      1.2      pass
-holdready         137,016     3.3      pass
-empty             64,704      1.4      pass
-saturation        77,542      1.7      pass
-halo_errors       136,258     2.8      pass
-core_reset        34,946      0.7      pass
-fabric_reset      34,660      0.6      pass
-edges             73,924      1.4      pass
-registers         89,822      1.7      pass
-boundary          28,992      0.5      pass
+workload          201,450     5.6      pass, ``FIGURE eval_cycles 47781``
+stalls            57,460      1.5      pass
+holdready         137,050     4.2      pass
+empty             64,722      1.4      pass
+saturation        77,554      1.9      pass
+halo_errors       206,064     5.8      pass
+core_reset        34,952      1.3      pass
+fabric_reset      37,194      1.6      pass
+edges             115,830     2.9      pass
+registers         89,834      2.3      pass
+boundary          28,998      0.5      pass
 ================  ==========  =======  ========================================
 
 In the workload run the phases measured at the ports take, per evaluation,
 16,271 cycles from the first to the last spread record, 1,092 cycles to the
-last shell sum, 13,230 cycles of planes and passes, 16,917 cycles of gather
-and 265 cycles of clear. EVAL_CYCLES reads 47,776.
+last shell sum, 13,236 cycles of planes and passes, 16,917 cycles of gather
+and 265 cycles of clear. EVAL_CYCLES reads 47,782.
 
-In holdready the centre case gives its last force at cycle 113,113, and the
-held FINAL toward 22 is released at cycle 116,948. In halo_errors the 26 early
-READY(SHELL_SUM) messages are all taken by cycle 69,068, when 4 of the 64
+In holdready the centre case gives its last force at cycle 113,141, and the
+held FINAL toward 22 is released at cycle 116,976. In halo_errors the 26 early
+READY(SHELL_SUM) messages are all taken by cycle 69,086, when 4 of the 64
 spread records have been accepted. In fabric_reset 26 of the 40 table writes
 and 30 of the 40 COEF writes were performed before their reset, and every
-other one left its target unchanged.
+other one left its target unchanged. The 40 pipelined reads with ``clk`` at
+5 ns end by cycle 35,045, and 95 of the 120 reads of the sweep at that clock
+were abandoned.
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
@@ -317,19 +336,92 @@ entries in turn and ran the saturation run, in a bench built by hand with
 Verilator 5.046. It failed on every one, with wrong forces from the first
 record of the case that reaches the entry, and passed with none disabled.
 
-The sign-off mutant check on the current RTL and bench (``--only mutants -j 4``,
-default draw) catches 27 of the 30 mutants over all modules, with 4 more
-proved equivalent, and 18 of the 20 in control logic. The clamp is caught by
-the saturation run. These five survivors remain, and need better tests:
+The sign-off mutant check on the RTL and bench of commit 395ab5f (``--only
+mutants``, default draw) caught 27 of the 30 mutants over all modules, with 4
+more proved equivalent, and 18 of the 20 in control logic. The clamp is caught
+by the saturation run. Five survivors were left, and each now has a test
+written from the specification. We put each mutant into a scratch copy of the
+RTL, switched on by a plusarg, and ran the run that holds its test on that copy
+and on the RTL, in a bench built by hand with Verilator 5.046. Every run
+passed on the RTL and failed on its mutant.
 
-* ``u_halo.token_hot`` bit 17 inverted into the token overflow, and
-  ``u_halo.tokens`` bit 35 stuck at 0 in the decrement, and
-  ``!tokens_full`` stuck at 0: the bench overflows the counter of one type
-  and direction only, so other counters are never driven past 3 or reused
-  across evaluations;
-* ``u_ahb.req_q`` after ``else if (!ack_sync)`` stuck at 1, as above;
-* ``u_spread`` carry-save bit 4 of ``x ^ y ^ z`` stuck at 0, which no case
-  has yet been found to reach.
+================================  ============  ===========================================
+mutant                            run           first failure
+================================  ============  ===========================================
+``u_halo.token_hot`` bit 17       halo_errors   PROTO_ERR with every token counter at 3
+(SHELL_SUM from 18) inverted in
+the token overflow
+``u_halo.tokens`` bit 35 (bit 1   halo_errors   no PROTO_ERR after a fourth READY of type
+of SHELL_SUM from 18) stuck at 0                1 from 18
+where the counter holds
+``!tokens_full`` stuck at 0 for   halo_errors   no PROTO_ERR after a fourth READY of type
+PLANE from 9                                    2 from 9
+``u_ahb.req_q`` raised in         fabric_reset  watchdog, an AHB data phase of 2,000
+``BUS_DATA`` with the                           ``hclk`` cycles in the pipelined reads with
+acknowledge still high                          ``clk`` at 5 ns
+``u_spread`` bit 4 of             edges         272 wrong forces in the rounding case,
+``x ^ y ^ z`` stuck at 0 in                     the first with fy 0x4DE (lane 0) or 0x4E4
+``c_carry_save``                                (lane 1) for 0x4E0
+================================  ============  ===========================================
+
+The draw names the second mutant "in the decrement", but the bit is stuck on
+the hold input of the decrement's multiplexer. In every cycle without an
+increment or a decrement the counter of SHELL_SUM toward 18 loses bit 1, so
+it can never keep 2 or 3 tokens. The third mutant belongs to the PLANE counter
+toward 9, an edge. A READY(PLANE) from an edge or a corner is not listed as
+unexpected, so it is counted like any other, but no plane ever uses its token.
+The bench had driven only the FINAL counter toward 19 past 3. The halo_errors
+run now ends by filling every counter (26 SHELL_SUM, 26 PLANE and 26 FINAL) to
+3 with legal READY messages while the engine is idle, which must not set
+PROTO_ERR, and then gives each one a fourth READY alone, which must. The next
+three evaluations run on the kept tokens, with every READY of the engine
+dropped by the network, so each counter that is used steps down from 3 to 0.
+A fourth evaluation then runs as usual. All four are exact and send every
+message exactly once.
+
+The request mutant needs a stale acknowledge at the start of an access and a
+request low time that the core side misses. A pipelined AHB master drives the
+next address phase in the data phase of the read before, so the next data
+phase starts one ``hclk`` cycle after the request fell, while the core side
+still holds the last acknowledge. ``BUS_DATA`` then sees it through the
+synchronizer. The RTL keeps the request low in ``BUS_WAIT`` until the
+acknowledge falls. The mutant raises it at once, after exactly two ``hclk``
+cycles low. With ``clk`` at 1 ns the core side always samples that gap, so the
+bench master, which leaves an idle cycle between accesses, never showed a
+difference. With a ``clk`` period above two ``hclk`` periods the gap can fall
+between two ``clk`` edges. The core side then keeps the acknowledge of the
+last read, and the fabric side waits for it to fall, so the bus hangs. The
+fabric_reset run now ends with ``clk`` at 5 ns (a ratio of 2.5) and ten groups
+of four pipelined reads, each group started one ``hclk`` cycle later against
+``clk``, so all five phases of the two clocks are met. A data phase longer than
+2,000 ``hclk`` cycles ends the run. The read sweep is then repeated at this
+clock with the minimum fabric reset of 8 ``hclk`` cycles (3 ``clk`` cycles
+rounded up), over 120 positions.
+
+A fabric reset alone does not show the mutant. The request stays low for the
+whole reset, and the core side's reset clears its synchronizer and its
+acknowledge before the first data phase after the release, so a request that
+the mutant raises early is taken only when the core side leaves reset, as the
+RTL takes it. In a scratch copy that counts them, 2 of the 120 resets of the
+sweep at 5 ns left the first read after the release a stale acknowledge in
+``BUS_DATA``, which the RTL waited out. With the mutant switched on for that
+first read only, the whole fabric_reset run passed.
+
+The carry-save mutant clears bit 4 of the sum row of the third compressor
+level in one lane's ``c = RNE(t2 * wy, 16)``. A 3:2 compressor keeps the sum
+of its rows, so the mutant lowers the product by 16 whenever that bit is set,
+and ``c`` changes only when the low 16 bits of ``t2 * wy + 2^15`` are below
+17. For ``wy`` = 1 the bit is bit 4 of ``t2``. Random cases meet this rarely,
+and a grid value one LSB off is mostly rounded away in the gather. In the
+rounding case every product of the first 256 records has ``t2`` = 0x8010 and
+``wy`` = 1, so each point of the stencil is 256 lower in the mutated lane.
+
+The sign-off mutant check of the same ``make test`` run (default draw,
+``-j 8``) then caught all 30 mutants over all modules, with 4 more proved
+equivalent, and all 20 in control logic. The five former survivors were
+caught by halo_errors (three), fabric_reset and edges. The check took 620 s,
+against 894 s with the five survivors on the bench of commit 395ab5f.
+
 
 A weakness found by a sign-off run, not by a mutant: the RTL bench passed on
 commit f49b2ce, where a gated output (``force_valid``) could stay high in the
@@ -381,7 +473,12 @@ halo_errors       small_0 with twelve malformed messages, each of which must
                   as the next message, which must set PROTO_ERR and complete.
                   Then small_0 with all 26 READY(SHELL_SUM) injected during the
                   spread and the engine's own dropped, which must be taken
-                  without a stall during the spread and give exact forces
+                  without a stall during the spread and give exact forces.
+                  At the end every token counter of every type and direction
+                  is filled to 3 without PROTO_ERR, then overflowed alone with
+                  PROTO_ERR, and the kept tokens carry three evaluations of the
+                  single case with all of the engine's READY messages dropped,
+                  before a fourth as usual
 core_reset        core resets while idle, in the spread and inside a halo
                   message, AHB accesses inside the reset (ERROR) and after it,
                   tables kept and registers cleared, then an exact evaluation
@@ -394,8 +491,12 @@ fabric_reset      three fabric resets during an evaluation, each with an access
                   evaluation stays exact. Last, with RUN clear, 40 fabric
                   resets stepped by 0.5 ns across the high-word write of a
                   table entry and 40 across a COEF write, each with a new
-                  value. The target must read back as before or as written
-edges             the single case, then stencils at every cube edge and corner
+                  value. The target must read back as before or as written.
+                  Then ``clk`` runs at 5 ns for ten groups of four pipelined
+                  reads, each started one ``hclk`` cycle later, and for a sweep
+                  of 120 fabric resets of 8 ``hclk`` cycles across a read
+edges             the single case, then stencils at every cube edge and corner,
+                  then the rounding case
 registers         register map after reset, ERROR responses, the held low
                   word of a table entry, accesses while BUSY, FLAGS write one
                   to clear, a short gather pass and the over_513 case with

@@ -1447,8 +1447,8 @@ module gse_tb;
   // still hold that acknowledge, and the request of the next read must then wait until it
   // falls. Each group of four reads starts one hclk cycle later against clk, so the five
   // phases of the two clocks are all met. Then the read sweep is repeated with the minimum
-  // fabric reset at this clock, 8 hclk cycles for 3 clk cycles, after which the fabric side
-  // still sees the abandoned acknowledge.
+  // fabric reset at this clock, 8 hclk cycles for 3 clk cycles, after which the first read
+  // can still meet the abandoned acknowledge.
   task automatic slow_core_clock();
     logic [11:0] address [4];
     logic [31:0] expected [4];
