@@ -324,7 +324,10 @@ difference. We also repeated the sweep with a slower ``clk``. The mutant
 still made no difference at 3.5 ns. From 3.8 ns on, the RTL itself fails,
 because a minimum fabric reset no longer reaches the core side in time. The
 first read after the release then returns the data or the ERROR of the
-abandoned read.
+abandoned read. That sweep kept the reset at 4 ``hclk`` cycles, which from
+3.8 ns on is shorter than the 3 ``clk`` cycles that the specification also
+asks for, so those failures lie outside the specification. The tests below
+find the mutant and keep the reset long enough.
 
 After the bank port came to add in two halves, the draw also left the clamp of
 bank 7 at row position 3 that follows a carry out of the lower half
@@ -349,13 +352,14 @@ passed on the RTL and failed on its mutant.
 mutant                            run           first failure
 ================================  ============  ===========================================
 ``u_halo.token_hot`` bit 17       halo_errors   PROTO_ERR with every token counter at 3
-(SHELL_SUM from 18) inverted in
-the token overflow
+(SHELL_SUM, direction 18)
+inverted in the token overflow
 ``u_halo.tokens`` bit 35 (bit 1   halo_errors   no PROTO_ERR after a fourth READY of type
-of SHELL_SUM from 18) stuck at 0                1 from 18
-where the counter holds
+of SHELL_SUM, direction 18)                     1 from 18
+stuck at 0 where the counter
+holds
 ``!tokens_full`` stuck at 0 for   halo_errors   no PROTO_ERR after a fourth READY of type
-PLANE from 9                                    2 from 9
+PLANE, direction 9                              2 from 9
 ``u_ahb.req_q`` raised in         fabric_reset  watchdog, an AHB data phase of 2,000
 ``BUS_DATA`` with the                           ``hclk`` cycles in the pipelined reads with
 acknowledge still high                          ``clk`` at 5 ns
@@ -366,9 +370,9 @@ acknowledge still high                          ``clk`` at 5 ns
 
 The draw names the second mutant "in the decrement", but the bit is stuck on
 the hold input of the decrement's multiplexer. In every cycle without an
-increment or a decrement the counter of SHELL_SUM toward 18 loses bit 1, so
-it can never keep 2 or 3 tokens. The third mutant belongs to the PLANE counter
-toward 9, an edge. A READY(PLANE) from an edge or a corner is not listed as
+increment or a decrement the SHELL_SUM counter of direction 18 loses bit 1,
+so it can never keep 2 or 3 tokens. The third mutant belongs to the PLANE
+counter of direction 9, an edge. A READY(PLANE) from an edge or a corner is not listed as
 unexpected, so it is counted like any other, but no plane ever uses its token.
 The bench had driven only the FINAL counter toward 19 past 3. The halo_errors
 run now ends by filling every counter (26 SHELL_SUM, 26 PLANE and 26 FINAL) to
@@ -414,7 +418,7 @@ and ``c`` changes only when the low 16 bits of ``t2 * wy + 2^15`` are below
 17. For ``wy`` = 1 the bit is bit 4 of ``t2``. Random cases meet this rarely,
 and a grid value one LSB off is mostly rounded away in the gather. In the
 rounding case every product of the first 256 records has ``t2`` = 0x8010 and
-``wy`` = 1, so each point of the stencil is 256 lower in the mutated lane.
+``wy`` = 1, so every point that the mutated lane writes is 256 lower.
 
 The sign-off mutant check of the same ``make test`` run (default draw,
 ``-j 8``) then caught all 30 mutants over all modules, with 4 more proved
