@@ -76,9 +76,9 @@ entries replaced. Its first 256 records carry charge 32720 at phases 10, 20
 and 30 on x, y and z, whose entries hold 0x8000, 1 and 513 in all four
 weights. Every spread product is then ``t1`` = RNE(32720 * 513, 8) = 65568,
 ``t2`` = 0x8010 and ``c`` = RNE(0x8010 * 1, 16) = 1, which rounds up by
-16 / 2^16 only, so each of the 64 points of the stencil holds 256 after the
-spread. Sixteen records of charge 32767 or -32767 with Gaussian weights
-gather them. The generator is not part of ``make cases``, and the case is not
+16 / 2^16 only, so these records add 256 to each of the 64 points of their
+stencil. Sixteen records of charge 32767 or -32767 with Gaussian weights, at
+the same integer position, spread their own charge and gather these points. The generator is not part of ``make cases``, and the case is not
 listed in ``tests/cases/README.rst``.
 
 Testbench
