@@ -167,11 +167,13 @@ flow-ci: global-place checks check-cases
 early: global-place
 	$(SIGNOFF) run signoff/gse.toml --early $(BUILD)/3_place.odb
 
-# The function checks read only the sources, so they run beside the flow. The flow's
-# checks, the bad-input cases and the early run share one make, which builds every stage
-# once, and run side by side after global placement.
+# The function checks read only the sources, so they run beside the flow, in a report
+# folder of their own because the early run empties the default one. The flow's checks,
+# the bad-input cases and the early run share one make, which builds every stage once,
+# and run side by side after global placement.
 test:
-	$(SIGNOFF) run signoff/gse.toml --only lock,design,bench,mutants,coverage -j $(THREADS) & function=$$!; \
+	$(SIGNOFF) run signoff/gse.toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
+	  --out build/signoff/gse-function & function=$$!; \
 	$(MAKE) -j 3 --output-sync=target flow-ci early; flow=$$?; \
 	wait $$function && [ $$flow -eq 0 ]
 
