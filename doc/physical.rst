@@ -209,6 +209,34 @@ clock tree is built, timing uses ideal clocks. The constraints are read again af
 tree, with ``::clock_tree_built`` set, so that the port budgets count from the mean clock
 arrival.
 
+The clock tree is planned from the period and the port budgets:
+
+* the specification holds every register on a port path within 50 ps (5% of the
+  period) of the mean arrival at every corner. The tree is balanced to 40 ps at SS,
+  which shrinks at FF, where the cells run about 0.6 times as fast
+* with 5% OCV on both edges, a path whose clock branches split at the root pays about
+  10% of the insertion delay, so the insertion delay is kept near 500 ps at SS (about
+  50 ps of pessimism on the farthest pairs, less where the branches share a trunk)
+* each SRAM runs at least 80 ps ahead of its port registers at SS and 30 ps at FF
+
+``clk`` enters at the middle of the west edge. A BUFx12 takes the port's slow edge,
+and the builder grows an H-tree from the centroid of the sinks with BUFx12 trunks and
+BUFx8 leaves, sinks clustered by 16 within 30 um. The clock gates (one for each of
+spread, gather and convolution, and one for each bank port) are placed by the placer
+beside their registers, and each is the root of a sub-tree of its own, hung from a
+top-level tree of the gates. The builder balances these sub-trees against the
+free-running registers with its own delay model, which on the placement of run
+third-full-pass left its leaves between 409 and 589 ps at SS and the port registers
+up to 94 ps from their mean at sign-off.
+
+The flow therefore balances the built tree by measurement. ``balance_clock_tree`` in
+``flow/clock.tcl`` times every leaf buffer's registers at SS with placement
+parasitics, sets a target at the 95th percentile of the leaves or 40 ps ahead of the
+latest, whichever is later, and adds BUFx4 delay buffers until every leaf is within
+15 ps of the target. A buffer goes as high in the tree as all the leaves below it lack
+its delay, so a gated sub-tree that is early as a whole takes it once, at its gate's
+clock input. Hold is repaired after the balance, on what remains.
+
 The tree builder would put the ten SRAMs on a macro tree of their own, clocked well
 ahead of their port registers. Their clock inputs are therefore taken off before the
 tree is built and joined to the register tree afterwards. A table SRAM's input is its

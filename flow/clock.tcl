@@ -91,15 +91,16 @@ proc mean_register_arrival_ps {registers} {
 
 # Walks up from one port register through the clock buffers and returns the nets of
 # the free clock's tree on its path, lowest first. At a clock gate the walk goes on
-# from the gate's clock input and drops the gated nets below it.
+# from the gate's clock input and drops the gated nets below it. The port's own net is
+# left out, because an SRAM's wire on it slows the whole tree.
 proc free_clock_nets {register} {
   set block [ord::get_db_block]
   set nets {}
   set net [[[$block findInst $register] findITerm CLK] getNet]
   while {$net ne "NULL"} {
-    lappend nets $net
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} break
+    lappend nets $net
     set master [[[$driver getInst] getMaster] getName]
     if {[string match ICG* $master]} {
       set nets {}

@@ -25,6 +25,15 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 set ::clock_tree_built 1
 load_constraints
 
+# SRAM TAPS
+# Each SRAM runs 80 ps ahead of its port registers at SS, which leaves at least 30 ps
+# at FF, where the clock cells run faster while the SRAM's 50 ps input hold stays. The
+# taps go in before the balance, which then sees their load, and can only move the
+# port registers later.
+set sram_offset_target_ps 80
+attach_sram_clocks $sram_clocks $sram_offset_target_ps
+detailed_placement -max_displacement $legalize_reach_um
+
 # TREE BALANCE
 # The builder balances the gated sub-trees against the free-running tree with its own
 # delay model, and left the leaves spread over 180 ps at SS. Every leaf is brought to
@@ -39,13 +48,6 @@ set clock_delay_step_ps 40
 balance_clock_tree clk $clock_window_ps $clock_tolerance_ps $clock_delay_buffer $clock_delay_step_ps 6
 detailed_placement -max_displacement $legalize_reach_um
 estimate_parasitics -placement
-
-# SRAM TAPS
-# Each SRAM runs 80 ps ahead of its port registers at SS, which leaves at least 30 ps
-# at FF, where the clock cells run faster while the SRAM's 50 ps input hold stays.
-set sram_offset_target_ps 80
-attach_sram_clocks $sram_clocks $sram_offset_target_ps
-detailed_placement -max_displacement $legalize_reach_um
 
 # SETUP REPAIR
 # The stage loads SS alone (CORNERS=SS), as the placement's setup repair does. The
