@@ -28,9 +28,19 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAM GRIDS
 # The SRAMs bring their supply on M4 stripes. M5 straps over each one take them up to M8.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells [list $bank_master $table_master] -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
-add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 2
+# The halo also keeps the core straps away, so above and below a macro it must stay
+# under the rows' 0.54 um gap. With 1.0 um the first rail beside a bank had no via to M5
+# over the bank (43 um between vias over banks 1 and 2) and carried the block's worst
+# drop. A table abuts bank 0 or 4 with its east side, where a halo would cut that bank's
+# first strap along the table's height.
+define_pdn_grid -name bank -voltage_domains CORE -macro -cells $bank_master -halo {1.0 0.3 1.0 0.3}
+add_pdn_stripe -grid bank -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
+add_pdn_connect -grid bank -layers {M4 M5}
+add_pdn_connect -grid bank -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 2
+
+define_pdn_grid -name table -voltage_domains CORE -macro -cells $table_master -halo {1.0 0.3 0.0 0.3}
+add_pdn_stripe -grid table -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
+add_pdn_connect -grid table -layers {M4 M5}
+add_pdn_connect -grid table -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 2
 
 pdngen
