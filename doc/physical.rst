@@ -166,7 +166,8 @@ The grid follows the rows and the macros:
   each net, with the block's supply pins on M9.
 * Via stacks from M5 to M8 wherever the straps cross, two rows of cuts each.
 * Over each SRAM, M5 straps 0.12 um wide at a 2.7 um pitch take its M4 supply stripes up
-  to M8.
+  to M8. The core straps keep 1.0 um from a macro's sides and 0.3 um from its top and
+  bottom.
 
 The bank field is the tightest part of the drop budget, so its M8 and M9 straps need
 about half the resistance that a 10.8 um pitch would give. We build the whole mesh at
@@ -186,6 +187,44 @@ routing found 7,132 overflows in the first bank column (placement of the RTL of 
 0.2 um tall, which leaves M6 almost free and brought the same probe to 247 overflows.
 Each stack carries the current of about 30 um2 of logic, so the extra via resistance
 is small against the straps'.
+
+The halo above and below a macro must be smaller than the 0.54 um gap between the
+macro and the nearest row, or the first rail beside it gets no via to the M5 straps
+over the macro's width. Up to run third-full-pass the halo was 1.0 um all round. The
+first rail above the south bank row and below the north one then ran 43 um between
+vias over banks 1 and 2, and it carried the block's worst drop, about three times
+that of the next rail in. Drop probes on the final database of that run, with the
+sign-off's instance powers, layer resistances and feed points, found the loss in the
+rails and little in the M5 to M8 stacks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid of the final database
+     - VDD
+     - VSS
+   * - Halo 1.0 um (as signed off)
+     - 29.6 mV (4.22%)
+     - 22.3 mV (3.19%)
+   * - Halo 1.0 um, M1, V1 and M2 at 1% of their resistance
+     - 12.6 mV
+     - 11.6 mV
+   * - Halo 1.0 um, V5 to V7, M6 and M7 at 1% of their resistance
+     - 26.7 mV
+     - 20.1 mV
+   * - Halo 0.3 um above and below
+     - 16.6 mV (2.38%)
+     - 14.9 mV (2.13%)
+
+On the fixed outline the same probe ran on the resized placement with a clock tree
+built on it and that run's instance powers taken by name (124.4 of its 130.9 mW). It
+gives VDD 2.44% and VSS 2.09% with the 1.0 um halo, and 2.10% and 2.09% with 0.3 um,
+where the worst cell is a clock buffer at the east end of a channel row beside bank 1
+or 5. A global-route probe of the resized placement (layer adjustments 0.5 on M2, 0.45
+on M3, 0.3 on M4 and 0.2 above) found 3 overflows with either halo.
+
+A table abuts bank 0 or 4 with its east side. It takes no halo there, because a halo
+would cut that bank's first SRAM strap along the table's height.
 
 The drop analysis is fed from the chip's bumps: 16 um pads on a 40 um array over the
 block, VDD and VSS alternating along each row and from row to row. Each pad feeds the M9
