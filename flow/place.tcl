@@ -23,7 +23,8 @@ if {$place_timing_driven} {
 }
 
 # SCAN CHAINS
-stitch_scan_chains
+# The scan ports get the buffer that buffer_ports puts on the other ports.
+stitch_scan_chains BUFx2_ASAP7_75t_L
 
 # LEGALIZATION
 detailed_placement -max_displacement $legalize_reach_um

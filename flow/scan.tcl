@@ -38,9 +38,11 @@ proc swap_scan_flops {} {
 # Flops of each clock are cut into horizontal bands of equal count, one a chain. A chain
 # runs east through the lower half of its band and back west through the upper half, in
 # 5 um columns of alternating direction, so that it starts and ends by the west edge pins.
-proc stitch_scan_chains {} {
+proc stitch_scan_chains {buffer_cell} {
   global scan_chains_clk scan_chains_hclk
   set block [ord::get_db_block]
+  set buffer_master [[ord::get_db] findMaster $buffer_cell]
+  if {$buffer_master eq "NULL"} { error "no buffer cell $buffer_cell" }
   set strip [expr {[$block getDbUnitsPerMicron] * 5}]
   set chain 0
   set report {}
@@ -59,15 +61,14 @@ proc stitch_scan_chains {} {
       set half [expr {[llength $members] / 2}]
       set ordered [concat [walk_columns [lrange $members 0 [expr {$half - 1}]] 1 $strip] \
                           [walk_columns [lrange $members $half end] -1 $strip]]
-      set previous [$block findNet "scan_in\[$chain\]"]
-      if {$previous eq "NULL"} { error "scan_in\[$chain\] has no net" }
+      set previous [buffer_scan_in $block $chain $buffer_master]
       foreach inst $ordered {
         set si [$inst findITerm SI]
         $si disconnect
         $si connect $previous
         set previous [[$inst findITerm QN] getNet]
       }
-      connect_scan_out $block $chain $previous
+      connect_scan_out $block $chain $previous $buffer_master
       lappend report "chain $chain $clock [llength $ordered]"
       incr chain
     }
@@ -88,10 +89,38 @@ proc walk_columns {flops direction strip} {
   return [lmap flop [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $flop 2}]
 }
 
-# The RTL ties scan_out low. The port is moved onto the chain's last net, and a tie
-# cell left without loads is removed. Synthesis shares one tie net, which may carry
-# the port's name, so it is renamed: a netlist joins a net and a port of one name.
-proc connect_scan_out {block chain net} {
+# PORT BUFFERS
+# buffer_ports runs before the chains exist, when scan_in has no load and scan_out is
+# tied low, so it skips every scan port. Each chain gets its own port buffers here,
+# placed at the pin for the legalizer to settle.
+proc place_at_pin {block buffer port} {
+  set pin [lindex [[$block findBTerm $port] getBPins] 0]
+  if {$pin eq ""} { error "$port has no pin" }
+  set box [$pin getBBox]
+  set core [$block getCoreArea]
+  set master [$buffer getMaster]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+# Returns the buffered net that the chain's first SI takes.
+proc buffer_scan_in {block chain master} {
+  set port_net [$block findNet "scan_in\[$chain\]"]
+  if {$port_net eq "NULL"} { error "scan_in\[$chain\] has no net" }
+  set buffer [odb::dbInst_create $block $master "scan_in_buffer_$chain"]
+  set net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  place_at_pin $block $buffer "scan_in\[$chain\]"
+  return $net
+}
+
+# The RTL ties scan_out low. The port is moved onto a buffer of the chain's last net,
+# and a tie cell left without loads is removed. Synthesis shares one tie net, which may
+# carry the port's name, so it is renamed: a netlist joins a net and a port of one name.
+proc connect_scan_out {block chain net master} {
   set port [$block findBTerm "scan_out\[$chain\]"]
   if {$port eq "NULL"} { error "scan_out\[$chain\] is missing" }
   set old [$port getNet]
@@ -99,7 +128,13 @@ proc connect_scan_out {block chain net} {
   if {$old ne "NULL" && [$old getName] eq [$port getName]} {
     $old rename "scan_out_tie_$chain"
   }
-  $port connect $net
+  set buffer [odb::dbInst_create $block $master "scan_out_buffer_$chain"]
+  set port_net [odb::dbNet_create $block [$port getName]]
+  if {$port_net eq "NULL"} { error "a net already has the name [$port getName]" }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  $port connect $port_net
+  place_at_pin $block $buffer [$port getName]
   if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
     set loads 0
     foreach iterm [$old getITerms] { if {[$iterm isInputSignal]} { incr loads } }
