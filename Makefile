@@ -20,7 +20,7 @@ STAGE := scripts/stage.sh
 FLOW_COMMON := flow/config.tcl flow/load.tcl flow/report.tcl constraints/gse_func.sdc
 LOGS := $(BUILD)/logs
 
-.PHONY: synth floorplan global-place place setup cts hold global-route route finish gds clock-report clock-cases scan-sim signoff final-clock final-scan final-xcheck final-floorplan final-signoff flow-ci early test checks check-cases model cases bumps picture placement-picture
+.PHONY: synth floorplan global-place place setup cts hold global-route route route-eco finish gds clock-report clock-cases scan-sim signoff final-clock final-scan final-xcheck final-floorplan final-signoff flow-ci early test checks check-cases model cases bumps picture placement-picture
 
 # FLOW STAGES
 synth:
@@ -79,8 +79,16 @@ route: global-route
 	  "$(BUILD)/5_2_route.odb" $(LOGS)/5_2_route.log \
 	  env ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/drt.tcl
 
-finish: route
-	$(STAGE) finish "$(BUILD)/5_2_route.odb flow/finish.tcl $(FLOW_COMMON)" \
+# The routed database is repaired on extracted parasitics by flavour swaps alone, which
+# keep every route.
+route-eco: route
+	$(STAGE) eco "$(BUILD)/5_2_route.odb flow/route_eco.tcl $(FLOW_COMMON)" \
+	  "$(BUILD)/5_3_eco.odb $(BUILD)/5_3_eco.v $(BUILD)/reports/5_3_eco.rpt" $(LOGS)/5_3_eco.log \
+	  $(OPENROAD) flow/route_eco.tcl
+	python3 scripts/vt_mix.py $(BUILD)/5_3_eco.v --stage eco
+
+finish: route-eco
+	$(STAGE) finish "$(BUILD)/5_3_eco.odb flow/finish.tcl $(FLOW_COMMON)" \
 	  "$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef $(BUILD)/reports/6_final.rpt" \
 	  $(LOGS)/6_final.log $(OPENROAD) flow/finish.tcl
 	python3 scripts/vt_mix.py $(BUILD)/6_final.v --stage final

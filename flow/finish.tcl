@@ -1,6 +1,6 @@
 source flow/load.tcl
 source flow/report.tcl
-load_stage 5_2_route
+load_stage 5_3_eco
 set ::clock_tree_built 1
 load_constraints
 
