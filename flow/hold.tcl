@@ -6,11 +6,33 @@ load_constraints
 set_dont_use $repair_dont_use
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
+# RESET HOLD
+# The functional constraints leave the hold of rst_n unchecked, because it is
+# asynchronous there. In shift the tester drives it as a timed input with a minimum of
+# 0 from the mean clock arrival, which the functional constraints also set, so the
+# exception is lifted here and repair sees the shift budget.
+unset_path_exceptions -hold -from [get_ports rst_n]
+
+# GLOBAL ROUTE PARASITICS
+# On the placement estimate the bank ports' gated clocks arrived about 34 ps earlier at
+# FF than once routed, and their scan inputs missed hold after routing (run
+# third-full-pass). Hold is therefore judged on the parasitics of a trial global route,
+# read back from SPEF, so that repair estimates from placement only the nets it changes.
+# Repair on the route itself reroutes after every buffer and had not finished after 25
+# minutes. The layer adjustments are those of the global-route stage.
+foreach {layer adjustment} {M2 0.25 M3 0.2 M4 0.15 M5 0.15 M6 0.1 M7 0.1} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 20 -allow_congestion
+set route_spef $build_dir/4_hold_route.spef
+estimate_parasitics -global_routing -spef_file $route_spef
+estimate_parasitics -placement
+foreach corner $corners { read_spef -corner $corner [file rootname $route_spef]_$corner.spef }
+
 # HOLD REPAIR
 # SS and FF are loaded together, so that hold buffers at FF keep setup at SS.
 set hold_margin_ps 10
 set hold_buffer_percent 20
-estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
 detailed_placement -max_displacement $legalize_reach_um
 check_placement -verbose
@@ -22,5 +44,4 @@ check_power_grid -net VSS
 
 write_stage 4_hold
 write_verilog $build_dir/4_hold.v
-estimate_parasitics -placement
 report_stage 4_hold
