@@ -297,6 +297,13 @@ count, one a chain. A chain runs east through the lower half of its band and bac
 through the upper half, in 5 um columns of alternating direction, so that it starts and
 ends near the scan pins on the west edge. The chains invert, since SDFH has only QN.
 
+Stitching also puts a BUFx2 of its own on every scan port, placed by the pin.
+``buffer_ports`` runs before the chains exist, when ``scan_in`` has no load and
+``scan_out`` is tied low, so it skips all sixteen scan ports. In run third-full-pass
+``scan_in[3]``, ``scan_in[4]``, ``scan_in[7]`` and ``scan_out[0]`` therefore met a flop
+directly, and the other scan ports had only the wire and hold buffers that repair
+happened to add.
+
 While the flow places and repairs, ``scan_en`` is left free so that shift paths get hold
 repair as well, and ``test_mode`` is held at 0. The scan enable's paths are then timed
 over ten core periods, as in shift, because ``repair_design`` otherwise drives the 15,000
@@ -305,7 +312,10 @@ sign-off modes hold both inputs by case analysis.
 
 In shift, ``test_mode`` bypasses both reset synchronizers, so ``rst_n`` reaches every
 flop directly. The tester drives it like a scan input, with the scan ports' budget of
-2 ns.
+2 ns. Its minimum of 0 from the mean clock arrival is a hold check on the first stage
+of ``u_core_reset_sync``, whose clock arrives after that mean. The functional
+constraints leave this hold unchecked, because ``rst_n`` is asynchronous there, so
+hold repair lifts that one exception and buffers the input for the shift budget.
 
 Flops are LVT, logic is mapped to LVT and RVT, and repair may add SLVT. SLVT must stay at
 or below 28% of the cells after every stage, which ``scripts/vt_mix.py`` checks.
