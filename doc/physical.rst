@@ -418,8 +418,12 @@ inputs and command into a stamp. CI builds every stage afresh in its clean check
        clock gates' enable paths
    * - Hold repair
      - ``repair_timing -hold`` with a 10 ps margin and at most 20% more buffers, SS
-       and FF loaded together, in a stage of its own (``4_hold``)
-     - hold is judged at FF while setup stays visible at SS
+       and FF loaded together, in a stage of its own (``4_hold``), on the
+       parasitics of a trial global route read back from SPEF, with the hold of
+       ``rst_n`` checked at the shift budget
+     - hold is judged at FF while setup stays visible at SS. On the placement
+       estimate the bank ports' gated clocks arrived about 34 ps early at FF, and
+       their scan inputs missed hold once routed
    * - Global route
      - layer adjustments 0.5 on M2, 0.45 on M3, 0.3 on M4 and M5, 0.2 on M6 and M7,
        at most 20 extra iterations, no repair on routed parasitics

@@ -79,6 +79,9 @@ set setup_margin_ps 0
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 set supply_layers {M8 M9}
+# Global-route capacity kept free per layer, calibrated against the detailed route of
+# run third-full-pass (flow/grt.tcl)
+set route_layer_adjustments {M2 0.5 M3 0.45 M4 0.3 M5 0.3 M6 0.2 M7 0.2}
 
 # PARASITICS
 # Estimated wires until extraction, in kohm and fF per um, from the routed database of

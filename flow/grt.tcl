@@ -16,7 +16,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # that the router could not finish, and with these values its 412 overflows fell in
 # the 20 um squares that held 53% of the router's 12,556 violations.
 set route_congestion_iterations 20
-foreach {layer adjustment} {M2 0.5 M3 0.45 M4 0.3 M5 0.3 M6 0.2 M7 0.2} {
+foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_iterations $route_congestion_iterations -allow_congestion \

@@ -20,7 +20,7 @@ unset_path_exceptions -hold -from [get_ports rst_n]
 # read back from SPEF, so that repair estimates from placement only the nets it changes.
 # Repair on the route itself reroutes after every buffer and had not finished after 25
 # minutes. The layer adjustments are those of the global-route stage.
-foreach {layer adjustment} {M2 0.25 M3 0.2 M4 0.15 M5 0.15 M6 0.1 M7 0.1} {
+foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_iterations 20 -allow_congestion
