@@ -132,7 +132,11 @@ which already handled all four.
      - M8 and M9 straps over the banks sized for about half that resistance.
      - sign-off ir with the bump feed points: VDD 3.06% at the field's west
        edge on run second-full-pass; VDD 4.22% and VSS 3.19% in the middle
-       band on run third-full-pass, both over the 3% limit (signoff/pending)
+       band on run third-full-pass, both over the 3% limit (signoff/pending).
+       The loss was in the first rail beside each macro, which the SRAM grid's
+       halo kept from the M5 straps; with the halo at 0.3 um a drop probe with
+       the same currents reads 2.38% and 2.13% on that run's database (the
+       power grid section of doc/physical.rst). Not yet signed off on a route
    * - R15
      - With a reordering network a saturating shell sum depends on arrival
        order, so a fixed-order check fails.
