@@ -173,3 +173,31 @@ of its own in this folder (``first-full-pass.rst`` and the others).
      - not read (SS alone)
      - not routed again
      - not routed again
+   * - tall-band-route, hold repair (tall middle band, balanced clock tree,
+       commit 53e8174 with 93ff7ee)
+     - hold repair
+     - 128,705
+     - 30,603
+     - -42.3
+     - -646
+     - 0.0
+     - not routed
+     - not routed
+   * - tall-band-route, global route (global-route parasitics)
+     - global route
+     - 128,705
+     - 30,603
+     - -155.6
+     - -48,359
+     - -21.7
+     - 0
+     - not routed
+   * - tall-band-route, detailed route (three iterations)
+     - detailed route
+     - 128,705
+     - 30,603
+     - not extracted
+     - not extracted
+     - not extracted
+     - 0
+     - 5,629 router violations
