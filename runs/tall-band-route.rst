@@ -203,18 +203,47 @@ first iteration (2.5 minutes, before any violation was counted) and to 30.0 GB
 at 20%. A look at the process at 20% (``/proc/PID/smaps``) found 27.8 of its
 33.9 GB in 664 anonymous mappings, the per-thread arenas of the C library's
 allocator, and 5.2 GB in the main heap. The memory is therefore taken by the
-router's workers and kept by the allocator, not by the stored routes, which
-are 1.05 m of wire and 1.35 million vias. A probe with another allocator is
-listed in the record of the next run that tries it.
+router's workers, not by the stored routes, which are 1.05 m of wire and 1.35
+million vias. A probe routed the same global route with jemalloc preloaded in
+place of the C library's allocator (10 threads, first iteration only): it
+reached 16.9 GB at 10% and 26.8 GB at 20%, 11 to 14% under the run's 19.7 and
+30.0 GB. Fragmentation is therefore a small part, and most of the memory is
+live data of the workers. We have not found which of their structures it is,
+and it is not fixed.
 
+
+Route ECO
+---------
+
+The route ECO stage of commit 1c17971 (picked onto the run's clone after the
+route) extracted the routed database and swapped flavours:
+
+::
+
+   wns max -252.56
+   tns max -61928.23
+   route_eco: setup pass 1, 1000 failing endpoints, 2926 cells one flavour faster
+   wns max -229.40
+   route_eco: setup pass 3, 237 failing endpoints, 52 cells one flavour faster
+   wns max -223.71
+   route_eco: setup pass 8, 211 failing endpoints, 6 cells one flavour faster
+   route_eco: hold pass 1, 420 failing endpoints, 0 cells one flavour slower
+   route_eco: SLVT 2.9% of 136849 cells
+
+On extracted parasitics the route starts at -252.6 ps and -61.9 ns at SS
+(run third-full-pass -259.9 ps and -154.9 ns, both after three iterations).
+The swaps stop at -223.7 ps with 211 endpoints failing, where the failing paths
+hold no cell left to speed up. None of the 420 hold endpoints at FF has a
+logic cell that could be slowed with setup to spare; they are scan links and
+short paths that need buffers, which the stage cannot place without the router.
 
 What was not run
 ----------------
 
 - The route stopped after three iterations (``ROUTE_END_ITERATION=2``), for
   comparison with run third-full-pass and within the session's time.
-- The route ECO, fill, extraction, GDS, the project's own scripts and the
-  sign-off command were not run on this route when this record was written.
+- Fill, extraction, GDS, the project's own scripts and the sign-off command
+  were still running on this route when this record was written.
 - The wire RC of commit 49f9b0e, hold repair on global-route parasitics
   (commit ef9f3cc), the scan port buffers (commit 08cf537) and the grid halo
   (commit fbc5201) came after this run's stages and are not in it.
