@@ -20,7 +20,7 @@ STAGE := scripts/stage.sh
 FLOW_COMMON := flow/config.tcl flow/load.tcl flow/report.tcl constraints/gse_func.sdc
 LOGS := $(BUILD)/logs
 
-.PHONY: synth floorplan global-place place setup cts hold global-route route route-eco finish gds clock-report clock-cases scan-sim signoff final-clock final-scan final-xcheck final-floorplan final-signoff flow-ci early test checks check-cases model cases bumps picture placement-picture
+.PHONY: synth floorplan global-place place setup cts hold global-route route route-eco finish gds clock-report clock-cases scan-sim signoff final-clock final-scan final-xcheck final-floorplan final-signoff flow-ci early test checks check-cases model cases bumps picture route-picture placement-picture
 
 # FLOW STAGES
 synth:
@@ -196,10 +196,14 @@ cases:
 bumps: floorplan
 	$(OPENROAD) scripts/bump_sources.tcl
 
-# Layout pictures committed in runs/: the routed layout (M3 to M7, from the GDS) and
-# the repaired placement, coloured by unit
-picture: gds
-	$(PYTHON_EXE) scripts/route_picture.py $(BUILD)/6_final.gds runs/layout.png
+# Layout pictures committed in runs/: the final database's cells coloured by unit, with
+# the macros, and the repaired placement. route-picture draws the routed layers (M3 to
+# M7) from the GDS into the build folder.
+picture: finish
+	python3 scripts/layout_picture.py $(BUILD)/6_final.def runs/layout.png
+
+route-picture: gds
+	$(PYTHON_EXE) scripts/route_picture.py $(BUILD)/6_final.gds $(BUILD)/route.png
 
 placement-picture: place
 	echo "read_db $(BUILD)/3_resize.odb\nwrite_def $(BUILD)/3_resize.def" > $(BUILD)/write_def.tcl

@@ -237,6 +237,10 @@ hold no cell left to speed up. None of the 420 hold endpoints at FF has a
 logic cell that could be slowed with setup to spare; they are scan links and
 short paths that need buffers, which the stage cannot place without the router.
 
+``runs/layout.png`` is drawn from this run's final database (``make
+picture``): its cells by unit around the macro field, with the bank ports
+(orange) and the halo unit (red) filling the middle band.
+
 What was not run
 ----------------
 
