@@ -192,12 +192,13 @@ of its own in this folder (``first-full-pass.rst`` and the others).
      - -21.7
      - 0
      - not routed
-   * - tall-band-route, detailed route (three iterations)
-     - detailed route
+   * - tall-band-route, detailed route (three iterations), route ECO, fill,
+       extraction
+     - GDS
      - 128,705
      - 30,603
-     - not extracted
-     - not extracted
-     - not extracted
+     - -223.7
+     - -18,667
+     - -28.6
      - 0
      - 5,629 router violations

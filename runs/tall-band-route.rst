@@ -236,6 +236,15 @@ The swaps stop at -223.7 ps with 211 endpoints failing, where the failing paths
 hold no cell left to speed up. None of the 420 hold endpoints at FF has a
 logic cell that could be slowed with setup to spare; they are scan links and
 short paths that need buffers, which the stage cannot place without the router.
+After fill and the finish stage's own extraction the database reads:
+
+::
+
+   setup_SS wns -223.7 tns -18666.8
+   hold_SS wns -33.1 tns -895.6
+   setup_FF wns -24.1 tns -44.6
+   hold_FF wns -28.6 tns -3371.7
+   vt_mix final: 128705 cells, LVT 23.5%, RVT 73.5%, SLVT 3.1%
 
 ``runs/layout.png`` is drawn from this run's final database (``make
 picture``): its cells by unit around the macro field, with the bank ports
