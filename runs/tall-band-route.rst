@@ -264,3 +264,16 @@ What was not run
   tree's root buffer, 93 to 131 ps ahead of their port registers. Their long
   wires load the top of the tree, which the balance then makes up for with
   delay. A tap buffer of each SRAM's own would keep that load off the trunk.
+
+Next
+----
+
+- A full ``make -k signoff SIGNOFF_FLAGS=--record`` of a clean clone of the
+  current commit, with the wire RC, the hold stage on global-route
+  parasitics, the scan port buffers and the grid halo that this run lacks.
+- The middle band's logic: 78% of the violations and most of the M2
+  end-of-line keep-outs lie there. Its cell density is the next thing to
+  change, judged at global route and by the router's first iteration.
+- SRAM taps through a buffer of each SRAM's own, off the root buffer's net.
+- Hold after routing needs buffers and an incremental route, which the route
+  ECO does not yet do.
