@@ -250,13 +250,41 @@ After fill and the finish stage's own extraction the database reads:
 picture``): its cells by unit around the macro field, with the bank ports
 (orange) and the halo unit (red) filling the middle band.
 
+Sign-off of this route
+----------------------
+
+After the route ECO the run went on as ``make -k -j 5 signoff`` in the same
+clone (fill, extraction, GDS, the project's own scripts and the sign-off
+command, from 08:37). This is no recorded sign-off: the clone is not a clean
+checkout of one commit, and its ``signoff/pending`` is the older one, so a
+check whose miss is gone fails on its stale row.
+
+The project's own scripts pass: the four-state reset check and its fault
+case, the scan shift on all 8 chains of the final netlist, check_floorplan
+(56.4% utilization) and the clock report at SS and FF on the extracted
+database (SRAM offsets 72.8 to 119.8 ps at FF; clk insertion 356.9 to
+559.6 ps at SS over all 17,678 registers, of which the port registers are a
+part; which registers form the early end was not looked at).
+
+The sign-off command passed size, design, placement, structure, grid, bench,
+coverage, equiv, macros, parasitics, corners, crossings, gatesim, power,
+mutants, exceptions, constrained and sdc. Electrical (6 of 13 items), slack
+(27 of 36), lvs (5 of 7) and drc (2 of 17) fail as listed. Ir and rtl fail
+on one item each, and the drop check's own voltage files give the reason: the
+worst VDD node is at 0.680 V (19.97 mV, 2.85%) and the worst VSS node at
+15.3 mV (2.18%), both under 3% even with the old 1.0 um halo, so the item
+that fails is the stale pending row. Rtl passes 7 of its 8 items and clocks
+16 of 17; which item failed in each was not read before this record was
+written.
+
 What was not run
 ----------------
 
 - The route stopped after three iterations (``ROUTE_END_ITERATION=2``), for
   comparison with run third-full-pass and within the session's time.
-- Fill, extraction, GDS, the project's own scripts and the sign-off command
-  were still running on this route when this record was written.
+- The sign-off's routing check had not finished when this record was
+  written, and its report with the items of clocks, ir and rtl was not yet
+  read.
 - The wire RC of commit 49f9b0e, hold repair on global-route parasitics
   (commit ef9f3cc), the scan port buffers (commit 08cf537) and the grid halo
   (commit fbc5201) came after this run's stages and are not in it.
