@@ -273,18 +273,33 @@ mutants, exceptions, constrained and sdc. Electrical (6 of 13 items), slack
 on one item each, and the drop check's own voltage files give the reason: the
 worst VDD node is at 0.680 V (19.97 mV, 2.85%) and the worst VSS node at
 15.3 mV (2.18%), both under 3% even with the old 1.0 um halo, so the item
-that fails is the stale pending row. Rtl passes 7 of its 8 items and clocks
-16 of 17; which item failed in each was not read before this record was
-written.
+that fails is the stale pending row. The command says the same of rtl and
+clocks, whose only failing item is their stale row:
+
+::
+
+   FAIL  ir           2 of 3 items passed, 2508 s
+           fail pending/*: nothing fails under the pending row gse:ir: remove the row
+   FAIL  rtl          7 of 8 items passed, 2711 s
+           fail pending/*: nothing fails under the pending row gse:rtl: remove the row
+   FAIL  clocks       16 of 17 items passed, 3928 s
+           fail pending/*: nothing fails under the pending row gse:clocks: remove the row
+
+So on this route the port registers lie within the specification's 50 ps of
+their mean at every corner and the clock pins' slew is within its limit, every
+register of the RTL is proved in the netlist, and the drop meets 3% on both
+rails; the three rows are removed. Slack fails at SS on the reset's spread
+across the field (-223.7 ps, ``u_core_reset_sync.sync_q`` to
+``g_bank[7].u_port.b_valid``) and at FF on the halo inputs' hold (-47.4 ps,
+``halo_rx_data[98]`` to ``u_halo.u_rx.in_data[98]``, 758 endpoints). The
+routing check fails 38 of 42 items (corner spacing 8,021 on M3), lvs finds
+244 shorts, and electrical 969 slew pins at SS.
 
 What was not run
 ----------------
 
 - The route stopped after three iterations (``ROUTE_END_ITERATION=2``), for
   comparison with run third-full-pass and within the session's time.
-- The sign-off's routing check had not finished when this record was
-  written, and its report with the items of clocks, ir and rtl was not yet
-  read.
 - The wire RC of commit 49f9b0e, hold repair on global-route parasitics
   (commit ef9f3cc), the scan port buffers (commit 08cf537) and the grid halo
   (commit fbc5201) came after this run's stages and are not in it.
