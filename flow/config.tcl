@@ -37,7 +37,13 @@ set abc_load_ff 3.9
 
 # The platform's list keeps the fractional sizes out for routability. DFFHQx4 is added
 # because it has no scan twin, so every flop is mapped to DFFHQN and swapped to SDFH later.
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHLx* DLLx*}
+# AO221x1, AO221x2 and AO32x1 put five or six short M1 pins on neighbouring tracks, so
+# the router cannot reach them without M2 end-of-line conflicts. In run tall-band-route
+# they held 2,580 of the 2,883 M2 end-of-line keep-outs left after three iterations
+# (0.25 to 0.71 M2 violations a cell, against 0.05 or less for every other cell), so
+# they are kept out.
+set pin_access_dont_use {AO221x1_ASAP7* AO221x2_ASAP7* AO32x1_ASAP7*}
+set dont_use [concat {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHLx* DLLx*} $pin_access_dont_use]
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 
@@ -64,7 +70,7 @@ set sync_first_stage {*.meta_q*}
 
 # PLACEMENT
 # Repair may size flops and use SLVT, but never the cells that synthesis keeps out.
-set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHLx* DLLx*}
+set repair_dont_use [concat {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHLx* DLLx*} $pin_access_dont_use]
 set place_density 0.62
 # Four port buffers found no free site within the legalizer's default reach after the
 # units were restructured (DPL-0036), so legalization may move a cell further.
