@@ -29,11 +29,31 @@ estimate_parasitics -global_routing -spef_file $route_spef
 estimate_parasitics -placement
 foreach corner $corners { read_spef -corner $corner [file rootname $route_spef]_$corner.spef }
 
+# ELECTRICAL REPAIR ON THE ROUTE
+# Wires that the placement estimate took as short can be long once routed around the
+# macros. In run tall-band-route one net of the reset's spread reached 0.91 ns of slew
+# at SS behind 304 ps of wire, which alone cost that path about 300 ps and left 970 slew
+# violations, so slew and capacitance are repaired again on the trial route.
+repair_design
+
+# PORT HOLD MARGIN
+# The clk inputs are timed from the register nearest the mean clock arrival, and the
+# port registers lie later than it. In run tall-band-route their hold fell by 38 ps
+# from this stage to the final extraction, and sign-off, with a reference register of
+# its own choice, read up to 57 ps less than this stage. Repair therefore sees their
+# minimum input delay 50 ps early, which only adds delay on the input side.
+set port_hold_margin_ps 50
+set core_inputs [get_ports {part_valid part_data[*] part_last force_ready halo_tx_ready halo_rx_valid
+  halo_rx_data[*] halo_rx_last bcast_in[*] scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
+  scan_in[6] rst_n}]
+set_input_delay {*}[at_mean_arrival clk] -min -$port_hold_margin_ps $core_inputs
+
 # HOLD REPAIR
 # SS and FF are loaded together, so that hold buffers at FF keep setup at SS.
 set hold_margin_ps 10
 set hold_buffer_percent 20
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
+set_input_delay {*}[at_mean_arrival clk] -min 0 $core_inputs
 detailed_placement -max_displacement $legalize_reach_um
 check_placement -verbose
 
