@@ -352,6 +352,12 @@ inputs and command into a stamp. CI builds every stage afresh in its clean check
    * - Synthesis
      - DFFHQx4 and the fractional sizes kept out
      - DFFHQx4 has no scan twin, the fractional sizes crowd the pins
+   * - Synthesis and repair
+     - AO221x1, AO221x2 and AO32x1 kept out
+     - their five or six input pins are short M1 bars on neighbouring tracks. In run
+       tall-band-route they held 2,580 of the 2,883 M2 end-of-line keep-outs left
+       after three router iterations, with 0.25 to 0.71 M2 violations a cell against
+       at most 0.05 for any other cell
    * - Synthesis
      - ABC's delay-oriented ``map``, BUFx2 driver and 3.9 fF load, flat
      - ABC relaxes every path to its longest one (about 810 ps without wires), and
@@ -424,6 +430,16 @@ inputs and command into a stamp. CI builds every stage afresh in its clean check
      - hold is judged at FF while setup stays visible at SS. On the placement
        estimate the bank ports' gated clocks arrived about 34 ps early at FF, and
        their scan inputs missed hold once routed
+   * - Hold repair
+     - ``repair_design`` first, on the same trial route
+     - a wire that placement took as short can be long once routed round the
+       macros. In run tall-band-route one net of the reset's spread had 0.91 ns of
+       slew at SS behind 304 ps of wire, and 970 pins broke the slew limit
+   * - Hold repair
+     - the minimum input delay of the ``clk`` inputs 50 ps early during repair
+     - the port registers lie later than the reference register of the budgets.
+       In run tall-band-route the inputs' hold fell 38 ps from this stage to the
+       final extraction, and sign-off read up to 57 ps less than this stage
    * - Global route
      - layer adjustments 0.5 on M2, 0.45 on M3, 0.3 on M4 and M5, 0.2 on M6 and M7,
        at most 20 extra iterations, no repair on routed parasitics
