@@ -116,6 +116,84 @@ for {set pass 1} {$pass <= $hold_passes} {incr pass} {
 lassign [count_cells] cell_count slvt_count
 puts [format "route_eco: SLVT %.1f%% of %d cells" [expr {100.0 * $slvt_count / $cell_count}] $cell_count]
 
+# HOLD BUFFERS
+# Scan links and short paths between neighbours hold no logic cell to slow, so what
+# the swaps leave takes delay buffers, and the router must connect them. The round
+# runs in the usual incremental order. Only the new cells may move in legalization,
+# and only the nets that touch them lose their wires and are routed again.
+set hold_ends [find_timing_paths -path_delay min -group_path_count $hold_endpoints -endpoint_path_count 1 -slack_max 0]
+puts "route_eco: [llength $hold_ends] hold endpoints left for buffers"
+if {[llength $hold_ends] > 0} {
+  set_dont_use $repair_dont_use
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+  foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -congestion_iterations 20 -allow_congestion
+  global_route -start_incremental
+
+  # A resized cell has other pins, so its nets are routed again like a new cell's. A
+  # flavour swap keeps footprint and pins.
+  set block [ord::get_db_block]
+  set old_insts {}
+  foreach inst [$block getInsts] {
+    dict set old_insts [$inst getName] [regsub {_(R|L|SL)$} [[$inst getMaster] getName] {}]
+  }
+  set eco_hold_margin_ps 5
+  set eco_buffer_percent 2
+  if {[catch {repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent $eco_buffer_percent} message]} {
+    puts "route_eco: hold repair stopped: $message"
+  }
+
+  # Legalize new and resized cells with every other cell locked.
+  set locked {}
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set footprint [regsub {_(R|L|SL)$} [[$inst getMaster] getName] {}]
+    if {[dict exists $old_insts $name] && [dict get $old_insts $name] eq $footprint} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+    }
+  }
+  detailed_placement -max_displacement $legalize_reach_um
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+  puts "route_eco: [expr {[llength [$block getInsts]] - [dict size $old_insts]}] hold buffers, [llength $locked] cells locked, [dict size $touched] nets to route again"
+
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental
+
+  # DRT-1231 can stop the router on a pin of an untouched net that has lost its
+  # access. That net's wire is removed too and the router runs once more.
+  set route_end_iteration [expr {[info exists ::env(ROUTE_END_ITERATION)] ? $::env(ROUTE_END_ITERATION) : 64}]
+  set route_tries 3
+  for {set try 1} {$try <= $route_tries} {incr try} {
+    if {![catch {detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1} message]} break
+    puts "route_eco: router stopped: $message"
+    if {$try == $route_tries || ![regexp {on net (\S+)} $message -> name] || [set net [$block findNet $name]] eq "NULL"} {
+      error "route_eco: the router stopped on no net that can be routed again"
+    }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_connect
+
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/5_3_eco.spef
+  foreach corner $corners { read_spef -corner $corner $build_dir/5_3_eco.spef }
+  report_wns
+  report_worst_slack -min
+}
+
 write_stage 5_3_eco
 write_verilog $build_dir/5_3_eco.v
 report_stage 5_3_eco
