@@ -456,6 +456,18 @@ inputs and command into a stamp. CI builds every stage afresh in its clean check
    * - Antennas
      - ``check_antennas`` only
      - the kit's technology LEF has no antenna rules, so there is nothing to repair
+   * - Route ECO
+     - on extracted parasitics, the logic cells of failing setup paths one flavour
+       faster (SLVT kept under 27% of cells) and those of failing hold paths one
+       flavour slower where setup keeps 40 ps
+     - the three flavours share footprint and pins, so every route stays.
+       ``repair_timing`` crashed in ``replaceCell`` on the routed database
+   * - Route ECO
+     - hold buffers where the swaps leave misses (5 ps margin, at most 2% of cells),
+       legalized with every other cell locked, then an incremental global route and
+       the detailed router on the nets that touch new or resized cells
+     - in run tall-band-route 420 hold endpoints at FF had no logic cell to slow
+       (scan links and short paths)
    * - Finish
      - decap and filler cells in every gap, database and DEF written before
        extraction, parasitics from the platform's OpenRCX rules
