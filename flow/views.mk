@@ -8,6 +8,7 @@ VIEW_CORNERS := ss ff
 VIEW_MODES := func shift
 VIEW_STAGE = BUILD_DIR=$(VIEWS) $(STAGE)
 VIEW_RUN = env VIEW_DB=$(VIEW_DB) VIEW_DIR=$(VIEWS)
+STA = sta -exit -no_init -threads $(THREADS)
 VIEW_FILES := gse.lef gse.v gse.gds $(foreach corner,$(VIEW_CORNERS),gse_$(corner).lib gse_$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),gse_$(mode).sdc) model/gse_model.py
 upper = $(shell echo $(1) | tr a-z A-Z)
@@ -48,16 +49,16 @@ $(VIEWS)/model/gse_model.py: model/gse_model.py
 # READ-BACK
 # Each view is read by the tool that consumes it: the abstract and the timing model by
 # openroad under a small top, the netlist with each SPEF and each mode's SDC by sta,
-# and the GDS by KLayout.
+# the GDS by KLayout, and the model runs two of the test cases.
 views: $(addprefix $(VIEWS)/,$(VIEW_FILES))
 	$(views_present)
 	$(foreach corner,$(VIEW_CORNERS),VIEW_DIR=$(VIEWS) VIEW_CORNER=$(corner) $(OPENROAD) flow/views_check_abstract.tcl \
 	  | tee $(VIEWS)/logs/views_check_abstract_$(corner).log &&) true
-	VIEW_DIR=$(VIEWS) VIEW_CORNER=ss VIEW_MODE=func sta -exit -no_init -threads $(THREADS) flow/views_check_netlist.tcl \
-	  | tee $(VIEWS)/logs/views_check_netlist_ss.log
-	VIEW_DIR=$(VIEWS) VIEW_CORNER=ff VIEW_MODE=shift sta -exit -no_init -threads $(THREADS) flow/views_check_netlist.tcl \
-	  | tee $(VIEWS)/logs/views_check_netlist_ff.log
+	$(foreach mode,$(VIEW_MODES),VIEW_DIR=$(VIEWS) VIEW_CORNER=ss VIEW_MODE=$(mode) $(STA) flow/views_check_netlist.tcl \
+	  | tee $(VIEWS)/logs/views_check_netlist_$(mode).log &&) true
+	VIEW_DIR=$(VIEWS) VIEW_CORNER=ff $(STA) flow/views_check_netlist.tcl | tee $(VIEWS)/logs/views_check_netlist_ff.log
 	$(PYTHON_EXE) flow/views_check_gds.py $(VIEWS)/gse.gds $(VIEWS)/work/gse_ports.txt
+	python3 $(VIEWS)/model/gse_model.py tests/cases/small_0 tests/cases/single
 
 views-present:
 	$(views_present)
@@ -70,5 +71,5 @@ views-cases: $(VIEWS)/gse.lef $(VIEWS)/gse.v $(VIEWS)/work/gse_ports.txt
 	  "ports missing from the abstract" $(OPENROAD) flow/views_check_abstract.tcl
 	VIEW_DIR=$(VIEWS) VIEW_CORNER=ss CHECK_LIB=tests/cases/views_missing_ports.lib scripts/expect_failure.sh \
 	  "ports missing from the timing model" $(OPENROAD) flow/views_check_abstract.tcl
-	VIEW_DIR=$(VIEWS) VIEW_CORNER=ss VIEW_MODE=func CHECK_SPEF=tests/cases/views_unrouted.spef scripts/expect_failure.sh \
-	  "drivers unannotated" sta -exit -no_init -threads $(THREADS) flow/views_check_netlist.tcl
+	VIEW_DIR=$(VIEWS) VIEW_CORNER=ss CHECK_SPEF=tests/cases/views_unrouted.spef scripts/expect_failure.sh \
+	  "drivers unannotated" $(STA) flow/views_check_netlist.tcl
