@@ -73,3 +73,5 @@ views-cases: $(VIEWS)/gse.lef $(VIEWS)/gse.v $(VIEWS)/work/gse_ports.txt
 	  "ports missing from the timing model" $(OPENROAD) flow/views_check_abstract.tcl
 	VIEW_DIR=$(VIEWS) VIEW_CORNER=ss CHECK_SPEF=tests/cases/views_unrouted.spef scripts/expect_failure.sh \
 	  "drivers unannotated" $(STA) flow/views_check_netlist.tcl
+	scripts/expect_failure.sh "is not a GDS stream" \
+	  $(PYTHON_EXE) flow/views_check_gds.py tests/cases/views_missing_ports.lef $(VIEWS)/work/gse_ports.txt

@@ -8,6 +8,11 @@ if not gds.is_file() or gds.stat().st_size == 0:
     sys.exit(f"views: {gds} is missing or empty")
 _, width, height = ports.read_text().splitlines()[0].split()
 
+# KLayout reads LEF, DEF and OASIS as readily, so the stream's header record is checked first.
+with gds.open("rb") as stream:
+    if stream.read(4) != b"\x00\x06\x00\x02":
+        sys.exit(f"views: {gds} is not a GDS stream")
+
 # The block's own cell must be the only top cell and span the die.
 layout = db.Layout()
 layout.read(str(gds))

@@ -21,26 +21,48 @@ puts "views: netlist linked, $instances instances, [llength [get_ports *]] ports
 # reads have no wire, so they have nothing to annotate.
 read_spef $spef
 set annotation [sta::redirect_string_begin; report_parasitic_annotation -report_unannotated; sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers\.\n(.*)$} $annotation -> \
-      - unannotated partial partly]} {
-  error "views: report_parasitic_annotation gave no count"
+set counts {}
+set lists {unannotated {} partly {}}
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found (\d+) unannotated drivers} $line -> count]} {
+    set list unannotated
+  } elseif {[regexp {^Found (\d+) partially unannotated drivers} $line -> count]} {
+    set list partly
+  } elseif {[info exists list] && [regexp {^ (\S+)$} $line -> driver]} {
+    dict lappend lists $list $driver
+    continue
+  } else {
+    continue
+  }
+  lappend counts $count
 }
+if {[llength $counts] != 2} { error "views: report_parasitic_annotation gave no count" }
+# A port whose net has no load is dropped from a list of drivers.
+set port_names {}
+foreach port [get_ports *] { dict set port_names [get_full_name $port] 1 }
 proc loaded {names} {
+  global port_names
   set found {}
   foreach name $names {
-    set driver [get_pins -quiet $name]
-    set net [expr {$driver eq "" ? [get_nets -quiet $name] : [get_nets -of_objects $driver]}]
-    if {$net eq ""} continue
-    if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] ||
-        [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} { lappend found $name }
+    if {[dict exists $port_names $name]} {
+      set net [get_nets -quiet $name]
+      if {$net eq "" || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} continue
+    }
+    lappend found $name
   }
   return $found
 }
-set unannotated [loaded [string trim $unannotated]]
-set partly [loaded [string trim $partly]]
-puts "views: $spef, [llength $unannotated] loaded drivers unannotated, [llength $partly] partly annotated"
-if {[llength $unannotated] + [llength $partly]} {
-  error "views: $spef leaves [llength $unannotated] drivers unannotated and [llength $partly] partly annotated, such as [lrange [concat $unannotated $partly] 0 4]"
+# The counts stand, less the unloaded drivers found in the lists.
+lassign $counts unannotated partly
+foreach list {unannotated partly} {
+  set names [dict get $lists $list]
+  set kept [loaded $names]
+  set $list [expr {[set $list] - [llength $names] + [llength $kept]}]
+  lappend examples {*}[lrange $kept 0 4]
+}
+puts "views: $spef, $unannotated loaded drivers unannotated, $partly partly annotated"
+if {$unannotated + $partly} {
+  error "views: $spef leaves $unannotated drivers unannotated and $partly partly annotated, such as [lrange $examples 0 4]"
 }
 
 # CONSTRAINTS
