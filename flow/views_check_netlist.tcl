@@ -37,7 +37,8 @@ foreach line [split $annotation "\n"] {
   lappend counts $count
 }
 if {[llength $counts] != 2} { error "views: report_parasitic_annotation gave no count" }
-# A port whose net has no load is dropped from a list of drivers.
+# A driver without a net or without a load (an input that nothing reads, the output of
+# a dummy load of the clock tree) has no wire and is dropped from the lists.
 set port_names {}
 foreach port [get_ports *] { dict set port_names [get_full_name $port] 1 }
 proc loaded {names} {
@@ -46,8 +47,11 @@ proc loaded {names} {
   foreach name $names {
     if {[dict exists $port_names $name]} {
       set net [get_nets -quiet $name]
-      if {$net eq "" || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} continue
+    } else {
+      set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
     }
+    if {$net in {"" NULL} || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] +
+        [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] == 0} continue
     lappend found $name
   }
   return $found
@@ -69,24 +73,25 @@ if {$unannotated + $partly} {
 # Each mode's view is written at SS, where it must time the netlist as the constraints
 # it came from timed the database. In shift the kit's clock gate, held open, passes no
 # rising edge in OpenSTA, so the gated registers are unclocked there with either.
-if {$mode eq ""} return
-set ::clock_tree_built 1
-read_sdc $view_dir/gse_$mode.sdc
-set clocks [lsort [lmap clock [all_clocks] { get_name $clock }]]
-if {$clocks ne {clk hclk}} { error "views: gse_$mode.sdc defines the clocks $clocks, not clk and hclk" }
-set slack [format "%.1f %.1f" [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
-set setup [string trim [sta::redirect_string_begin; check_setup; sta::redirect_string_end]]
-puts "views: gse_$mode.sdc at $corner, setup and hold slack $slack ps"
-puts $setup
-set file [open $view_dir/work/gse_${mode}_timing.txt]
-set written [gets $file]
-set written_setup [string trim [read $file]]
-close $file
-foreach side {setup hold} view $slack source $written {
-  if {abs($view - $source) > 1.0} {
-    error "views: $side slack in $mode is $view ps with gse_$mode.sdc and $source ps with the constraints it was written from"
+if {$mode ne ""} {
+  set ::clock_tree_built 1
+  read_sdc $view_dir/gse_$mode.sdc
+  set clocks [lsort [lmap clock [all_clocks] { get_name $clock }]]
+  if {$clocks ne {clk hclk}} { error "views: gse_$mode.sdc defines the clocks $clocks, not clk and hclk" }
+  set slack [format "%.1f %.1f" [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  set setup [string trim [sta::redirect_string_begin; check_setup; sta::redirect_string_end]]
+  puts "views: gse_$mode.sdc at $corner, setup and hold slack $slack ps"
+  puts $setup
+  set file [open $view_dir/work/gse_${mode}_timing.txt]
+  set written [gets $file]
+  set written_setup [string trim [read $file]]
+  close $file
+  foreach side {setup hold} view $slack source $written {
+    if {abs($view - $source) > 1.0} {
+      error "views: $side slack in $mode is $view ps with gse_$mode.sdc and $source ps with the constraints it was written from"
+    }
   }
-}
-if {$setup ne $written_setup} {
-  error "views: check_setup in $mode differs between gse_$mode.sdc and the constraints it was written from"
+  if {$setup ne $written_setup} {
+    error "views: check_setup in $mode differs between gse_$mode.sdc and the constraints it was written from"
+  }
 }
