@@ -16,33 +16,38 @@ views_present = @for file in $(VIEW_FILES); do \
 	  [ -s $(VIEWS)/$$file ] || { echo "views: $(VIEWS)/$$file is missing or empty"; exit 1; }; \
 	done; echo "views: all $(words $(VIEW_FILES)) views present in $(VIEWS)"
 
-.PHONY: views views-present views-cases
+.PHONY: views views-present views-cases views-always
+
+# Every view's rule runs each time, and the stage script rebuilds it only when the
+# content of its inputs or its command has changed. Timestamps alone would keep the
+# views of one database when VIEW_DB names an older one.
+views-always:
 
 # The abstract and the netlist come from one session, with the list of ports that the
 # read-back check compares them with.
-$(VIEWS)/gse.lef $(VIEWS)/gse.v $(VIEWS)/work/gse_ports.txt &: $(VIEW_DB) flow/views_lef.tcl
+$(VIEWS)/gse.lef $(VIEWS)/gse.v $(VIEWS)/work/gse_ports.txt &: $(VIEW_DB) flow/views_lef.tcl views-always
 	$(VIEW_STAGE) views-lef "$(VIEW_DB) flow/views_lef.tcl flow/load.tcl flow/config.tcl" \
 	  "$(VIEWS)/gse.lef $(VIEWS)/gse.v $(VIEWS)/work/gse_ports.txt" $(VIEWS)/logs/views_lef.log \
 	  $(VIEW_RUN) CORNERS=SS $(OPENROAD) flow/views_lef.tcl
 
-$(VIEWS)/gse_%.spef: $(VIEW_DB) flow/views_spef.tcl
+$(VIEWS)/gse_%.spef: $(VIEW_DB) flow/views_spef.tcl views-always
 	$(VIEW_STAGE) views-spef-$* "$(VIEW_DB) flow/views_spef.tcl $(FLOW_COMMON)" "$@" $(VIEWS)/logs/views_spef_$*.log \
 	  $(VIEW_RUN) CORNERS=$(call upper,$*) $(OPENROAD) flow/views_spef.tcl
 
 # One corner a session, from the SPEF of that corner
-$(VIEWS)/gse_%.lib: $(VIEWS)/gse_%.spef flow/views_liberty.tcl constraints/gse_func.sdc
+$(VIEWS)/gse_%.lib: $(VIEWS)/gse_%.spef flow/views_liberty.tcl constraints/gse_func.sdc views-always
 	$(VIEW_STAGE) views-liberty-$* "$(VIEW_DB) $< flow/views_liberty.tcl $(FLOW_COMMON)" "$@" $(VIEWS)/logs/views_liberty_$*.log \
 	  $(VIEW_RUN) CORNERS=$(call upper,$*) $(OPENROAD) flow/views_liberty.tcl
 
-$(VIEWS)/gse_func.sdc $(VIEWS)/gse_shift.sdc: $(VIEWS)/gse_%.sdc: $(VIEWS)/gse_ss.spef flow/views_sdc.tcl constraints/gse_%.sdc
+$(VIEWS)/gse_func.sdc $(VIEWS)/gse_shift.sdc: $(VIEWS)/gse_%.sdc: $(VIEWS)/gse_ss.spef flow/views_sdc.tcl constraints/gse_%.sdc views-always
 	$(VIEW_STAGE) views-sdc-$* "$(VIEW_DB) $< flow/views_sdc.tcl constraints/gse_$*.sdc $(FLOW_COMMON)" "$@" \
 	  $(VIEWS)/logs/views_sdc_$*.log $(VIEW_RUN) VIEW_MODE=$* CORNERS=SS $(OPENROAD) flow/views_sdc.tcl
 
-$(VIEWS)/gse.gds: $(VIEW_GDS)
+$(VIEWS)/gse.gds: $(VIEW_GDS) views-always
 	mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/model/gse_model.py: model/gse_model.py
+$(VIEWS)/model/gse_model.py: model/gse_model.py views-always
 	mkdir -p $(VIEWS)/model
 	cp $< $@
 

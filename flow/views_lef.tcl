@@ -2,6 +2,7 @@ source flow/load.tcl
 read_db $::env(VIEW_DB)
 set view_dir $::env(VIEW_DIR)
 file mkdir $view_dir/work
+file delete $view_dir/gse.lef $view_dir/gse.v $view_dir/work/gse_ports.txt
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 

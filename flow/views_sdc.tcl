@@ -3,6 +3,7 @@ read_db $::env(VIEW_DB)
 set view_dir $::env(VIEW_DIR)
 set mode $::env(VIEW_MODE)
 set corner [lindex $corners 0]
+file delete $view_dir/gse_$mode.sdc $view_dir/work/gse_${mode}_timing.txt
 set ::clock_tree_built 1
 read_spef -corner $corner $view_dir/gse_[string tolower $corner].spef
 
