@@ -369,6 +369,10 @@ this section is a trial figure of that flow, not one of a final database.
      - placement
      - fails: the estimate before the tree leaves 21 clock drivers
        unannotated
+   * - ``make views``
+     - hold
+     - the abstract and netlist in 64 s, then "Nothing is extracted out of
+       137133 nets" and the target stops
    * - abstract and netlist
      - hold
      - 136,063 instances in the netlist, only TAPCELL_ASAP7_75t_L left out,
@@ -393,9 +397,13 @@ this section is a trial figure of that flow, not one of a final database.
        with the view and with its source alike
    * - read-back of every view
      - hold
-     - passes in 2 min 49 s. 18 inputs have no check in the models: the 16
-       unread inputs of the sign-off's allow list and the held ``scan_en`` and
-       ``test_mode``
+     - passes in 2 min 19 s. 18 inputs have no check in the models: the 16
+       that the sign-off configuration lists as unread and the held
+       ``scan_en`` and ``test_mode``
+   * - ``make views-cases``
+     - hold
+     - each of the five bad inputs fails its read-back with the expected
+       message
    * - two copies chained on the broadcast bus, no wire
      - hold
      - setup slack 480.1 ps at SS, hold slack 304.7 ps at FF, with ideal
@@ -417,5 +425,7 @@ What is open
 * The power-aware netlist is not shipped. It is written by ``write_verilog
   -include_pwr_gnd`` from the same database when the chip's LVS needs it.
 * Only R0 has been built and checked.
+* The slacks of two chained copies come from the models alone and have not
+  been compared with flat timing of two netlists.
 * The drop from the package to the bumps and the chip's bump places are the
   chip's to confirm against *Power*.
