@@ -76,10 +76,10 @@ the block. In run tall-band-route the registers of ``clk`` were clocked 356.9
 to 559.6 ps after the pin at SS, and in run third-full-pass those of ``hclk``
 78.6 to 85.9 ps. The port budgets below count from the mean clock arrival at
 the block's registers, not from the pin. The chip's registers that face the
-block must therefore see their clock that much later than the block's ``clk``
-pin, or lose the difference from the budget. The timing models carry the
-insertion delay as their clock pins' clock tree paths, so a chip timed with
-them sees it.
+block must therefore be clocked later than the block's ``clk`` pin by the
+block's mean insertion delay, or lose the difference from the budget. The
+timing models carry the insertion delay as their clock pins' clock tree
+paths, so a chip timed with them sees it.
 
 The chip must keep to this sequence, whose reasons are in *Arranmore-GSE
 specification*, section *Resets*:
@@ -276,8 +276,9 @@ Views
 of the leakage ECO (``build/gse-leak/6_final.odb``) and reads each one back.
 ``VIEW_DB`` names another final database, with ``VIEW_GDS`` beside it by
 default (``make views VIEW_DB=build/gse/6_final.odb``), and ``VIEWS`` another
-folder. Each view is rebuilt only when the content of its inputs changes, and
-the target fails when a view is missing or empty or its read-back fails.
+folder. The views that openroad writes are rebuilt only when the content of
+their inputs changes, and the GDS and the model are copied each time. The
+target fails when a view is missing or empty or its read-back fails.
 ``make views-cases`` shows each read-back failing on its bad input in
 ``tests/cases``.
 
