@@ -1,0 +1,4 @@
+module gse (clk, rst_n);
+  input clk;
+  input rst_n;
+endmodule
