@@ -163,9 +163,9 @@ proc cell_slack {inst} {
 
 # GUARD
 # An endpoint must keep setup_guard_ps of setup slack after the swaps, or, where it had
-# less to begin with, what it had within slack_tolerance_ps. Extraction after the ECO
-# sees the same wires, so the guard only covers the small change in input capacitance
-# between flavours. Hold is held to the same rule at zero.
+# less to begin with, what it had within slack_tolerance_ps, and a met endpoint stays
+# met. Extraction after the ECO sees the same wires, so the guard only covers the small
+# change in input capacitance between flavours. Hold is held to the same rule at zero.
 set setup_guard_ps 10
 set hold_guard_ps 0
 set slack_tolerance_ps 1.0
@@ -195,7 +195,10 @@ proc guard_failures {delay limit_ps start} {
   foreach path_end [ends_under $delay $limit_ps] {
     set endpoint [get_full_name [$path_end pin]]
     set slack [expr {[$path_end slack] * 1e12}]
-    if {[dict exists $start $endpoint] && $slack >= [dict get $start $endpoint] - $slack_tolerance_ps} continue
+    if {[dict exists $start $endpoint]} {
+      set before [dict get $start $endpoint]
+      if {$slack >= $before - $slack_tolerance_ps && ($slack >= 0 || $before < 0)} continue
+    }
     lappend failures $path_end
   }
   return $failures
