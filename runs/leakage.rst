@@ -1,0 +1,231 @@
+Leakage recovery
+================
+
+The leakage ECO takes cells of the closed database one flavour slower (SLVT to
+LVT, LVT to RVT) where their slack allows, and keeps setup and hold at SS and FF
+where they were. It is a script on the closed database (``eco/leakage.tcl``) with
+make targets of its own (``eco/eco.mk``) and its own sign-off configuration
+(``signoff/gse_leak.toml``). It writes into ``build/gse-leak``, so ``make`` still
+rebuilds the frozen design's database as it is.
+
+No closed database exists yet. This record is of a trial on the hold-repaired
+database (``4_hold.odb``) of the full flow of commit 2056ae5, which was running
+on this machine at the time, with placement-estimated parasitics. Nothing here
+has been signed off.
+
+The ECO
+-------
+
+* Every cell may move one flavour slower, registers included, since they hold
+  about half of the leakage (53.9 of the 110.0 uW at TT on the trial database).
+  The clock network's cells (drivers of the nets that the tree marks as clock
+  nets), the synchronizers' flops (``meta_q`` and ``sync_q``), macros, physical
+  cells and dont-touch cells keep their flavour.
+* Five passes take every candidate whose worst setup slack at SS is at least
+  300, 150, 80, 40 and 20 ps. After each pass an endpoint must keep 10 ps of
+  setup slack and 0 ps of hold slack. An endpoint that started below that may
+  lose at most 1 ps, and one that met its check at the start must still meet it.
+* On a failing path the pass's cells go back, and stay at their flavour from
+  then on. If the path has none of them, its neighbours go back: the cells that
+  load its nets, those that drive its cells' other inputs, and the registers on
+  its registers' clock nets. If that is not enough, the pass's cells in the whole
+  fan-in of its endpoint go back. A slower flavour has about 3.5% less input
+  capacitance, and the timer carries the worst input slew on to a cell's output,
+  so a path can lose slack to a swap beside it.
+* Timing is that of the flow: the functional constraints with ``scan_en`` free,
+  SS and FF in one session, and the hold of ``rst_n`` checked as in shift.
+* The script stops with ``leakage: FAIL`` when a path cannot be mended, when a
+  net has lost its parasitics, or when SLVT is over 28% or RVT under 32% of the
+  cells.
+
+The kit's three flavours of a cell have the same size and pin shapes and differ
+only in their implant layers (``LVTN``, ``RVTN`` and the others), so a swap moves
+no pin and no route. The script still compares the LEF shapes of each pair that
+it uses, and lists the nets of any cell whose pins differ. ``eco/route.tcl``
+routes those nets again incrementally and otherwise passes the database on
+untouched. ``make eco-finish`` then runs the flow's own ``flow/finish.tcl`` in the
+ECO's folder (fill, DEF, netlist, extraction), ``make eco-gds`` streams the GDS
+as ``make gds`` does, and ``make leakage-report`` and ``make eco-timing`` compare
+the closed database with the ECO's.
+
+The resizer drops its estimated parasitics on the nets of a swapped cell and
+leaves them bare. In our first trial, on the placement-repaired database, the
+nets of a flop and an inverter lost their wire, and hold at an SRAM input read
+2.6 ps worse for it. A trial therefore writes its estimate to SPEF and reads it
+back. A swap keeps SPEF parasitics, as it will keep the closed database's
+extraction.
+
+Leakage report
+--------------
+
+``scripts/leakage_report.tcl`` sums the Liberty leakage of the standard cells of
+a database or netlist at one corner per session, from the kit's files that
+``flow/config.tcl`` names for that corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Liberty files
+     - Conditions
+   * - TT
+     - ``asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{LVT,RVT,SLVT}_TT_nldm_*``
+     - 0.7 V, 25 C
+   * - SS
+     - ``asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{LVT,RVT,SLVT}_SS_nldm_*``
+     - 0.63 V, 100 C
+
+The script reads each file's ``nom_voltage`` and ``nom_temperature`` and stops if
+they are not those of the corner. With both corners in one session, OpenSTA 26Q2
+gave zero power at the second one, so each corner has a session of its own. The
+kit gives leakage by input state, and every pin is set to a probability of 0.5,
+so the figure depends on the cells and not on the logic around them. Left to
+propagate, the SRAM outputs have no function and no activity, and the 1,056 cells
+that they drive read as zero.
+
+The ten SRAMs are left out. The fakeram views have one corner (0.7 V, 25 C) with
+a fixed leakage from the memory generator (128.9 uW each), which no corner moves
+and no Vt swap touches.
+
+The report fails on a corner without Liberty, on a Liberty file at other
+conditions, on a cell without Liberty or without leakage, and on a netlist
+without cells. ``make leakage-cases`` checks the first and the last
+(``tests/cases/leakage_no_cells.v``), and both were caught.
+
+Trial
+-----
+
+We ran the commands of ``eco/eco.mk`` by hand on 4 threads, with the trial's
+database in place of the closed one and its estimate in place of the extraction:
+
+::
+
+   BUILD_DIR=build/trial/hold ECO_START=build/trial/4_hold.odb ECO_SPEF= \
+     openroad -exit -no_init -threads 4 eco/leakage.tcl
+   BUILD_DIR=build/trial/hold openroad -exit -no_init -threads 4 eco/route.tcl
+   LEAKAGE_DESIGN=... LEAKAGE_CORNER=TT|SS openroad ... scripts/leakage_report.tcl
+   TIMING_ODB=... TIMING_MODE=func|shift openroad ... eco/timing.tcl
+
+The swap took 16 minutes. Its log, pass by pass:
+
+::
+
+   leakage: 27838 candidate cells, 1789 clock-network cells kept
+   leakage: pass at 300 ps, 15421 cells one flavour slower, 1428 taken back
+   leakage: pass at 150 ps, 5460 cells one flavour slower, 202 taken back
+   leakage: pass at 80 ps, 3251 cells one flavour slower, 830 taken back
+   leakage: pass at 40 ps, 1872 cells one flavour slower, 472 taken back
+   leakage: pass at 20 ps, 1012 cells one flavour slower, 579 taken back
+   leakage: 22620 cells swapped, 3511 taken back, 0 nets to route again
+   route: 0 nets to route again
+
+Standard-cell leakage, from ``scripts/leakage_report.tcl`` on ``4_hold.odb`` and
+on the ECO's database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Before (uW)
+     - After (uW)
+     - Change
+     - Registers before (uW)
+     - Registers after (uW)
+   * - TT, 25 C
+     - 109.95
+     - 51.86
+     - -52.8%
+     - 53.89
+     - 16.20
+   * - SS, 100 C
+     - 940.35
+     - 460.37
+     - -51.0%
+     - 493.90
+     - 151.37
+
+Of the 51.86 uW left at TT, the 1,929 SLVT cells that repair added carry 26.90
+uW, which is more than all 128,080 RVT cells (13.15 uW).
+
+Vt mix of the 136,053 cells, from ``scripts/vt_mix.py`` on each netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flavour
+     - Before
+     - After
+   * - LVT
+     - 25,821 (19.0%)
+     - 6,044 (4.4%)
+   * - RVT
+     - 106,439 (78.2%)
+     - 128,080 (94.1%)
+   * - SLVT
+     - 3,793 (2.8%)
+     - 1,929 (1.4%)
+
+Setup and hold in ps, worst slack and failing endpoints, from ``eco/timing.tcl``
+with each mode's sign-off constraints (``scan_en`` held at 0 in the functional
+mode) and the placement estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner, check
+     - Before
+     - After
+   * - func, SS, setup
+     - -106.5 (451)
+     - -106.6 (451)
+   * - func, SS, hold
+     - -31.4 (81)
+     - -16.9 (22)
+   * - func, FF, setup
+     - +138.4
+     - +138.4
+   * - func, FF, hold
+     - -59.9 (288)
+     - -59.9 (266)
+   * - shift, SS, setup
+     - +669.1
+     - +630.1
+   * - shift, SS, hold
+     - -31.4 (8)
+     - -10.5 (7)
+   * - shift, FF, setup
+     - +830.8
+     - +818.3
+   * - shift, FF, hold
+     - -59.4 (21)
+     - -52.2 (21)
+
+The misses are the trial database's own. Hold repair in the flow worked on the
+parasitics of a trial global route, on which this database meets hold at both
+corners (``4_hold.rpt``), and the placement estimate used here differs. In the
+flow's constraints the script's guard found no endpoint that lost more than the
+1 ps tolerance, and in the sign-off constraints the worst functional setup path
+lost 0.1 ps. The slower registers took 39 ps of the shift mode's 669 ps of setup
+slack at SS.
+
+What was not run
+----------------
+
+* The ECO on a closed database with its extraction: none exists yet.
+* The make chain itself. The Makefile does not include ``eco/eco.mk`` yet.
+  ``make -f Makefile -f eco/eco.mk -n`` expands every target, and
+  ``leakage-cases`` ran that way, but the stages of the trial were run by hand.
+* ``eco-finish`` and ``eco-gds``: the trial database is neither routed nor
+  filled. Whether ``filler_placement`` in ``flow/finish.tcl`` accepts the closed
+  database's full rows without an error is not known.
+* The incremental route in ``eco/route.tcl``: no swap changed a pin, so it never
+  ran.
+* The guard as committed. After the trial, the rule that a met endpoint stays
+  met was added (commit 2a9457f). The trial ran before that change.
+* Any sign-off check on the ECO's database, ``frozen`` among them, and the clock
+  report and scan shift on its netlist. ``signoff run signoff/gse_leak.toml
+  --only lock,design`` and ``--only size`` on the trial's synthesized netlist
+  pass, which shows that the configuration is read.
+* The kit's DRC deck on the implant layers. A swapped cell can stand alone in
+  another flavour between its neighbours and their fillers, as cells of the
+  flow's own placement already do.
