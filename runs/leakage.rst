@@ -208,6 +208,16 @@ flow's constraints the script's guard found no endpoint that lost more than the
 lost 0.1 ps. The slower registers took 39 ps of the shift mode's 669 ps of setup
 slack at SS.
 
+The sign-off ``frozen`` check of ``signoff/gse_leak.toml`` ran with the trial's
+database as the start and the ECO's as the final one (``-D
+closed=build/trial/closed -D eco=build/trial/eco_final``, links to ``4_hold.odb``
+and ``5_3_eco.odb``). All 24 items pass: ports, pins, pin order, outline,
+placement, clock tree, logic and M1 to M9 with V1 to V8, each with 0 changes::
+
+   figures: cells_added=0 cells_removed=0 cells_resized=22620 cells_moved=0 nets_rerouted=0
+
+The trial database has no routes, so the layer items compared no wires.
+
 What was not run
 ----------------
 
@@ -222,10 +232,10 @@ What was not run
   ran.
 * The guard as committed. After the trial, the rule that a met endpoint stays
   met was added (commit 2a9457f). The trial ran before that change.
-* Any sign-off check on the ECO's database, ``frozen`` among them, and the clock
-  report and scan shift on its netlist. ``signoff run signoff/gse_leak.toml
-  --only lock,design`` and ``--only size`` on the trial's synthesized netlist
-  pass, which shows that the configuration is read.
+* Every sign-off check on the ECO's database but ``frozen``, and the clock report
+  and scan shift on its netlist. ``signoff run signoff/gse_leak.toml --only
+  lock,design`` and ``--only size`` on the trial's synthesized netlist pass, which
+  shows that the configuration is read.
 * The kit's DRC deck on the implant layers. A swapped cell can stand alone in
   another flavour between its neighbours and their fillers, as cells of the
   flow's own placement already do.
