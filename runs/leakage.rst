@@ -231,7 +231,9 @@ What was not run
 * The incremental route in ``eco/route.tcl``: no swap changed a pin, so it never
   ran.
 * The guard as committed. After the trial, the rule that a met endpoint stays
-  met was added (commit 2a9457f). The trial ran before that change.
+  met was added (commit 2a9457f). The trial ran before that change, and a rerun
+  was stopped in its first pass, when the machine's memory ran out beside a
+  detailed route.
 * Every sign-off check on the ECO's database but ``frozen``, and the clock report
   and scan shift on its netlist. ``signoff run signoff/gse_leak.toml --only
   lock,design`` and ``--only size`` on the trial's synthesized netlist pass, which

@@ -68,8 +68,9 @@ if {[string match *.odb $design]} {
 # STATE PROBABILITIES
 # The kit gives leakage by input state. Every pin is set to a probability of 0.5, so
 # that the figure depends on the cells alone and not on the logic around them. Left
-# to propagate, the SRAM outputs have no function and no activity, and the 1,056 cells
-# that they drive read as zero. OpenSTA takes an activity only against a clock.
+# to propagate, the SRAM outputs have no function and no activity, and the cells that
+# they drive read as zero (1,056 in the synthesized netlist of commit 2056ae5).
+# OpenSTA takes an activity only against a clock.
 create_clock -name clk -period $clock_period_ps [get_ports clk]
 set_power_activity -global -activity 0.1 -duty 0.5
 
