@@ -52,8 +52,9 @@ The resizer drops its estimated parasitics on the nets of a swapped cell and
 leaves them bare. In our first trial, on the placement-repaired database, the
 nets of a flop and an inverter lost their wire, and hold at an SRAM input read
 2.6 ps worse for it. A trial therefore writes its estimate to SPEF and reads it
-back. A swap keeps SPEF parasitics, as it will keep the closed database's
-extraction.
+back, as the closed database's extraction is read. Parasitics read from SPEF
+stayed on every net in a probe of 3,001 swaps on that database, and the script
+fails if any net is bare at the end.
 
 Leakage report
 --------------
