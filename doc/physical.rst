@@ -269,12 +269,33 @@ third-full-pass left its leaves between 409 and 589 ps at SS and the port regist
 up to 94 ps from their mean at sign-off.
 
 The flow therefore balances the built tree by measurement. ``balance_clock_tree`` in
-``flow/clock.tcl`` times every leaf buffer's registers at SS with placement
-parasitics, sets a target at the 95th percentile of the leaves or 40 ps ahead of the
+``flow/clock.tcl`` times every leaf buffer's registers at SS on the parasitics of a
+trial global route, which the delay buffers of each round join incrementally, sets a target at the 95th percentile of the leaves or 40 ps ahead of the
 latest, whichever is later, and adds BUFx4 delay buffers until every leaf is within
 15 ps of the target. A buffer goes as high in the tree as all the leaves below it lack
 its delay, so a gated sub-tree that is early as a whole takes it once, at its gate's
 clock input. Hold is repaired after the balance, on what remains.
+
+The balance first used placement parasitics, with the clock wires estimated on M5. On
+the tree of run pin-access-route the global route then moved single leaves by up to
+44 ps against that estimate, and the worst setup path at global route ran between two
+leaves 142 ps apart. Timed on the tree stage's databases with a global route of each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leaves of ``clk`` at SS, global-route parasitics
+     - balanced on placement parasitics (run pin-access-route)
+     - balanced on the trial global route (probe)
+   * - standard deviation of the 1,142 leaf means
+     - 15.6 ps
+     - 9.9 ps
+   * - leaves within 25 ps of the mean
+     - 1,073
+     - 1,110
+   * - setup WNS and TNS at SS
+     - -139.3 ps, -13.2 ns
+     - -83.3 ps, -15.0 ns
 
 The tree builder would put the ten SRAMs on a macro tree of their own, clocked well
 ahead of their port registers. Their clock inputs are therefore taken off before the

@@ -225,7 +225,12 @@ proc clock_ancestors {leaf} {
   return $found
 }
 
-# Brings every leaf of one clock to within the tolerance of a common arrival at SS. The
+# Brings every leaf of one clock to within the tolerance of a common arrival at SS, timed
+# on the parasitics of a trial global route, which the delay buffers of each round join
+# incrementally. The global route put some leaves 44 ps earlier and others 28 ps later
+# than the placement estimate with the clock wires on M5, so in run pin-access-route two
+# leaves balanced on that estimate were 142 ps apart at global route
+# (u_halo.cmd_region[4] and u_halo.u_tx.u_region.a_addr[0], the worst setup path). The
 # target is the 95th percentile of the leaves, or the latest leaf less the window if
 # that is later, so that the whole tree ends within the window of its latest leaf, and
 # no tighter, which would only add delay.
@@ -234,9 +239,14 @@ proc clock_ancestors {leaf} {
 # or a branch is delayed once at its top. The step is set above a buffer's delay, so
 # that no leaf overshoots.
 proc balance_clock_tree {clock window_ps tolerance_ps delay_master step_ps rounds} {
+  global route_layer_adjustments
   set block [ord::get_db_block]
   set leaves [clock_leaves $clock]
-  estimate_parasitics -placement
+  foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -congestion_iterations 20 -allow_congestion
+  estimate_parasitics -global_routing
   report_wns
   set leaf_means {}
   dict for {leaf registers} $leaves { lappend leaf_means [mean_register_arrival_ps $registers] }
@@ -248,7 +258,8 @@ proc balance_clock_tree {clock window_ps tolerance_ps delay_master step_ps round
   set added 0
   for {set round 1} {$round <= $rounds} {incr round} {
     if {$round > 1} {
-      estimate_parasitics -placement
+      global_route -end_incremental
+      estimate_parasitics -global_routing
       report_wns
     }
     set fewest {}
@@ -268,6 +279,7 @@ proc balance_clock_tree {clock window_ps tolerance_ps delay_master step_ps round
     }
     puts "clock: round $round, $early leaves more than $tolerance_ps ps early"
     if {$early == 0} break
+    global_route -start_incremental
     dict for {pin count} $fewest {
       set above [dict get $parent $pin]
       set extra [expr {$count - ($above eq "" ? 0 : [dict get $fewest $above])}]
@@ -277,6 +289,7 @@ proc balance_clock_tree {clock window_ps tolerance_ps delay_master step_ps round
       }
     }
   }
+  if {$round > $rounds} { global_route -end_incremental }
   puts "clock: $added delay buffers added to $clock"
   return $target
 }
