@@ -20,7 +20,7 @@ STAGE := scripts/stage.sh
 FLOW_COMMON := flow/config.tcl flow/load.tcl flow/report.tcl constraints/gse_func.sdc
 LOGS := $(BUILD)/logs
 
-.PHONY: synth floorplan global-place place setup cts hold global-route route route-eco finish gds clock-report clock-cases scan-sim signoff final-clock final-scan final-xcheck final-floorplan final-signoff flow-ci early test checks check-cases model cases bumps picture route-picture placement-picture
+.PHONY: synth floorplan global-place place setup cts hold global-route route route-eco finish gds clock-report clock-cases scan-sim signoff final-clock final-scan final-xcheck final-floorplan final-signoff final-views flow-ci early test checks check-cases model cases bumps picture route-picture placement-picture
 
 # FLOW STAGES
 synth:
@@ -117,9 +117,12 @@ clock-report: hold
 
 # SIGN-OFF
 # Everything from a clean checkout to GDS, the project's own scripts on the final
-# database and netlist, and the sign-off command. It takes hours. Run it as
+# database and netlist, and the sign-off command, then the leakage ECO on the final
+# database with its own sign-off, its leakage and timing reports and the hand-off
+# views. It takes hours. Run it as
 # make -k signoff, so that a failing script does not keep the others from running.
-signoff: final-clock final-scan final-xcheck final-floorplan final-signoff
+signoff: final-clock final-scan final-xcheck final-floorplan final-signoff eco-signoff eco-timing leakage-report \
+  leakage-cases final-views
 
 final-clock: gds
 	CORNERS=SS CHECK_ODB=$(BUILD)/6_final.odb CHECK_SPEF=$(BUILD)/6_final.spef $(OPENROAD) scripts/clock_report.tcl \
@@ -141,6 +144,12 @@ final-floorplan: gds clock-cases
 # moves the figures.
 final-signoff: gds
 	$(SIGNOFF) run signoff/gse.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+# The hand-off views of the leakage ECO's database, and their read-back checks on bad
+# inputs
+final-views: eco-gds
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory views-cases
 
 # The clock report must fail on a tree whose bank 0 SRAM is clocked at a leaf.
 clock-cases: cts
@@ -209,3 +218,7 @@ placement-picture: place
 	echo "read_db $(BUILD)/3_resize.odb\nwrite_def $(BUILD)/3_resize.def" > $(BUILD)/write_def.tcl
 	$(OPENROAD) $(BUILD)/write_def.tcl
 	python3 scripts/layout_picture.py $(BUILD)/3_resize.def runs/placement.png
+
+# LEAKAGE RECOVERY AND HAND-OFF VIEWS
+include eco/eco.mk
+include flow/views.mk
