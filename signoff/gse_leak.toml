@@ -23,6 +23,24 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "log
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
 reason = "leakage recovery by threshold-voltage swaps on the closed database"
 
+# GOALS
+# A flavour swap adds, removes and moves no cell and routes no net again.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0
+
 # MODES
 [[mode]]
 name = "func"
