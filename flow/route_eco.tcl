@@ -178,11 +178,23 @@ if {[llength $hold_ends] > 0} {
   set route_end_iteration [expr {[info exists ::env(ROUTE_END_ITERATION)] ? $::env(ROUTE_END_ITERATION) : 64}]
   set route_tries 3
   for {set try 1} {$try <= $route_tries} {incr try} {
-    if {![catch {detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1} message]} break
-    puts "route_eco: router stopped: $message"
-    if {$try == $route_tries || ![regexp {on net (\S+)} $message -> name] || [set net [$block findNet $name]] eq "NULL"} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} break
+    set error_line [lindex [lsearch -all -inline [split $route_log \n] "*ERROR*"] end]
+    puts "route_eco: router stopped: $message, $error_line"
+    set net NULL
+    if {[regexp {on net (\S+)} $error_line -> name]} {
+      set net [$block findNet [string map {\\ {}} [string trimright $name .]]]
+    } elseif {[regexp {access point for (\S+)/(\S+)} $error_line -> inst_name term_name]} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+      if {$inst ne "NULL" && [set iterm [$inst findITerm $term_name]] ne "NULL"} { set net [$iterm getNet] }
+    }
+    if {$try == $route_tries || $net eq "NULL"} {
       error "route_eco: the router stopped on no net that can be routed again"
     }
+    puts "route_eco: [$net getName] routed again"
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
   global_connect
