@@ -169,6 +169,7 @@ scan-sim: global-place
 # Each check must fail on its bad input, with the failure it exists to catch.
 check-cases: global-place
 	scripts/expect_failure.sh "SLVT 75.0% is over 28%" python3 scripts/vt_mix.py tests/cases/vt_mix_slvt_heavy.v --stage case
+	scripts/expect_failure.sh "RVT 25.0% is under 32%" python3 scripts/vt_mix.py tests/cases/vt_mix_slvt_heavy.v --stage case --max-slvt 100 --min-rvt 32
 	$(OPENROAD) tests/cases/floorplan_faults.tcl
 	CHECK_ODB=$(BUILD)/cases/floorplan_faults.odb scripts/expect_failure.sh "bank 2 is R0, not MY" \
 	  $(OPENROAD) scripts/check_floorplan.tcl

@@ -28,7 +28,7 @@ eco-finish: eco-route
 	$(ECO_STAGE) finish "$(ECO_BUILD)/5_3_eco.odb flow/finish.tcl $(FLOW_COMMON)" \
 	  "$(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v $(ECO_BUILD)/6_final.spef $(ECO_BUILD)/reports/6_final.rpt" \
 	  $(ECO_LOGS)/6_final.log $(OPENROAD) flow/finish.tcl
-	python3 scripts/vt_mix.py $(ECO_BUILD)/6_final.v --stage leakage-final
+	python3 scripts/vt_mix.py $(ECO_BUILD)/6_final.v --stage leakage-final --min-rvt 32
 
 # Streamed as the gds target streams the closed database
 eco-gds: eco-finish

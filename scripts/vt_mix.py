@@ -23,6 +23,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--stage", default="")
     parser.add_argument("--max-slvt", type=float, default=28.0)
+    parser.add_argument("--min-rvt", type=float, default=0.0)
     args = parser.parse_args()
     try:
         totals = count(args.netlist)
@@ -38,6 +39,9 @@ def main():
     print(f"vt_mix {stage}: {cells} cells, LVT {share['LVT']:.1f}%, RVT {share['RVT']:.1f}%, SLVT {share['SLVT']:.1f}%")
     if share["SLVT"] > args.max_slvt:
         print(f"vt_mix: FAIL SLVT {share['SLVT']:.1f}% is over {args.max_slvt:.0f}%")
+        return 1
+    if share["RVT"] < args.min_rvt:
+        print(f"vt_mix: FAIL RVT {share['RVT']:.1f}% is under {args.min_rvt:.0f}%")
         return 1
     return 0
 
