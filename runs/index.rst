@@ -202,3 +202,31 @@ of its own in this folder (``first-full-pass.rst`` and the others).
      - -28.6
      - 0
      - 5,629 router violations
+   * - pin-access-route, hold repair (AO221x1, AO221x2 and AO32x1 kept out,
+       hold on the trial route with a port margin, commit 2056ae5)
+     - hold repair
+     - 136,053
+     - 31,194
+     - -81.9
+     - -9,956
+     - 0.0
+     - not routed
+     - not routed
+   * - pin-access-route, global route (global-route parasitics)
+     - global route
+     - 136,053
+     - 31,194
+     - -107.6
+     - -19,408
+     - -8.7
+     - 0
+     - not routed
+   * - pin-access-route, detailed route (eight iterations)
+     - detailed route
+     - 136,053
+     - 31,194
+     - see the record
+     - see the record
+     - see the record
+     - 0
+     - 0 router violations

@@ -1,0 +1,184 @@
+Pin-access cells kept out
+=========================
+
+The third route of the frozen outline, built by ``make -k signoff
+SIGNOFF_FLAGS=--record THREADS=8 ROUTE_THREADS=12`` in a clean clone of commit
+2056ae5 into an empty build folder. Against run tall-band-route it has the
+estimated wire RC of commit 49f9b0e, hold repair on global-route parasitics
+(commit ef9f3cc), the scan port buffers (commit 08cf537), the grid halo (commit
+fbc5201), and three changes made for that run's misses:
+
+* AO221x1, AO221x2 and AO32x1 are kept out of synthesis and repair (commit
+  18d82ae). Their five or six M1 input pins lie on neighbouring tracks, and in
+  run tall-band-route they held 2,580 of the 2,883 M2 end-of-line keep-outs left
+  after three router iterations.
+* The hold stage repairs slew and capacitance on its trial global route (commit
+  cb90367), where the reset's spread had 0.91 ns of slew behind 304 ps of wire.
+* Hold repair sees the ``clk`` inputs' minimum delay 50 ps early (same commit),
+  since their hold fell by up to 57 ps from the hold stage to sign-off.
+
+Commit 1b07664, whose only change is the route ECO's hold buffers, was pulled
+into the clone while the router ran, so the route ECO and every later stage ran
+from commit 1b07664, whose other stage inputs are those of 2056ae5. The run
+started at 11:40 and the router at 13:44. Every figure below comes from the
+run's logs and reports unless a probe is named.
+
+Placement and clock tree
+------------------------
+
+::
+
+   vt_mix synth: 121718 cells, LVT 19.4%, RVT 80.6%, SLVT 0.0%
+   floorplan: cells 16825 um2, macros 11958 um2, core 204.336 x 265.680 um, utilization 53.0%
+   clock: clk has 1142 leaves, arrivals 436.1 to 606.2 ps at SS, target 566.2 ps
+   clock: 405 delay buffers added to clk
+
+Keeping the three cells out added 2,527 cells (2.1%) to synthesis. The hold
+stage's electrical repair on the trial route found 44 slew and one capacitance
+violation and inserted 71 buffers, and hold repair then needed 9,033 buffers for
+4,450 endpoints (7,640 in run tall-band-route, without the port margin and on
+placement parasitics).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS at SS (ps)
+     - Setup TNS (ns)
+     - Hold WNS (ps)
+     - Area (um2)
+     - Cells
+     - SLVT
+   * - electrical repair (``3_resize``)
+     - -962.8
+     - -436.7
+     - -12.9 at FF
+     - 29,977
+     - 122,449
+     - 0.1%
+   * - setup repair (``3_setup``)
+     - -39.9
+     - -8.35
+     - 0.0 at SS
+     - 30,016
+     - 122,691
+     - 2.3%
+   * - clock tree (``4_cts``)
+     - -45.4
+     - -3.57
+     - -92.0 at SS
+     - 30,390
+     - 125,103
+     - 3.0%
+   * - hold repair (``4_hold``, trial global route)
+     - -81.9
+     - -9.96
+     - 0.0 at FF
+     - 31,194
+     - 136,053
+     - 2.8%
+   * - global route (``5_1_grt``)
+     - -107.6
+     - -19.41
+     - -8.7 at FF
+     - 31,194
+     - 136,053
+     - 2.8%
+
+At global route the reset's spread is gone from the worst paths (its worst
+endpoint, ``u_core_reset_sync.meta_q``, has 102 ps of slack). Setup is -107.6 ps
+against -155.6 ps in run tall-band-route, and hold -8.7 ps at FF against
+-21.7 ps.
+
+The worst path runs from ``u_halo.cmd_region[4]`` to
+``u_halo.u_tx.u_region.a_addr[0]``. Its logic takes 944 ps, and the clock
+costs it 142 ps more: the launch leaf arrives at 598.4 ps and the capture leaf
+at 456.6 ps. Both leaves were within 15 ps of the target when the tree was
+balanced on placement parasitics. A probe timed the tree stage's database on
+both estimates. The global route put the capture flop 44 ps earlier than the
+placement estimate (516.7 against 560.8 ps) and the launch flop 28 ps later
+(598.4 against 570.0 ps), while the launch branch holds four of the delay
+buffers that the balance added. Commit e4984e9 therefore balances the tree on a
+trial global route. Run from this run's setup database (probe, not routed), it
+brings the leaves' spread at global route from 15.6 to 9.9 ps and setup at SS
+from -139.3 to -83.3 ps (``doc/physical.rst``, section *Clocks, scan and
+threshold voltages*).
+
+Global route
+------------
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              743914        298720           40.16%             0 /  0 /  0
+   M3             1046195        505717           48.34%             0 /  0 /  0
+   M5             1125647        396772           35.25%             0 /  0 /  0
+   Total          6338445       1830512           28.88%             0 /  0 /  0
+
+Detailed route
+--------------
+
+The router ran on 12 threads and reached zero violations after eight
+iterations, in 2 hours 21 minutes with pin access (10.5 minutes), within the
+budget of about two and a half hours. Each of the first iterations left fewer
+violations than the same iteration of the two earlier routes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Violations
+     - tall-band-route
+     - third-full-pass
+     - M2 end-of-line keep-outs
+     - Time (min)
+   * - 0
+     - 27,501
+     - 37,258
+     - 51,653
+     - 7,584 (15,492)
+     - 41.8
+   * - 1
+     - 2,980
+     - 7,229
+     - 14,492
+     - 663 (3,705)
+     - 51.1
+   * - 2
+     - 1,842
+     - 5,629
+     - 12,556
+     -
+     - 21.8
+   * - 3
+     - 36
+     - not run
+     - not run
+     -
+     - 8.5
+   * - 4 to 7
+     - 2, 1, 1, 0
+     - not run
+     - not run
+     -
+     - 3.2
+
+::
+
+   [INFO DRT-0199]   Number of violations = 2980.
+   Viol/Layer          M1     M2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   EOL                  0    147     21      0     46      0      2      0      2      0      0
+   Metal Spacing       53     40    452      0     33      0      3      0     70      0      5
+   Recheck              8    447    330      0     40      0      0      0      0      0      0
+   Short                0     77     80      0     33      0      2      0      8      0      2
+   eolKeepOut           0    663     97      0    175      0     15      0      2      0      1
+   [INFO DRT-0195] Start 7th stubborn tiles iteration.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 22:10:10, elapsed time = 02:06:34, memory = 41047.66 (MB), peak = 46281.82 (MB)
+   [INFO ANT-0001] Found 0 pin violations.
+
+With the three cells kept out, the M2 end-of-line keep-outs fell by half in the
+first iteration and by 82% in the second, and the route converged, where the
+earlier routes were stopped at three iterations with 5,629 and 12,556
+violations. The router's memory peaked at 46.3 GB, as before, and its cause is
+still not found (run tall-band-route).
