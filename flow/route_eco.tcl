@@ -118,34 +118,59 @@ puts [format "route_eco: SLVT %.1f%% of %d cells" [expr {100.0 * $slvt_count / $
 
 # HOLD BUFFERS
 # Scan links and short paths between neighbours hold no logic cell to slow, so what
-# the swaps leave takes delay buffers, and the router must connect them. The round
-# runs in the usual incremental order. Only the new cells may move in legalization,
-# and only the nets that touch them lose their wires and are routed again.
+# the swaps leave takes delay buffers, and the router must connect them. Only the new
+# cells may move in legalization, and only the nets that touch them lose their wires
+# and are routed again.
 set hold_ends [find_timing_paths -path_delay min -group_path_count $hold_endpoints -endpoint_path_count 1 -slack_max 0]
 puts "route_eco: [llength $hold_ends] hold endpoints left for buffers"
 if {[llength $hold_ends] > 0} {
   set_dont_use $repair_dont_use
   set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-  foreach {layer adjustment} $route_layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-  global_route -congestion_iterations 20 -allow_congestion
-  global_route -start_incremental
 
-  # A resized cell has other pins, so its nets are routed again like a new cell's. A
-  # flavour swap keeps footprint and pins.
+  # repair_timing and insert_buffer stop here with EST-0104 once a cell has been
+  # swapped, so each failing endpoint gets a delay buffer ahead of its pin from odb
+  # directly, one a pass, where its setup slack keeps a guard. The global route runs
+  # afresh after the edits.
   set block [ord::get_db_block]
   set old_insts {}
   foreach inst [$block getInsts] {
     dict set old_insts [$inst getName] [regsub {_(R|L|SL)$} [[$inst getMaster] getName] {}]
   }
-  set eco_hold_margin_ps 5
-  set eco_buffer_percent 2
-  if {[catch {repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent $eco_buffer_percent} message]} {
-    puts "route_eco: hold repair stopped: $message"
+  set hold_buffer BUFx2_ASAP7_75t_R
+  set hold_buffer_passes 4
+  set hold_buffer_margin_ps 5
+  set hold_setup_guard_ps 60
+  set hold_buffers 0
+  for {set pass 1} {$pass <= $hold_buffer_passes} {incr pass} {
+    set ends [find_timing_paths -path_delay min -group_path_count $hold_endpoints -endpoint_path_count 1 \
+      -slack_max $hold_buffer_margin_ps]
+    if {[llength $ends] == 0} break
+    set inserted 0
+    foreach path_end $ends {
+      set pin [$path_end pin]
+      set setup_path [sta::vertex_worst_slack_path [lindex [$pin vertices] 0] max]
+      if {$setup_path ne "NULL" && [$setup_path slack] * 1e12 < $hold_setup_guard_ps} continue
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set iterm [$inst findITerm [lindex [split [get_full_name $pin] /] end]]
+      set name eco_hold_[incr hold_buffers]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $hold_buffer] $name]
+      set output [odb::dbNet_create $block ${name}_net]
+      [$buffer findITerm A] connect [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $output
+      [$buffer findITerm Y] connect $output
+      $buffer setLocation {*}[$inst getLocation]
+      $buffer setPlacementStatus PLACED
+      incr inserted
+    }
+    puts "route_eco: hold buffer pass $pass, [llength $ends] failing endpoints, $inserted buffers"
+    report_worst_slack -min
+    if {$inserted == 0} break
   }
 
-  # Legalize new and resized cells with every other cell locked.
+  # Legalize the new cells with every other cell locked. A cell of another size would
+  # have other pins, so its nets would be routed again like a new cell's, while a
+  # flavour swap keeps footprint and pins.
   set locked {}
   set touched {}
   foreach inst [$block getInsts] {
@@ -171,10 +196,18 @@ if {[llength $hold_ends] > 0} {
   foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
-  global_route -end_incremental
+  foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -congestion_iterations 20 -allow_congestion
+}
 
-  # DRT-1231 can stop the router on a pin of an untouched net that has lost its
-  # access. That net's wire is removed too and the router runs once more.
+# ROUTE OF THE TOUCHED NETS
+# DRT-1231 can stop the router on a pin of an untouched net that has lost its access.
+# That net's wire is removed too and the router runs once more. A Tcl error carries
+# only the message's number, so the router's output is kept to find the net.
+if {[info exists touched] && [dict size $touched] > 0} {
+  set block [ord::get_db_block]
   set route_end_iteration [expr {[info exists ::env(ROUTE_END_ITERATION)] ? $::env(ROUTE_END_ITERATION) : 64}]
   set route_tries 3
   for {set try 1} {$try <= $route_tries} {incr try} {
