@@ -484,11 +484,13 @@ inputs and command into a stamp. CI builds every stage afresh in its clean check
      - the three flavours share footprint and pins, so every route stays.
        ``repair_timing`` crashed in ``replaceCell`` on the routed database
    * - Route ECO
-     - hold buffers where the swaps leave misses (5 ps margin, at most 2% of cells),
-       legalized with every other cell locked, then an incremental global route and
-       the detailed router on the nets that touch new or resized cells
+     - a BUFx2 ahead of each endpoint that still misses hold by the 5 ps margin,
+       where its setup keeps 60 ps, up to four passes, placed from odb and
+       legalized with every other cell locked, then a global route and the
+       detailed router on the nets that touch the buffers
      - in run tall-band-route 420 hold endpoints at FF had no logic cell to slow
-       (scan links and short paths)
+       (scan links and short paths). ``repair_timing`` and ``insert_buffer`` stop
+       with EST-0104 once a cell has been swapped
    * - Finish
      - decap and filler cells in every gap, database and DEF written before
        extraction, parasitics from the platform's OpenRCX rules
