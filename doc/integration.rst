@@ -418,6 +418,9 @@ slacks only show that the models link and time in a top.
 What is open
 ------------
 
+* The block is not signed off. Each miss of the sign-off command stands in
+  ``signoff/pending`` with its figure and cause, and the README's table of
+  targets gives the latest run's figures.
 * The views have not been built from the leakage ECO's final database, nor
   from any routed database. Every read-back of a routed database is still to
   be seen.
