@@ -121,9 +121,13 @@ puts [format "route_eco: SLVT %.1f%% of %d cells" [expr {100.0 * $slvt_count / $
 # the swaps leave takes delay buffers, and the router must connect them. Only the new
 # cells may move in legalization, and only the nets that touch them lose their wires
 # and are routed again.
+# The detailed router then works through the whole block again (2.4 hours in run
+# pin-access-route, where the ECO's first iteration ran at the full route's pace), so
+# the buffers are placed only when ROUTE_ECO_HOLD_BUFFERS is 1.
 set hold_ends [find_timing_paths -path_delay min -group_path_count $hold_endpoints -endpoint_path_count 1 -slack_max 0]
-puts "route_eco: [llength $hold_ends] hold endpoints left for buffers"
-if {[llength $hold_ends] > 0} {
+set hold_buffers_on [expr {[info exists ::env(ROUTE_ECO_HOLD_BUFFERS)] && $::env(ROUTE_ECO_HOLD_BUFFERS) eq "1"}]
+puts "route_eco: [llength $hold_ends] hold endpoints left for buffers, buffers [expr {$hold_buffers_on ? "on" : "off"}]"
+if {[llength $hold_ends] > 0 && $hold_buffers_on} {
   set_dont_use $repair_dont_use
   set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
