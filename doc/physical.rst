@@ -484,13 +484,15 @@ inputs and command into a stamp. CI builds every stage afresh in its clean check
      - the three flavours share footprint and pins, so every route stays.
        ``repair_timing`` crashed in ``replaceCell`` on the routed database
    * - Route ECO
-     - a BUFx2 ahead of each endpoint that still misses hold by the 5 ps margin,
-       where its setup keeps 60 ps, up to four passes, placed from odb and
-       legalized with every other cell locked, then a global route and the
-       detailed router on the nets that touch the buffers
+     - with ``ROUTE_ECO_HOLD_BUFFERS=1`` only, a BUFx2 ahead of each endpoint that
+       still misses hold by the 5 ps margin, where its setup keeps 60 ps, up to four
+       passes, placed from odb and legalized with every other cell locked, then a
+       global route and the detailed router
      - in run tall-band-route 420 hold endpoints at FF had no logic cell to slow
        (scan links and short paths). ``repair_timing`` and ``insert_buffer`` stop
-       with EST-0104 once a cell has been swapped
+       with EST-0104 once a cell has been swapped. The router then works through
+       the whole block again, which would double the route's 2.4 hours, so the
+       buffers are off by default
    * - Finish
      - decap and filler cells in every gap, database and DEF written before
        extraction, parasitics from the platform's OpenRCX rules
