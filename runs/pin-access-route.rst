@@ -17,10 +17,11 @@ fbc5201), and three changes made for that run's misses:
 * Hold repair sees the ``clk`` inputs' minimum delay 50 ps early (same commit),
   since their hold fell by up to 57 ps from the hold stage to sign-off.
 
-Commit 1b07664, whose only change is the route ECO's hold buffers, was pulled
-into the clone while the router ran, so the route ECO and every later stage ran
-from commit 1b07664, whose other stage inputs are those of 2056ae5. The run
-started at 11:40 and the router at 13:44. Every figure below comes from the
+While the router ran, the clone was moved to commit 1b07664, whose only change
+is the route ECO, and the route ECO script of commit c558164 was taken into it
+before that stage ran (see *Route ECO*). Every earlier stage's inputs are those of
+commit 2056ae5, which the stage script confirmed when it found them up to date.
+The run started at 11:40 and the router at 13:44. Every figure below comes from the
 run's logs and reports unless a probe is named.
 
 Placement and clock tree
@@ -182,3 +183,64 @@ first iteration and by 82% in the second, and the route converged, where the
 earlier routes were stopped at three iterations with 5,629 and 12,556
 violations. The router's memory peaked at 46.3 GB, as before, and its cause is
 still not found (run tall-band-route).
+
+Route ECO
+---------
+
+The route ECO extracted the routed database and swapped flavours:
+
+::
+
+   wns max -83.04
+   tns max -6733.78
+   route_eco: setup pass 1, 334 failing endpoints, 1625 cells one flavour faster
+   wns max 0.00
+   route_eco: hold pass 1, 17 failing endpoints, 0 cells one flavour slower
+   route_eco: 17 hold endpoints left for buffers, buffers off
+
+One pass of swaps met setup at SS. The 17 hold endpoints at FF are scan inputs
+of bank 7's port, the worst ``g_bank[7].u_port.c_east`` at -13.25 ps. None has
+a logic cell that could be slowed.
+
+The stage was first run with hold buffers (commit 9cbde89). ``repair_timing
+-hold`` and ``insert_buffer`` both stopped with ``[ERROR EST-0104] inconsistent
+parasitics state`` once a cell had been swapped, so the buffers were placed from
+odb instead: 78 BUFx2 with a 5 ps margin, legalized within 0.8 um with the other
+136,053 cells locked, and 148 nets to route again. The detailed router's first
+iteration then went through the whole block at the full route's pace (10% in
+5 minutes, 30.6 GB), so it would have taken about as long as the route itself.
+We stopped it, and commit c558164 places the buffers only on request
+(``ROUTE_ECO_HOLD_BUFFERS=1``). The stage that the run kept is the one with
+swaps alone.
+
+After fill and the finish stage's own extraction:
+
+::
+
+   setup_SS wns 0.0 tns 0.0
+   hold_SS wns 0.0 tns 0.0
+   setup_FF wns 0.0 tns 0.0
+   hold_FF wns -13.2 tns -94.7
+   vt_mix final: 136053 cells, LVT 19.9%, RVT 77.2%, SLVT 2.9%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Final database, flow's extraction
+     - tall-band-route
+     - pin-access-route
+   * - router violations
+     - 5,629 (three iterations)
+     - 0
+   * - setup WNS at SS
+     - -223.7 ps
+     - 0.0 ps
+   * - hold WNS at FF
+     - -28.6 ps
+     - -13.2 ps (17 endpoints)
+   * - cells, SLVT
+     - 128,705, 3.1%
+     - 136,053, 2.9%
+
+``runs/layout.png`` is drawn from this run's final database (``make
+picture``).
