@@ -221,12 +221,13 @@ of its own in this folder (``first-full-pass.rst`` and the others).
      - -8.7
      - 0
      - not routed
-   * - pin-access-route, detailed route (eight iterations)
-     - detailed route
+   * - pin-access-route, detailed route (eight iterations), route ECO, fill,
+       extraction
+     - GDS
      - 136,053
      - 31,194
-     - see the record
-     - see the record
-     - see the record
+     - 0.0
+     - 0
+     - -13.2
      - 0
      - 0 router violations
