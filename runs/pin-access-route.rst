@@ -244,3 +244,24 @@ After fill and the finish stage's own extraction:
 
 ``runs/layout.png`` is drawn from this run's final database (``make
 picture``).
+
+Project scripts
+---------------
+
+``make -k -j 3 signoff`` ran the project's own scripts on the final database
+and netlist, and every one passed:
+
+::
+
+   xcheck: PASS four-state reset check
+   xcheck: PASS the check caught the fault of tests/cases/xcheck_unreset.patch
+   scan_shift: PASS scan shift of build/gse/6_final.v
+   check_floorplan: core 204.34 x 265.68 um, utilization 57.5%
+   clock SS clk: 17678 registers, insertion 337.7 to 561.7 ps, skew 224.0 ps
+   clock FF clk: 17678 registers, insertion 185.8 to 331.0 ps, skew 145.2 ps
+   clock FF: PASS
+
+The SRAMs run 65.2 to 156.6 ps ahead of their port registers at SS and 57.6 to
+115.5 ps at FF, against the 30 ps that the clock report asks for at FF. The
+insertion spread over all registers (224.0 ps at SS) includes the registers
+that sit straight on a gate or the port, which the balance leaves out.
