@@ -262,6 +262,6 @@ and netlist, and every one passed:
    clock FF: PASS
 
 The SRAMs run 65.2 to 156.6 ps ahead of their port registers at SS and 57.6 to
-115.5 ps at FF, against the 30 ps that the clock report asks for at FF. The
-insertion spread over all registers (224.0 ps at SS) includes the registers
-that sit straight on a gate or the port, which the balance leaves out.
+115.5 ps at FF, against the 30 ps that the clock report asks for at FF. Which
+registers make the 224.0 ps spread over all registers at SS was not looked at.
+The balance leaves out registers that hang straight on a gate or the port.
