@@ -265,3 +265,49 @@ The SRAMs run 65.2 to 156.6 ps ahead of their port registers at SS and 57.6 to
 115.5 ps at FF, against the 30 ps that the clock report asks for at FF. Which
 registers make the 224.0 ps spread over all registers at SS was not looked at.
 The balance leaves out registers that hang straight on a gate or the port.
+
+Sign-off of this route
+----------------------
+
+The sign-off command started at 17:37 on 8 jobs, beside the project's scripts.
+It had not ended when this record was written, so nothing was recorded. These
+checks had ended, each against the pending list of commit 1b07664, whose rows
+still carried run third-full-pass's figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - What fails
+   * - size, design, structure, bench, equiv, coverage, crossings, placement,
+       gatesim, power, rtl, grid, parasitics, corners, mutants, ir, macros
+     - pass
+     -
+   * - slack
+     - 31 of 36 items
+     - setup at SS -2.6 ps on 2 endpoints (``bcast_in[128]`` to
+       ``u_bcast.stage1_q[128]``); hold -13.2 ps at FF on 17 endpoints and -3.5 ps
+       at TT on 2, the worst from ``g_bank[4].u_port.c_read`` to
+       ``g_bank[7].u_port.c_east`` (a scan link), the same in shift
+   * - electrical
+     - 7 of 13 items
+     - slew over 0.32 ns on 379 pins at SS (worst the gated clock of bank 3's
+       SRAM gate, 0.414 ns), on 3 at TT and 2 at FF
+   * - lvs
+     - 6 of 7 items
+     - no short; 16 wires or vias of the database are missing from the GDS, all
+       on M2
+   * - drc
+     - 2 of 7 items
+     - corner-to-corner spacing (M3.S.6 2,101 markers, M2.S.6 268, V1.S.3 27) and
+       V1 enclosure by M2 (V1.M2.EN.2, 34,858 markers), gathered at x 99 to 122 um
+       and y 130 to 141 um, the west end of the middle band; the deck ran on 114
+       of 567 windows
+
+Against run third-full-pass the setup miss fell from -259.9 ps on 1,771
+endpoints to -2.6 ps on 2, the hold miss at FF from -29.1 ps on 266 endpoints
+to -13.2 ps on 17, the slew misses at SS from 1,857 pins to 379, and the 428
+shorts of the three-iteration route to none. The router's own check passes,
+while the kit's deck still finds the corner-to-corner and via-enclosure rules,
+which the router's technology LEF does not carry.
