@@ -308,6 +308,6 @@ still carried run third-full-pass's figures:
 Against run third-full-pass the setup miss fell from -259.9 ps on 1,771
 endpoints to -2.6 ps on 2, the hold miss at FF from -29.1 ps on 266 endpoints
 to -13.2 ps on 17, the slew misses at SS from 1,857 pins to 379, and the 428
-shorts of the three-iteration route to none. The router's own check passes,
-while the kit's deck still finds the corner-to-corner and via-enclosure rules,
-which the router's technology LEF does not carry.
+shorts of the three-iteration route to none. The router ended with no violation,
+while the kit's deck still finds the corner-to-corner and via-enclosure rules.
+Why the router does not see them was not looked at.
