@@ -270,8 +270,8 @@ Sign-off of this route
 ----------------------
 
 The sign-off command started at 17:37 on 8 jobs, beside the project's scripts.
-It had not ended when this record was written, so nothing was recorded. These
-checks had ended, each against the pending list of commit 1b07664, whose rows
+It had not ended when this record was written (routing and the last checks were
+still running), so nothing was recorded. These checks had ended, each against the pending list of commit 1b07664, whose rows
 still carried run third-full-pass's figures:
 
 .. list-table::
@@ -281,9 +281,15 @@ still carried run third-full-pass's figures:
      - Result
      - What fails
    * - size, design, structure, bench, equiv, coverage, crossings, placement,
-       gatesim, power, rtl, grid, parasitics, corners, mutants, ir, macros
+       gatesim, power, rtl, grid, parasitics, corners, mutants, ir, macros,
+       exceptions, constrained, sdc
      - pass
-     -
+     - (ir: VDD 2.24%, VSS 2.20%)
+   * - clocks
+     - 13 of 16 items
+     - port registers of ``clk`` up to 53.4 ps from their mean at SS (24 of 1,134
+       over 50 ps, worst ``u_ctrl.pass_count_q[4]``), and 80.9 ps of clock slew
+       at TT on ``g_bank[2].u_port.a_addr[7]`` (limit 60 ps), in both modes
    * - slack
      - 31 of 36 items
      - setup at SS -2.6 ps on 2 endpoints (``bcast_in[128]`` to
