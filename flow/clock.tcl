@@ -33,6 +33,33 @@ proc detach_sram_clocks {} {
   return $detached
 }
 
+# A bank SRAM's gate is placed by its enable logic, up to 80 um from the SRAM's clock
+# pin, and an ICGx1 over that wire gave 0.39 to 0.41 ns of slew at SS in run
+# pin-access-route. A clock buffer beside each gate drives the wire instead.
+proc buffer_sram_gates {master_name} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [sram_insts] {
+    set pin [$inst findITerm clk]
+    set driver [[$pin getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} continue
+    set gate [$driver getInst]
+    set name [$gate getName]_drive
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    $pin disconnect
+    $pin connect $output
+    [$buffer findITerm A] connect [$driver getNet]
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation {*}[$gate getLocation]
+    $buffer setPlacementStatus PLACED
+    incr count
+  }
+  if {$count != 8} { error "buffered $count SRAM gates, expected 8" }
+  puts "clock: $count SRAM gates buffered with $master_name"
+}
+
 # Clock arrival of the rising edge at a pin in ps, the latest (max) or earliest (min)
 proc clock_arrival_ps {pin_name side} {
   set pin [get_pins $pin_name]
@@ -151,6 +178,44 @@ proc attach_sram_clocks {detached target_ps} {
       }
     }
   }
+}
+
+# SCAN LINKS
+# Clock gate above a register, or "" on the free-running tree
+proc register_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+    set cell [$driver getInst]
+    if {[string match ICG* [[$cell getMaster] getName]]} { return [$cell getName] }
+    set input [$cell findITerm A]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Capture and launch register of every scan link, found through buffers, whose two
+# ends lie behind different clock gates
+proc crossing_scan_links {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set si [$inst findITerm SI]
+    if {$si eq "NULL" || [$si getNet] eq "NULL"} continue
+    set net [$si getNet]
+    for {set depth 0} {$depth < 8} {incr depth} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set source [$driver getInst]
+      if {[[$source getMaster] isSequential]} {
+        if {[register_gate $source] ne [register_gate $inst]} { lappend found $inst $source }
+        break
+      }
+      set input [$source findITerm A]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+      set net [$input getNet]
+    }
+  }
+  return $found
 }
 
 # TREE BALANCE

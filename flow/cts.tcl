@@ -11,6 +11,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # ahead of their port registers. Their clock inputs are taken off here and joined to
 # the register tree once it is built.
 set sram_clocks [detach_sram_clocks]
+buffer_sram_gates BUFx12_ASAP7_75t_L
 
 # CLOCK TREES
 # Both trees are built from their ports with LVT buffers, wires estimated on M5. Sinks

@@ -1,5 +1,6 @@
 source flow/load.tcl
 source flow/report.tcl
+source flow/clock.tcl
 load_stage 4_cts
 set ::clock_tree_built 1
 load_constraints
@@ -34,7 +35,14 @@ foreach corner $corners { read_spef -corner $corner [file rootname $route_spef]_
 # macros. In run tall-band-route one net of the reset's spread reached 0.91 ns of slew
 # at SS behind 304 ps of wire, which alone cost that path about 300 ps and left 970 slew
 # violations, so slew and capacitance are repaired again on the trial route.
-repair_design
+# test_mode is held at 0 by case analysis, so buffer_ports and repair skip its net, and
+# in run pin-access-route its port drove five loads 120 um apart with 0.40 ns of slew
+# at SS. The case is lifted for this repair. Sign-off's slew read up to 16% above the
+# trial route's after extraction, so repair aims 20% under the limit.
+set slew_margin_percent 20
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin $slew_margin_percent
+set_case_analysis 0 [get_ports test_mode]
 
 # PORT HOLD MARGIN
 # The clk inputs are timed from the register nearest the mean clock arrival, and the
@@ -48,12 +56,31 @@ set core_inputs [get_ports {part_valid part_data[*] part_last force_ready halo_t
   scan_in[6] rst_n}]
 set_input_delay {*}[at_mean_arrival clk] -min -$port_hold_margin_ps $core_inputs
 
+# SCAN LINK HOLD MARGIN
+# Links between two clock branches drift with their skew once routed. In run
+# pin-access-route the 17 hold misses at FF after routing (to -13.2 ps) were all scan
+# links into bank 7's port from other units, with the capture clock 50 to 84 ps after
+# the launch clock, which this stage had left at its 10 ps margin. Scan inputs fed
+# from another branch with more than 35 ps of skew at FF get 15 ps more, as a minimum
+# delay during repair, which only slows scan data.
+set scan_skew_limit_ps 35
+set scan_extra_margin_ps 15
+set scan_margin_pins {}
+report_worst_slack -min
+foreach {capture launch} [crossing_scan_links] {
+  set skew [expr {[clock_arrival_ps [$capture getName]/CLK min] - [clock_arrival_ps [$launch getName]/CLK min]}]
+  if {$skew > $scan_skew_limit_ps} { lappend scan_margin_pins [get_pins [$capture getName]/SI] }
+}
+puts "hold: [llength $scan_margin_pins] scan links with more than $scan_skew_limit_ps ps of skew"
+if {[llength $scan_margin_pins] > 0} { set_min_delay $scan_extra_margin_ps -to $scan_margin_pins }
+
 # HOLD REPAIR
 # SS and FF are loaded together, so that hold buffers at FF keep setup at SS.
 set hold_margin_ps 10
 set hold_buffer_percent 20
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
 set_input_delay {*}[at_mean_arrival clk] -min 0 $core_inputs
+if {[llength $scan_margin_pins] > 0} { unset_path_exceptions -hold -to $scan_margin_pins }
 detailed_placement -max_displacement $legalize_reach_um
 check_placement -verbose
 

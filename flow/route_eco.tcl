@@ -58,11 +58,14 @@ proc count_cells {} {
 # Each pass speeds up every logic cell on the worst path of each failing endpoint by one
 # flavour, while SLVT stays under the specification's 28% of cells with 1% to spare.
 set slvt_limit 0.27
+# Sign-off read 2.6 ps less than this stage on run pin-access-route's worst path, so the
+# passes aim 5 ps above zero.
 set setup_passes 8
 set setup_endpoints 1000
+set setup_target_ps 5
 lassign [count_cells] cell_count slvt_count
 for {set pass 1} {$pass <= $setup_passes} {incr pass} {
-  set ends [find_timing_paths -path_delay max -group_path_count $setup_endpoints -endpoint_path_count 1 -slack_max 0]
+  set ends [find_timing_paths -path_delay max -group_path_count $setup_endpoints -endpoint_path_count 1 -slack_max $setup_target_ps]
   if {[llength $ends] == 0} break
   set swaps 0
   set done {}
@@ -84,6 +87,49 @@ for {set pass 1} {$pass <= $setup_passes} {incr pass} {
   report_wns
   if {$swaps == 0} break
 }
+
+# SLEW
+# The driver of a pin whose slew at SS lies within a margin of the limit is made one
+# flavour faster, which lowers its output slew without a new route. In run
+# pin-access-route sign-off found 379 such pins after extraction, most of them 0 to
+# 16% over the 0.32 ns limit, which the repair on the trial route had met.
+set slew_limit_ps 320
+set slew_margin_ps 20
+set slew_passes 3
+set slew_report $report_dir/5_3_eco_slew.txt
+set_max_transition [expr {$slew_limit_ps - $slew_margin_ps}] [current_design]
+for {set pass 1} {$pass <= $slew_passes} {incr pass} {
+  report_check_types -max_slew -violators > $slew_report
+  set swaps 0
+  set pins 0
+  set done {}
+  set report [open $slew_report]
+  foreach line [split [read $report] \n] {
+    if {![string match *VIOLATED* $line]} continue
+    incr pins
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} [lindex $line 0]]]
+    if {$pin eq ""} continue
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    if {[dict exists $done $inst]} continue
+    dict set done $inst 1
+    set master [swapped_master $inst 1]
+    if {$master eq ""} continue
+    if {[string match *_SL [$master getName]]} {
+      if {$slvt_count >= $slvt_limit * $cell_count} continue
+      incr slvt_count
+    }
+    $inst swapMaster $master
+    incr swaps
+  }
+  close $report
+  puts "route_eco: slew pass $pass, $pins pins within $slew_margin_ps ps of the limit, $swaps drivers one flavour faster"
+  if {$swaps == 0} break
+}
+set_max_transition $slew_limit_ps [current_design]
+report_wns
+report_worst_slack -min
 
 # HOLD
 # A cell on a failing hold path at FF is slowed by one flavour where the setup slack
