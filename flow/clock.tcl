@@ -41,6 +41,7 @@ proc buffer_sram_gates {master_name} {
   set count 0
   foreach inst [sram_insts] {
     set pin [$inst findITerm clk]
+    if {[$pin getNet] eq "NULL"} continue
     set driver [[$pin getNet] getFirstOutput]
     if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} continue
     set gate [$driver getInst]
