@@ -82,9 +82,9 @@ route: global-route
 # The routed database is repaired on extracted parasitics by flavour swaps alone, which
 # keep every route.
 route-eco: route
-	$(STAGE) eco "$(BUILD)/5_2_route.odb flow/route_eco.tcl $(FLOW_COMMON)" \
-	  "$(BUILD)/5_3_eco.odb $(BUILD)/5_3_eco.v $(BUILD)/reports/5_3_eco.rpt" $(LOGS)/5_3_eco.log \
-	  $(OPENROAD) flow/route_eco.tcl
+	$(STAGE) eco "$(BUILD)/5_2_route.odb flow/route_eco.tcl flow/route_eco_apply.tcl $(FLOW_COMMON)" \
+	  "$(BUILD)/5_3_eco.odb $(BUILD)/5_3_eco.v $(BUILD)/5_3_eco_swaps.txt $(BUILD)/reports/5_3_eco.rpt" $(LOGS)/5_3_eco.log \
+	  sh -c '$(OPENROAD) flow/route_eco.tcl && $(OPENROAD) flow/route_eco_apply.tcl'
 	python3 scripts/vt_mix.py $(BUILD)/5_3_eco.v --stage eco
 
 finish: route-eco
