@@ -431,9 +431,17 @@ inputs and command into a stamp. CI builds every stage afresh in its clean check
    * - Clock tree
      - every leaf of ``clk`` delayed with BUFx4 to within 15 ps of a target at most
        40 ps ahead of the latest leaf, each buffer as high in the tree as all leaves
-       below it are early
+       below it are early, timed on a trial global route that each round's buffers
+       join incrementally
      - the port registers must lie within 50 ps of their mean, and the builder's
-       own balance left its leaves 180 ps apart
+       own balance left its leaves 180 ps apart. Balanced on the placement
+       estimate, two leaves of run pin-access-route were 142 ps apart at global
+       route (commit e4984e9)
+   * - Clock tree
+     - a BUFx12 beside each bank SRAM's clock gate drives the wire to the SRAM's
+       clock pin
+     - the gate sits by its enable logic, up to 80 um from the pin, and an ICGx1
+       over that wire had 0.39 to 0.41 ns of slew at SS in run pin-access-route
    * - Clock tree
      - each SRAM's clock input joined to the lowest net of the free-running tree
        above its port registers that puts it 80 ps ahead of them at SS
@@ -452,10 +460,20 @@ inputs and command into a stamp. CI builds every stage afresh in its clean check
        estimate the bank ports' gated clocks arrived about 34 ps early at FF, and
        their scan inputs missed hold once routed
    * - Hold repair
-     - ``repair_design`` first, on the same trial route
+     - ``repair_design`` first, on the same trial route, aiming 20% under the slew
+       limit, with the case analysis of ``test_mode`` lifted
      - a wire that placement took as short can be long once routed round the
        macros. In run tall-band-route one net of the reset's spread had 0.91 ns of
-       slew at SS behind 304 ps of wire, and 970 pins broke the slew limit
+       slew at SS behind 304 ps of wire, and 970 pins broke the slew limit. In run
+       pin-access-route sign-off still read up to 16% over the limit after
+       extraction, and ``test_mode``, held at 0, had no buffer at all (0.40 ns)
+   * - Hold repair
+     - scan inputs fed from a register behind another clock gate, with more than
+       35 ps of skew at FF, repaired to 15 ps more margin (a minimum delay during
+       repair)
+     - such links drift with their skew once routed. In run pin-access-route the
+       17 hold misses after routing were all of this kind, into bank 7's port,
+       with 50 to 84 ps of skew. Scan data has most of a cycle of setup to spare
    * - Hold repair
      - the minimum input delay of the ``clk`` inputs 50 ps early during repair
      - the port registers lie later than the reference register of the budgets.
@@ -478,21 +496,30 @@ inputs and command into a stamp. CI builds every stage afresh in its clean check
      - ``check_antennas`` only
      - the kit's technology LEF has no antenna rules, so there is nothing to repair
    * - Route ECO
-     - on extracted parasitics, the logic cells of failing setup paths one flavour
-       faster (SLVT kept under 27% of cells) and those of failing hold paths one
-       flavour slower where setup keeps 40 ps
+     - on extracted parasitics, the drivers of pins within 20 ps of the slew limit
+       one flavour faster (clock cells excepted), then the logic cells of setup
+       paths under 5 ps one flavour faster (SLVT kept under 27% of cells) and those
+       of failing hold paths one flavour slower where setup keeps 40 ps
      - the three flavours share footprint and pins, so every route stays.
-       ``repair_timing`` crashed in ``replaceCell`` on the routed database
+       ``repair_timing`` crashed in ``replaceCell`` on the routed database.
+       Sign-off read 2.6 ps less setup than the flow on run pin-access-route
    * - Route ECO
-     - with ``ROUTE_ECO_HOLD_BUFFERS=1`` only, a BUFx2 ahead of each endpoint that
-       still misses hold by the 5 ps margin, where its setup keeps 60 ps, up to four
-       passes, placed from odb and legalized with every other cell locked, then a
-       global route and the detailed router
+     - the swaps are written as a list and applied in a second session to the
+       routed database as the router wrote it (``route_eco_apply.tcl``)
+     - extraction rewrites the wires of its session. On run pin-access-route the
+       router's own check found 22 markers in a 34 x 40 um box of the routed
+       database and 35,811 once it had been extracted (shorts, rect-only and
+       min-area errors), which the final database and its GDS carried
+   * - Route ECO
+     - with ``ROUTE_ECO_HOLD_BUFFERS=1`` only, in the second session, a BUFx2 ahead
+       of each endpoint that still misses hold by the 5 ps margin, where its setup
+       keeps 60 ps, up to four passes, placed from odb and legalized with every
+       other cell locked, then a global route and the detailed router
      - in run tall-band-route 420 hold endpoints at FF had no logic cell to slow
        (scan links and short paths). ``repair_timing`` and ``insert_buffer`` stop
-       with EST-0104 once a cell has been swapped. The router then works through
-       the whole block again, which would double the route's 2.4 hours, so the
-       buffers are off by default
+       with EST-0104 once a cell has been swapped. The router worked through the
+       whole block again in run pin-access-route, on wires that extraction had
+       rewritten, so the buffers are off by default
    * - Finish
      - decap and filler cells in every gap, database and DEF written before
        extraction, parasitics from the platform's OpenRCX rules
