@@ -22,8 +22,27 @@ foreach {layer adjustment} $route_layer_adjustments {
 global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
   -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
 
-# Repair on routed parasitics is left out of this pass: at 120,000 cells each
+# HOLD REPAIR ON THE ROUTE
+# The hold stage repairs on a trial route taken before its own buffers, and the route
+# of the buffered block moves clock nets. In run route-balance one leaf net of bank
+# 1's port took 82 ps of wire and buffer at FF, and its scan links missed hold here
+# by up to 26.9 ps (-880.9 ps in all). Hold is repaired again on this route, with
+# the hold stage's margin, and the new buffers' nets are routed incrementally.
+# Setup and electrical repair on routed parasitics are left out: at 120,000 cells each
 # repair_design round took over half an hour.
+estimate_parasitics -global_routing
+report_worst_slack -min
+global_route -start_incremental
+set hold_margin_ps 10
+set hold_buffer_percent 2
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
+detailed_placement -max_displacement $legalize_reach_um
+check_placement -verbose
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_worst_slack -min
+report_wns
+
 global_connect
 write_stage 5_1_grt
 write_guides $build_dir/5_1_grt.guide
