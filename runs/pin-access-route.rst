@@ -307,13 +307,27 @@ still carried run third-full-pass's figures:
    * - drc
      - 2 of 7 items
      - corner-to-corner spacing (M3.S.6 2,101 markers, M2.S.6 268, V1.S.3 27) and
-       V1 enclosure by M2 (V1.M2.EN.2, 34,858 markers), gathered at x 99 to 122 um
-       and y 130 to 141 um, the west end of the middle band; the deck ran on 114
-       of 567 windows
+       V1 enclosure by M2 (V1.M2.EN.2, 34,858 markers), spread over the die (a
+       median of 326 a window); the deck ran on 114 of 567 windows
 
 Against run third-full-pass the setup miss fell from -259.9 ps on 1,771
 endpoints to -2.6 ps on 2, the hold miss at FF from -29.1 ps on 266 endpoints
 to -13.2 ps on 17, the slew misses at SS from 1,857 pins to 379, and the 428
 shorts of the three-iteration route to none. The router ended with no violation,
 while the kit's deck still finds the corner-to-corner and via-enclosure rules.
-Why the router does not see them was not looked at.
+
+Later analysis of this run found the cause in the route ECO, which extracted
+parasitics in the session that then wrote ``5_3_eco.odb``. Extraction rewrites
+every wire and drops the router's patches: ``5_2_route.odb`` holds 236,299 of
+them (163,396 on M2, mostly 23 x 18 nm), ``5_3_eco.odb`` and ``6_final.def`` none.
+Each V1.M2.EN.2 marker lies on a VIA12 under a VIA23 whose 28 x 18 nm M2 pad had
+been widened by such a patch to a 14 nm end cap, and the corner-to-corner
+markers lie on wire ends that a patch had joined. The 16 missing M2 shapes are
+6 x 18 nm ends of signal wires onto flop pins, which the rewritten wires carry
+as chained paths that the GDS stream extends only at their two ends. With the
+router's wiring put back into this run's final DEF, the kit's deck found none of
+the four rules on the same 114 windows, and none of the 16 shapes was missing.
+The router's own check of a 34 x 40 um box found 22 markers on ``5_2_route.odb``
+and 35,811 on the same database once extracted in the session (shorts, rect-only
+and min-area errors). Commit dc5588c applies the ECO's swaps to the router's
+database in a session of its own.

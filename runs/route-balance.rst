@@ -1,0 +1,126 @@
+Clock balance on the trial route
+================================
+
+The fourth route of the frozen outline, built by ``make -k -j 3 signoff
+SIGNOFF_FLAGS=--record THREADS=8 ROUTE_THREADS=12`` in a clean clone of the
+project. The stages up to setup repair (``3_setup``) were taken from run
+pin-access-route's build folder, whose inputs have the same content, as the
+stage script confirmed when it found them up to date. Against run
+pin-access-route it has these changes:
+
+* The clock balance is timed on a trial global route (commit e4984e9), where run
+  pin-access-route's worst global-route path had 142 ps of clock between two
+  leaves that the placement estimate had equalized.
+* A BUFx12 beside each bank SRAM's clock gate drives the wire to the SRAM
+  (commit fbfe7ba). An ICGx1 over up to 80 um had 0.39 to 0.41 ns of slew at SS.
+* The hold stage's electrical repair aims 20% under the slew limit and covers
+  ``test_mode``, whose case analysis had kept it out of every repair (0.40 ns on
+  its five loads). Scan links between two clock branches with more than 35 ps
+  of skew get 15 ps more hold margin.
+* The route ECO speeds up the drivers of pins near the slew limit, aims setup
+  5 ps above zero, and applies its flavour swaps to the routed database as the
+  router wrote it (commit dc5588c, see *Route ECO*).
+* Hold is repaired again on the global route (commit 6c6284d), which this run
+  showed to be needed (see *Global route*).
+
+The run started at 19:35 on commit fbfe7ba, and was restarted from the tree
+stage after each of the last three commits, which touch later stages only. Every
+figure below comes from the run's logs and reports unless a probe is named.
+
+Clock tree and hold repair
+--------------------------
+
+::
+
+   clock: 8 SRAM gates buffered with BUFx12_ASAP7_75t_L
+   clock: clk has 1142 leaves, arrivals 441.5 to 576.3 ps at SS, target 550.6 ps
+   clock: 378 delay buffers added to clk
+   hold: 6 scan links with more than 35 ps of skew
+
+The balance took six rounds on the trial route (961, 792, 329, 56, 18 and 5
+leaves more than 15 ps early) and 378 delay buffers, against 405 in run
+pin-access-route. The SRAMs joined the tree 87.8 to 140.8 ps ahead of their
+port registers at SS. With the slew margin the hold stage's electrical repair
+found 525 slew violations and inserted 683 buffers (71 in run
+pin-access-route), and hold repair then needed 8,193 buffers for 4,412
+endpoints (9,033 for 4,450). On the trial route only six scan links between
+clock branches had more than 35 ps of skew, against 168 on run
+pin-access-route's tree with placement parasitics, so the extra margin hardly
+acted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS at SS (ps)
+     - Setup TNS (ns)
+     - Hold WNS (ps)
+     - Area (um2)
+     - Cells
+     - SLVT
+   * - setup repair (``3_setup``, taken over)
+     - -39.9
+     - -8.35
+     - 0.0 at SS
+     - 30,016
+     - 122,691
+     - 2.3%
+   * - clock tree (``4_cts``)
+     - -53.4
+     - -7.27
+     - -135.2 at SS
+     - 30,394
+     - 125,110
+     - 3.2%
+   * - hold repair (``4_hold``, trial global route)
+     - -106.6
+     - -10.65
+     - 0.0 at FF
+     - 31,243
+     - 136,299
+     - 3.0%
+   * - global route, first
+     - -157.2
+     - -18.36
+     - -26.9 at FF
+     - 31,243
+     - 136,299
+     - 3.0%
+   * - global route with hold repair (``5_1_grt``)
+     - -157.2
+     - -18.38
+     - 0.0 at FF
+     - 31,268
+     - 136,642
+     - 3.0%
+
+Global route
+------------
+
+The first global route met the overflow gate, and the router had started when
+its report showed hold at FF missing by 26.9 ps (-880.9 ps in all), every one of
+the worst endpoints a scan or data input of bank 1's port. The hold stage had
+met hold on its trial route, which is taken before that stage's 8,876 buffers
+and sees them only by the placement estimate. A probe of the routed block's
+timing at FF gave the cause:
+
+::
+
+   clkbuf_2_0_0_g_bank[1].u_port.gated_clk/Y (BUFx12_ASAP7_75t_L)   9 loads  41.31 fF  18.03 ps
+   clkbuf_leaf_24_g_bank[1].u_port.gated_clk/Y (BUFx8_ASAP7_75t_L)  17 loads 14.07 fF  82.37 ps
+
+The branch buffer of bank 1's gated tree sits at (79.6, 58.0) um and drives
+seven leaf buffers 40 um east of it, spread over 60 um of height, so its net
+carries 41 fF, and on the global route the leaf at (116.6, 77.5) took 82 ps of
+wire and buffer at FF. Its registers' scan inputs, fed from bank 0's port, lost
+hold. The router was stopped four minutes in, and the global-route stage now
+repairs hold on its own route with the hold stage's 10 ps margin and routes the
+new buffers incrementally (commit 6c6284d): 261 endpoints took 343 buffers, and
+the worst hold slack at FF went from -26.94 to 8.88 ps. Setup at SS stayed at
+-157.2 ps, against -107.6 ps in run pin-access-route, on a path that is long by
+logic (22 cells from ``u_halo.cmd_region[4]`` to ``u_halo.u_tx.land_bits[17]``,
+1,093 ps of data, 15.7 ps of clock skew after reconvergence), with two weak
+drivers of 16.5 and 19.2 fF (171 and 303 ps of slew).
+
+The overflow gate reads the first global route's report; the incremental route
+of the repair writes none, so it is not gated.
