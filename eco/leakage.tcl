@@ -98,7 +98,7 @@ proc pins_kept {from to} {
   set key "[$from getName] [$to getName]"
   if {![dict exists $same_pins $key]} {
     dict set same_pins $key [expr {[master_shapes $from] eq [master_shapes $to]}]
-    if {![dict get $same_pins $key]} { puts "leakage: $key differ in size or pins, their nets are routed again" }
+    if {![dict get $same_pins $key]} { puts "leakage: $key differ in size or pins, their nets are listed" }
   }
   return [dict get $same_pins $key]
 }
@@ -171,11 +171,12 @@ set hold_guard_ps 0
 set slack_tolerance_ps 1.0
 set watch_count 100000
 
-# Path ends under a limit, worst first, and the worst slack of each endpoint
+# Path ends under a limit, worst first, and the worst slack of each endpoint. The
+# limit is given in the user's time unit, like the pin property above.
 proc ends_under {delay limit_ps} {
   global watch_count
   find_timing_paths -path_delay $delay -group_path_count $watch_count -endpoint_path_count 1 \
-    -slack_max [expr {$limit_ps * 1e-12}]
+    -slack_max [sta::time_sta_ui [expr {$limit_ps * 1e-12}]]
 }
 
 proc endpoint_slacks {delay limit_ps} {
@@ -221,8 +222,13 @@ puts "leakage: [dict size $start_setup] endpoints start under the $setup_guard_p
 # enough either, this pass's cells in the whole fan-in of the endpoint go back.
 proc path_insts {path_end reach} {
   set insts {}
+  # The fan-in of a path from an input port holds the top instance, which has no
+  # database instance and is skipped.
   if {$reach == 2} {
-    set insts [lmap cell [get_fanin -to [$path_end pin] -flat -only_cells] { sta::sta_to_db_inst $cell }]
+    foreach cell [get_fanin -to [$path_end pin] -flat -only_cells] {
+      set inst [sta::sta_to_db_inst $cell]
+      if {$inst ne "NULL"} { lappend insts $inst }
+    }
   }
   foreach pin [[$path_end path] pins] {
     set term [sta::sta_to_db_pin $pin]
@@ -286,7 +292,11 @@ foreach threshold $thresholds_ps {
   }
 
   # Taking back a cell for hold can cost another path its setup, so both are
-  # mended together until neither has a failing path.
+  # mended together until neither has a failing path. From the middle round on, a
+  # failing endpoint takes back its whole fan-in at once: on the routed database of run
+  # pin-access-route the pass at 20 ps still had 42 failing endpoints after ten rounds
+  # of a few cells each. Whatever then still fails takes back the rest of the pass,
+  # which leaves the timing of the pass before.
   set reverted 0
   for {set round 1} {$round <= $revert_rounds} {incr round} {
     set count 0
@@ -295,6 +305,7 @@ foreach threshold $thresholds_ps {
       set failures [guard_failures $delay $guard $start]
       if {[llength $failures] == 0} continue
       lappend lost "[llength $failures] [dict get {max setup min hold} $delay]"
+      if {$round > $revert_rounds / 2} { set reach 2 }
       set taken 0
       for {set level $reach} {$level <= 2 && $taken == 0} {incr level} { set taken [take_back $failures $level] }
       incr count $taken
@@ -303,6 +314,17 @@ foreach threshold $thresholds_ps {
     puts "leakage: endpoints that lost slack: [join $lost {, }]; $count cells taken back"
     incr reverted $count
     if {$count == 0} break
+  }
+  if {[llength [guard_failures max $setup_guard_ps $start_setup]] + [llength [guard_failures min $hold_guard_ps $start_hold]]} {
+    set count 0
+    dict for {name master} $pass {
+      if {[dict exists $held $name]} continue
+      [lindex [dict get $start_masters $name] 0] swapMaster $master
+      dict set held $name 1
+      incr count
+    }
+    puts "leakage: the pass at $threshold ps still fails, its other $count cells taken back"
+    incr reverted $count
   }
   foreach {delay guard start} [list max $setup_guard_ps $start_setup min $hold_guard_ps $start_hold] {
     set failures [guard_failures $delay $guard $start]
@@ -334,7 +356,7 @@ dict for {name entry} $start_masters {
 set file [open $build_dir/5_3_swap_nets.txt w]
 foreach net [dict keys $reroute] { puts $file $net }
 close $file
-puts "leakage: $swapped cells swapped, [dict size $held] taken back, [dict size $reroute] nets to route again"
+puts "leakage: $swapped cells swapped, [dict size $held] taken back, [dict size $reroute] nets of changed pins"
 
 # FINAL CHECKS
 # The Vt mix is judged as the specification states it.
