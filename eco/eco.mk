@@ -18,7 +18,8 @@ eco-swap: finish
 	  $(ECO_LOGS)/5_3_swap.log env ECO_START=$(ECO_START) ECO_SPEF=$(ECO_SPEF) $(OPENROAD) eco/leakage.tcl
 	python3 scripts/vt_mix.py $(ECO_BUILD)/5_3_swap.v --stage leakage-swap
 
-# Only nets whose pins changed are routed again, and a flavour swap changes none.
+# A flavour swap keeps every route. The stage passes the database on, and stops on a
+# routed one if a swap changed pins.
 eco-route: eco-swap
 	$(ECO_STAGE) route "$(ECO_BUILD)/5_3_swap.odb $(ECO_BUILD)/5_3_swap_nets.txt eco/route.tcl $(FLOW_COMMON)" \
 	  "$(ECO_BUILD)/5_3_eco.odb $(ECO_BUILD)/5_3_eco.v" $(ECO_LOGS)/5_3_eco.log $(OPENROAD) eco/route.tcl
