@@ -325,11 +325,12 @@ Some properties of the views need care:
 
 * The timing models hold the functional mode only. The shift mode is timed
   with the netlist, the SPEF and ``gse_shift.sdc``.
-* ``write_timing_model`` counts the inputs' driving cell into every arc,
-  which would make the chip's hold at the block look better than flat timing
-  finds it, so the models are written without it. With several corners
-  loaded the fast model takes the slow clock-to-output, so each corner has a
-  session of its own.
+* ``write_timing_model`` counts the clock port's driving cell into every arc
+  (about 25 ps), which would make the chip's hold at the block look better
+  than flat timing finds it, so the models are written without
+  ``set_driving_cell``. With several corners loaded the fast model takes the
+  slow clock-to-output, so each corner has a session of its own, and the
+  script stops if more than one is loaded.
 * The kit's extraction rules hold one RC model, so ``gse_ss.spef`` and
   ``gse_ff.spef`` carry the same parasitics.
 * The SDC views contain the port budgets resolved against this layout's mean
@@ -415,15 +416,60 @@ top, outside ``make views``. How OpenSTA applies the models' clock tree paths
 at the launching copy has not been compared with flat timing, so those two
 slacks only show that the models link and time in a top.
 
+Views of the routed trial
+-------------------------
+
+``make views`` then ran in full, with its extraction, on the final database of
+the leakage ECO's trial on the routed database of run pin-access-route
+(*Leakage recovery*, section *Trial on the routed database*), with ``VIEW_DB``
+at its default. In the sign-off constraints that database misses setup by 3.6
+ps at SS and hold by 10.7 ps at FF (``eco/timing.tcl``), so these are trial
+views. Every figure in this section comes from the
+logs and views of that run, on 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result (routed trial)
+   * - abstract and netlist
+     - 1,114 ports, 38 straps each of ``VDD`` and ``VSS`` on M9, pin spans as
+       in *Outline and pins*; 136,063 instances in the netlist, with the taps,
+       fillers and decaps (22 masters) left out; 61 s
+   * - extraction, SS and FF
+     - 137,133 nets, 148 and 162 s; every loaded driver annotated in the
+       read-back
+   * - timing models, SS and FF
+     - 145 and 181 s; each has 532 setup and 531 hold checks and 560
+       clock-to-output arcs
+   * - ``clk`` insertion in the models (rise)
+     - 260.3 to 479.0 ps at SS, 155.3 to 296.5 ps at FF
+   * - ``hclk`` insertion in the models (rise)
+     - 59.8 to 72.1 ps at SS, 36.7 to 45.8 ps at FF
+   * - ``force_valid`` clock-to-output in the FF model, 1.44 fF
+     - 366.0 ps rising, 364.1 ps falling
+   * - functional SDC view
+     - setup -3.5 ps, hold 11.5 ps at SS, the same in sta with the view
+   * - shift SDC view
+     - setup 660.7 ps, hold 23.8 ps at SS, 24,261 unconstrained endpoints
+       with the view and with its source alike
+   * - GDS
+     - top cell ``gse`` alone, 208.656 x 270.000 um, 243 cells, 43 layers
+   * - ``make views``
+     - every read-back passes, 21 minutes in all; the same 18 inputs as in
+       the first trial have no check in the models
+   * - ``make views-cases``
+     - each of the five bad inputs fails its read-back with the expected
+       message, in 85 s
+
 What is open
 ------------
 
 * The block is not signed off. Each miss of the sign-off command stands in
   ``signoff/pending`` with its figure and cause, and the README's table of
   targets gives the latest run's figures.
-* The views have not been built from the leakage ECO's final database, nor
-  from any routed database. Every read-back of a routed database is still to
-  be seen.
+* The views have been built only from the leakage ECO's trial on a routed
+  database that is not closed (*Views of the routed trial*).
 * The abstract has not been read by a chip-level router, so pin access
   through its full-layer obstructions is untested.
 * The power-aware netlist is not shipped. It is written by ``write_verilog

@@ -8,16 +8,18 @@ make targets of its own (``eco/eco.mk``) and its own sign-off configuration
 (``signoff/gse_leak.toml``). It writes into ``build/gse-leak``, so ``make`` still
 rebuilds the frozen design's database as it is.
 
-No closed database exists yet. This record is of a trial on the hold-repaired
-database (``4_hold.odb``) of the full flow of commit 2056ae5, which was running
-on this machine at the time, with placement-estimated parasitics. Nothing here
-has been signed off.
+No closed database exists yet. This record is of two trials on databases of run
+pin-access-route, the full flow of commit 2056ae5: the first on its hold-repaired
+database (``4_hold.odb``) with placement-estimated parasitics, while the run was
+still going, and the second on its routed final database with the finish stage's
+extraction. That database misses setup and hold at sign-off (``signoff/pending``),
+so it is not closed either. Nothing here has been signed off.
 
 The ECO
 -------
 
 * Every cell may move one flavour slower, registers included, since they hold
-  about half of the leakage (53.9 of the 110.0 uW at TT on the trial database).
+  about half of the leakage (53.9 of the 110.0 uW at TT in the first trial).
   The clock network's cells (drivers of the nets that the tree marks as clock
   nets), the synchronizers' flops (``meta_q`` and ``sync_q``), macros, physical
   cells and dont-touch cells keep their flavour.
@@ -32,6 +34,9 @@ The ECO
   fan-in of its endpoint go back. A slower flavour has about 3.5% less input
   capacitance, and the timer carries the worst input slew on to a cell's output,
   so a path can lose slack to a swap beside it.
+* From the sixth of ten rounds a failing endpoint takes back its whole fan-in at
+  once. Whatever still fails after the tenth round takes back the rest of the
+  pass, which leaves the timing of the pass before.
 * Timing is that of the flow: the functional constraints with ``scan_en`` free,
   SS and FF in one session, and the hold of ``rst_n`` checked as in shift.
 * The script stops with ``leakage: FAIL`` when a path cannot be mended, when a
@@ -42,11 +47,13 @@ The kit's three flavours of a cell have the same size and pin shapes and differ
 only in their implant layers (``LVTN``, ``RVTN`` and the others), so a swap moves
 no pin and no route. The script still compares the LEF shapes of each pair that
 it uses, and lists the nets of any cell whose pins differ. ``eco/route.tcl``
-routes those nets again incrementally and otherwise passes the database on
-untouched. ``make eco-finish`` then runs the flow's own ``flow/finish.tcl`` in the
-ECO's folder (fill, DEF, netlist, extraction), ``make eco-gds`` streams the GDS
-as ``make gds`` does, and ``make leakage-report`` and ``make eco-timing`` compare
-the closed database with the ECO's.
+routes nothing and passes the database on. On a routed database it stops if the
+list is not empty, because a new route would break the frozen layers of the ECO's
+sign-off, and the detailed router would work through the whole block again (2.4
+hours in run pin-access-route). ``make eco-finish`` then runs the flow's own
+``flow/finish.tcl`` in the ECO's folder (fill, DEF, netlist, extraction), ``make
+eco-gds`` streams the GDS as ``make gds`` does, and ``make leakage-report`` and
+``make eco-timing`` compare the closed database with the ECO's.
 
 The resizer drops its estimated parasitics on the nets of a swapped cell and
 leaves them bare. In our first trial, on the placement-repaired database, the
@@ -93,11 +100,14 @@ conditions, on a cell without Liberty or without leakage, and on a netlist
 without cells. ``make leakage-cases`` checks the first and the last
 (``tests/cases/leakage_no_cells.v``), and both were caught.
 
-Trial
------
+Trial on the hold-repaired database
+-----------------------------------
 
-We ran the commands of ``eco/eco.mk`` by hand on 4 threads, with the trial's
-database in place of the closed one and its estimate in place of the extraction:
+This trial ran the scripts of commit dda8d25. Their setup guard reached the
+timer in seconds where it takes ps, so it held endpoints at 0 ps of setup slack
+instead of 10 ps (see *Trial on the routed database*). We ran the commands of
+``eco/eco.mk`` by hand on 4 threads, with the trial's database in place of the
+closed one and its estimate in place of the extraction:
 
 ::
 
@@ -219,26 +229,165 @@ placement, clock tree, logic and M1 to M9 with V1 to V8, each with 0 changes::
 
 The trial database has no routes, so the layer items compared no wires.
 
+Trial on the routed database
+----------------------------
+
+This trial ran on the routed final database of run pin-access-route
+(``6_final.odb``, with the finish stage's ``6_final.spef``, ``6_final.def``,
+``6_final.v``, ``6_final.gds`` and the run's ``1_synth.v`` copied into
+``build/gse``), with the scripts of commit 42c1ba4. The make targets ran as they
+stand, on 4 threads. ``make -o finish`` kept make from rebuilding the flow behind
+the ECO, so ``ECO_START`` and ``ECO_SPEF`` kept their defaults:
+
+::
+
+   make -o finish THREADS=4 eco-swap
+   make -o finish THREADS=4 eco-gds
+   make -o finish THREADS=4 leakage-report eco-timing
+
+Three faults of the swap script showed on this database, and are fixed (commit
+e7acf16):
+
+* The guard's limit went to ``find_timing_paths`` in seconds, while the command
+  takes the user's time unit (ps). The setup guard was therefore 1e-11 ps, not
+  10 ps. With the limit in ps, 42 endpoints start under it, where the script had
+  found none.
+* In the pass at 80 ps the script stopped with ``invalid command name "NULL"``.
+  The fan-in of a path from an input port holds the top instance, which has no
+  database instance, and it is now skipped.
+* With the guard at 10 ps, the pass at 20 ps still had 31 failing endpoints after
+  ten rounds that took back a few cells each, and the script stopped. The
+  fan-in rule and the fallback of *The ECO* were added for it. In the run below
+  the fan-in rule was enough.
+
+The swap took 822 s, with a peak of 4.75 GB. Its log, pass by pass:
+
+::
+
+   leakage: start, SS setup 0.2 ps (TNS 0.0 ps), hold 8.2 ps (TNS 0.0 ps)
+   leakage: start, FF setup 207.1 ps (TNS 0.0 ps), hold -13.2 ps (TNS -94.7 ps)
+   leakage: 29295 candidate cells, 1789 clock-network cells kept
+   leakage: 42 endpoints start under the 10 ps setup guard, 17 under 0 ps of hold
+   leakage: pass at 300 ps, 15718 cells one flavour slower, 233 taken back
+   leakage: pass at 150 ps, 5832 cells one flavour slower, 191 taken back
+   leakage: pass at 80 ps, 4358 cells one flavour slower, 1321 taken back
+   leakage: pass at 40 ps, 2722 cells one flavour slower, 1523 taken back
+   leakage: pass at 20 ps, 1638 cells one flavour slower, 1491 taken back
+   leakage: 24638 cells swapped, 4759 taken back, 0 nets of changed pins
+   leakage: end, SS setup 0.1 ps (TNS 0.0 ps), hold 11.5 ps (TNS 0.0 ps)
+   leakage: end, FF setup 201.1 ps (TNS 0.0 ps), hold -10.7 ps (TNS -20.5 ps)
+   route: 137117 of 137133 signal nets routed, 0 with changed pins
+
+The finish stage found the rows full ("Placed 0 filler instances") and took 388
+s. Its extraction has the closed database's 137,133 nets and 1,728,514 coupling
+capacitances. The GDS was streamed in 27 s. A diff of the two DEFs finds 24,638
+component lines that differ, each in the flavour of its master alone, and
+``NETS`` and ``SPECIALNETS`` equal line for line.
+
+Standard-cell leakage, from ``scripts/leakage_report.tcl`` on the routed database
+and on the ECO's final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Before (uW)
+     - After (uW)
+     - Change
+     - Registers before (uW)
+     - Registers after (uW)
+   * - TT, 25 C
+     - 112.55
+     - 49.50
+     - -56.0%
+     - 53.89
+     - 12.77
+   * - SS, 100 C
+     - 958.83
+     - 438.78
+     - -54.2%
+     - 493.90
+     - 121.68
+
+Vt mix of the 136,053 cells, from ``scripts/vt_mix.py`` on each final netlist
+(``--min-rvt 32`` passes on the ECO's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flavour
+     - Before
+     - After
+   * - LVT
+     - 27,110 (19.9%)
+     - 5,737 (4.2%)
+   * - RVT
+     - 104,982 (77.2%)
+     - 128,423 (94.4%)
+   * - SLVT
+     - 3,961 (2.9%)
+     - 1,893 (1.4%)
+
+Setup and hold in ps, worst slack and failing endpoints, from ``eco/timing.tcl``
+with each mode's sign-off constraints and the finish stage's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner, check
+     - Before
+     - After
+   * - func, SS, setup
+     - -3.3 (2)
+     - -3.6 (2)
+   * - func, SS, hold
+     - +8.2
+     - +11.5
+   * - func, FF, setup
+     - +204.5
+     - +198.5
+   * - func, FF, hold
+     - -13.2 (17)
+     - -10.7 (7)
+   * - shift, SS, setup
+     - +700.5
+     - +660.7
+   * - shift, SS, hold
+     - +22.5
+     - +23.8
+   * - shift, FF, setup
+     - +853.8
+     - +840.2
+   * - shift, FF, hold
+     - -0.3 (2)
+     - +5.3
+
+Every check that was met is still met. The hold misses at FF are the 17 scan
+inputs of bank 7's port that the route ECO left, and the swaps cut them to 7.
+The two functional setup misses at SS lost 0.3 ps. The guard times the flow's
+constraints, in which ``scan_en`` is free and the same database meets setup at SS
+by 0.2 ps, so it does not see the sign-off constraints' misses. The sign-off
+command found -2.6 ps on 2 endpoints on the database before the ECO.
+
+The sign-off command was not run on the ECO's database (``signoff run
+signoff/gse_leak.toml`` takes about 75 minutes and much of the memory, which a
+detailed route on this machine needed at the time).
+
 What was not run
 ----------------
 
-* The ECO on a closed database with its extraction: none exists yet.
-* The make chain itself. The Makefile does not include ``eco/eco.mk`` yet.
-  ``make -f Makefile -f eco/eco.mk -n`` expands every target, and
-  ``leakage-cases`` ran that way, but the stages of the trial were run by hand.
-* ``eco-finish`` and ``eco-gds``: the trial database is neither routed nor
-  filled. Whether ``filler_placement`` in ``flow/finish.tcl`` accepts the closed
-  database's full rows without an error is not known.
-* The incremental route in ``eco/route.tcl``: no swap changed a pin, so it never
-  ran.
-* The guard as committed. After the trial, the rule that a met endpoint stays
-  met was added (commit 2a9457f). The trial ran before that change, and a rerun
-  was stopped in its first pass, when the machine's memory ran out beside a
-  detailed route.
-* Every sign-off check on the ECO's database but ``frozen``, and the clock report
-  and scan shift on its netlist. ``signoff run signoff/gse_leak.toml --only
-  lock,design`` and ``--only size`` on the trial's synthesized netlist pass, which
-  shows that the configuration is read.
-* The kit's DRC deck on the implant layers. A swapped cell can stand alone in
-  another flavour between its neighbours and their fillers, as cells of the
-  flow's own placement already do.
+* The ECO on a closed database: none exists yet.
+* The sign-off command on either trial's ECO database, apart from ``frozen`` on
+  the first. The clock report and the scan shift have not run on the ECO's
+  netlist either.
+* ``make leakage-cases`` in the routed trial. Its case for the route stage
+  (``tests/cases/eco_changed_pins.txt``, a swap list that names ``force_valid``
+  on the routed database) has not yet been seen to fail. The ``--min-rvt`` case
+  of ``scripts/vt_mix.py`` was caught again.
+* The kit's DRC deck on the implant layers. The ECO keeps the fillers and decaps
+  that the finish stage placed beside the cells as they were, so a swapped cell
+  can stand in another flavour than its fill. The finish stage fills by flavour
+  because the filler must match the implant of the cells beside it.
+* A guard in the sign-off constraints. The guard keeps the flow's timing, so a
+  setup miss that only the sign-off constraints show can grow, as the two at SS
+  did by 0.3 ps in the routed trial.
