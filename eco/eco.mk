@@ -67,8 +67,9 @@ eco-timing: eco-finish
 	done
 
 # The leakage report must fail on a corner without Liberty and on a netlist without
-# cells. The first case links the kit's TT files alone into the build folder.
-leakage-cases:
+# cells, and the route stage on a routed database whose swap list names a net. The
+# first case links the kit's TT files alone into the build folder.
+leakage-cases: eco-swap
 	rm -rf $(BUILD)/cases/leakage_tt_only
 	mkdir -p $(BUILD)/cases/leakage_tt_only
 	ln -s $(FLOW_HOME)/platforms/asap7/lib/NLDM/*_TT_* $(BUILD)/cases/leakage_tt_only/
@@ -76,6 +77,12 @@ leakage-cases:
 	  scripts/expect_failure.sh "missing Liberty for SS" $(OPENROAD) scripts/leakage_report.tcl
 	LEAKAGE_DESIGN=tests/cases/leakage_no_cells.v LEAKAGE_CORNER=TT \
 	  scripts/expect_failure.sh "no standard cells in tests/cases/leakage_no_cells.v" $(OPENROAD) scripts/leakage_report.tcl
+	rm -rf $(BUILD)/cases/eco_changed_pins
+	mkdir -p $(BUILD)/cases/eco_changed_pins
+	ln -s $(abspath $(ECO_BUILD)/5_3_swap.odb) $(BUILD)/cases/eco_changed_pins/5_3_swap.odb
+	cp tests/cases/eco_changed_pins.txt $(BUILD)/cases/eco_changed_pins/5_3_swap_nets.txt
+	BUILD_DIR=$(BUILD)/cases/eco_changed_pins scripts/expect_failure.sh "with changed pins, such as force_valid" \
+	  $(OPENROAD) eco/route.tcl
 
 eco-signoff: eco-gds
 	$(SIGNOFF) run signoff/gse_leak.toml -j $(THREADS) $(SIGNOFF_FLAGS)

@@ -68,7 +68,8 @@ views: $(addprefix $(VIEWS)/,$(VIEW_FILES))
 views-present:
 	$(views_present)
 
-# Each read-back must fail on its bad input.
+# Each read-back must fail on its bad input, and the timing model on a session with
+# both corners loaded.
 views-cases: $(VIEWS)/gse.lef $(VIEWS)/gse.v $(VIEWS)/work/gse_ports.txt
 	scripts/expect_failure.sh "is missing or empty" \
 	  $(MAKE) --no-print-directory $(addprefix -f ,$(MAKEFILE_LIST)) views-present VIEWS=tests/cases
@@ -80,3 +81,4 @@ views-cases: $(VIEWS)/gse.lef $(VIEWS)/gse.v $(VIEWS)/work/gse_ports.txt
 	  "drivers unannotated" $(STA) flow/views_check_netlist.tcl
 	scripts/expect_failure.sh "is not a GDS stream" \
 	  $(PYTHON_EXE) flow/views_check_gds.py tests/cases/views_missing_ports.lef $(VIEWS)/work/gse_ports.txt
+	$(VIEW_RUN) CORNERS="SS FF" scripts/expect_failure.sh "needs one corner a session" $(OPENROAD) flow/views_liberty.tcl
