@@ -294,7 +294,7 @@ foreach threshold $thresholds_ps {
   # Taking back a cell for hold can cost another path its setup, so both are
   # mended together until neither has a failing path. From the middle round on, a
   # failing endpoint takes back its whole fan-in at once: on the routed database of run
-  # pin-access-route the pass at 20 ps still had 42 failing endpoints after ten rounds
+  # pin-access-route the pass at 20 ps still had 31 failing endpoints after ten rounds
   # of a few cells each. Whatever then still fails takes back the rest of the pass,
   # which leaves the timing of the pass before.
   set reverted 0
