@@ -447,7 +447,10 @@ logs and views of that run, on 4 threads.
    * - ``hclk`` insertion in the models (rise)
      - 59.8 to 72.1 ps at SS, 36.7 to 45.8 ps at FF
    * - ``force_valid`` clock-to-output in the FF model, 1.44 fF
-     - 366.0 ps rising, 364.1 ps falling
+     - 366.0 ps rising, 364.1 ps falling. Two models written beside the view
+       for comparison gave 384.6 ps with ``set_driving_cell`` kept (and the
+       ``clk`` insertion 18.1 ps later) and 659.2 ps with SS loaded in the
+       same session, while a third written as the view was identical to it
    * - functional SDC view
      - setup -3.5 ps, hold 11.5 ps at SS, the same in sta with the view
    * - shift SDC view
@@ -460,7 +463,8 @@ logs and views of that run, on 4 threads.
        the first trial have no check in the models
    * - ``make views-cases``
      - each of the five bad inputs fails its read-back with the expected
-       message, in 85 s
+       message, in 85 s, and with the timing model's session on both
+       corners added, all six fail in 69 s
 
 What is open
 ------------

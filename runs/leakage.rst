@@ -369,6 +369,11 @@ constraints, in which ``scan_en`` is free and the same database meets setup at S
 by 0.2 ps, so it does not see the sign-off constraints' misses. The sign-off
 command found -2.6 ps on 2 endpoints on the database before the ECO.
 
+``make leakage-cases`` then caught all three of its bad inputs in 33 s: the two
+of the leakage report and a new one for the route stage, the swap database with
+a list that names ``force_valid`` (``tests/cases/eco_changed_pins.txt``). The
+``--min-rvt`` case of ``scripts/vt_mix.py`` was caught again.
+
 The sign-off command was not run on the ECO's database (``signoff run
 signoff/gse_leak.toml`` takes about 75 minutes and much of the memory, which a
 detailed route on this machine needed at the time).
@@ -380,10 +385,6 @@ What was not run
 * The sign-off command on either trial's ECO database, apart from ``frozen`` on
   the first. The clock report and the scan shift have not run on the ECO's
   netlist either.
-* ``make leakage-cases`` in the routed trial. Its case for the route stage
-  (``tests/cases/eco_changed_pins.txt``, a swap list that names ``force_valid``
-  on the routed database) has not yet been seen to fail. The ``--min-rvt`` case
-  of ``scripts/vt_mix.py`` was caught again.
 * The kit's DRC deck on the implant layers. The ECO keeps the fillers and decaps
   that the finish stage placed beside the cells as they were, so a swapped cell
   can stand in another flavour than its fill. The finish stage fills by flavour
