@@ -364,10 +364,15 @@ with each mode's sign-off constraints and the finish stage's extraction:
 
 Every check that was met is still met. The hold misses at FF are the 17 scan
 inputs of bank 7's port that the route ECO left, and the swaps cut them to 7.
-The two functional setup misses at SS lost 0.3 ps. The guard times the flow's
-constraints, in which ``scan_en`` is free and the same database meets setup at SS
-by 0.2 ps, so it does not see the sign-off constraints' misses. The sign-off
-command found -2.6 ps on 2 endpoints on the database before the ECO.
+The two functional setup misses at SS lost 0.3 ps. The guard did not see them,
+because the script reads the constraints before the extraction, as the flow's
+stages do, so the port budgets are resolved against the mean clock arrival on
+estimated wires. The database before the ECO then meets setup at SS by 0.2 ps.
+A probe on that database with the flow's constraints read after the SPEF, SS
+alone, found the sign-off command's figure::
+
+   u_bcast.stage1_q[128]$_DFF_P_/D (SDFHx2_ASAP7_75t_R) 1412.78 1415.41   -2.63 (VIOLATED)
+   u_bcast.stage1_q[130]$_DFF_P_/D (SDFHx2_ASAP7_75t_L) 1424.19 1424.99   -0.81 (VIOLATED)
 
 ``make leakage-cases`` then caught all three of its bad inputs in 33 s: the two
 of the leakage report and a new one for the route stage, the swap database with
@@ -389,6 +394,7 @@ What was not run
   that the finish stage placed beside the cells as they were, so a swapped cell
   can stand in another flavour than its fill. The finish stage fills by flavour
   because the filler must match the implant of the cells beside it.
-* A guard in the sign-off constraints. The guard keeps the flow's timing, so a
-  setup miss that only the sign-off constraints show can grow, as the two at SS
-  did by 0.3 ps in the routed trial.
+* The swap with the extraction read before the constraints. Until it reads them
+  in that order, the guard works on port budgets that differ from sign-off's by
+  up to 2.8 ps on the routed database, and a miss that only sign-off's budgets
+  show can grow, as the two at SS did by 0.3 ps.
