@@ -395,6 +395,9 @@ What was not run
   can stand in another flavour than its fill. The finish stage fills by flavour
   because the filler must match the implant of the cells beside it.
 * The swap with the extraction read before the constraints. Until it reads them
-  in that order, the guard works on port budgets that differ from sign-off's by
-  up to 2.8 ps on the routed database, and a miss that only sign-off's budgets
-  show can grow, as the two at SS did by 0.3 ps.
+  in that order, the guard works on port budgets that differ from sign-off's
+  (by 2.8 ps at the worst endpoint of the routed database), and a miss that only
+  sign-off's budgets show can grow, as the two at SS did by 0.3 ps.
+* The cause of the gap between ``eco/timing.tcl``, which loads SS and FF in one
+  session and reads -3.3 ps of setup at SS on the routed database, and the probe
+  with SS alone and the sign-off command, which read -2.6 ps.
