@@ -279,7 +279,7 @@ The swap took 822 s, with a peak of 4.75 GB. Its log, pass by pass:
    route: 137117 of 137133 signal nets routed, 0 with changed pins
 
 The finish stage found the rows full ("Placed 0 filler instances") and took 388
-s. Its extraction has the closed database's 137,133 nets and 1,728,514 coupling
+s. Its extraction has the routed database's 137,133 nets and 1,728,514 coupling
 capacitances. The GDS was streamed in 27 s. A diff of the two DEFs finds 24,638
 component lines that differ, each in the flavour of its master alone, and
 ``NETS`` and ``SPECIALNETS`` equal line for line.
