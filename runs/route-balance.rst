@@ -124,3 +124,83 @@ drivers of 16.5 and 19.2 fF (171 and 303 ps of slew).
 
 The overflow gate reads the first global route's report; the incremental route
 of the repair writes none, so it is not gated.
+
+Detailed route
+--------------
+
+::
+
+   [INFO DRT-0199]   Number of violations = 27037.
+   [INFO DRT-0199]   Number of violations = 3065.
+   [INFO DRT-0199]   Number of violations = 1877.
+   [INFO DRT-0199]   Number of violations = 56.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 19:42:58, elapsed time = 01:52:38, memory = 42380.40 (MB), peak = 47705.04 (MB)
+
+The router converged in six iterations, against eight in run pin-access-route
+(27,501 / 2,980 / 1,842 / 36 / 2 / 1 / 1 / 0), in 1 h 53 min after pin access,
+and the stage took 2 h 5 min (7,516 s). Its peak of 47.7 GB used about 2 GB of
+swap. Iteration 0 grew from 6 GB after track assignment to 41 GB by its end in
+both runs, with a violation count that is small by comparison, so the memory
+goes with the routed area rather than with the violations. Its cause was not
+found.
+
+Route ECO
+---------
+
+::
+
+   wns max -141.93
+   route_eco: slew pass 1, 47 pins within 20 ps of the limit, 16 drivers one flavour faster
+   wns max -113.23
+   route_eco: setup pass 1, 447 failing endpoints, 2099 cells one flavour faster
+   route_eco: setup pass 2, 34 failing endpoints, 90 cells one flavour faster
+   route_eco: setup pass 3, 6 failing endpoints, 0 cells one flavour faster
+   wns max -3.03
+   route_eco: hold pass 1, 3 failing endpoints, 0 cells one flavour slower
+   route_eco: 2205 flavour swaps written
+   route_eco: 2205 flavour swaps applied to the routed database
+
+The routed database missed setup at SS by 141.9 ps on extracted parasitics
+(-157.2 ps at global route). The slew pass found 47 pins within 20 ps of the
+limit (1,097 on run pin-access-route's route), so the hold stage's margin had
+done most of that work, and its 16 swaps alone gained 28.7 ps. Two setup passes
+left -3.03 ps on six endpoints whose paths hold no cell that is not already
+SLVT. The worst is an input path, ``halo_tx_ready`` to
+``u_halo.u_tx.slot_filled[1]``, with two hold buffers of the 50 ps port hold
+margin and a 39-load buffer tree on the way (367 ps from the port to the
+register). Its capture clock arrives at 426.9 ps, early-derated, against the
+500.6 ps mean arrival that the input budget counts from, although its leaf
+(``clkbuf_leaf_169_clk_regs``) lies at 487.4 ps, near the mean of all leaves
+(493.0 ps), once routed (probe with SS alone on the final SPEF). The 5% early
+derate of the clock path and the input's 500 ps budget leave that path about
+370 ps. Hold at FF misses by 1.48 ps on three scan
+inputs (``g_bank[1].u_port.c_clear_last``, ``g_bank[1].u_port.b_addr[2]``,
+``g_bank[3].u_port.b_clear_last``), which have no cell to slow.
+
+The swaps were applied to the router's database in a second session, as commit
+dc5588c intends. The same stage on run pin-access-route's routed database had
+given 22 markers of the router's own check in a 34 x 40 um box before and after
+the ECO, against 35,811 with the old single session.
+
+Final database and project scripts
+----------------------------------
+
+::
+
+   stage 6_final
+   setup_SS wns -3.0 tns -5.3
+   hold_SS wns 0.0 tns 0.0
+   setup_FF wns 0.0 tns 0.0
+   hold_FF wns -1.5 tns -2.2
+   Design area 31268 um^2 58% utilization.
+   vt_mix final: 136642 cells, LVT 20.3%, RVT 76.5%, SLVT 3.2%
+   clock SS clk: 17678 registers, insertion 316.3 to 546.5 ps, skew 230.1 ps
+   clock FF clk: 17678 registers, insertion 175.1 to 325.5 ps, skew 150.4 ps
+
+Every project script passed on the final database: the four-state reset check
+and its fault case, the scan shift of all 17,753 scan flops in eight chains,
+the floorplan check (utilization 57.6%), and the clock report, with the SRAMs
+95.4 to 184.9 ps ahead of their port registers at SS and 49.9 to 114.7 ps at FF
+(at least 30 ps required at FF). Bank 4's SRAM is the closest, at 49.9 ps.
