@@ -271,6 +271,10 @@ proc take_back {failures reach} {
 # Each pass takes every candidate whose slack exceeds the pass's threshold one flavour
 # slower. The thresholds fall slowly, so that few cells of one path go in the same pass.
 set thresholds_ps {300 150 80 40 20}
+set slew_limit_ps 320
+set slew_margin_ps 20
+set slew_rounds 3
+set slew_report $report_dir/5_3_swap_slew.txt
 set revert_rounds 10
 set start_masters {}
 set held {}
@@ -290,6 +294,36 @@ foreach threshold $thresholds_ps {
     if {![dict exists $start_masters $name]} { dict set start_masters $name [list $inst [$inst getMaster]] }
     $inst swapMaster [slower_master $inst]
   }
+
+  # A slower driver gives a slower edge. In run route-balance the ECO without this
+  # step left 222 pins over the 0.32 ns slew limit at SS, where the closed database had
+  # none. A driver of this pass whose load pin comes within the margin of the limit
+  # goes back, before the timing rounds, which only make cells faster.
+  set_max_transition [expr {$slew_limit_ps - $slew_margin_ps}] [current_design]
+  set slew_taken 0
+  for {set round 1} {$round <= $slew_rounds} {incr round} {
+    report_check_types -max_slew -violators > $slew_report
+    set report [open $slew_report]
+    set count 0
+    foreach line [split [read $report] \n] {
+      if {![string match *VIOLATED* $line]} continue
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} [lindex $line 0]]]
+      if {$pin eq ""} continue
+      foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        set name [$inst getName]
+        if {![dict exists $pass $name] || [dict exists $held $name]} continue
+        $inst swapMaster [dict get $pass $name]
+        dict set held $name 1
+        incr count
+      }
+    }
+    close $report
+    incr slew_taken $count
+    if {$count == 0} break
+  }
+  set_max_transition $slew_limit_ps [current_design]
+  puts "leakage: $slew_taken drivers taken back for slew"
 
   # Taking back a cell for hold can cost another path its setup, so both are
   # mended together until neither has a failing path. From the middle round on, a
@@ -365,6 +399,10 @@ if {[unannotated_drivers] > $start_unannotated} {
   puts "leakage: FAIL nets lost their parasitics in the swaps ([unannotated_drivers] drivers bare, $start_unannotated at the start)"
   exit 1
 }
+report_check_types -max_slew -violators > $slew_report
+set slew_misses [llength [lsearch -all [split [read [set report [open $slew_report]]] \n] *VIOLATED*]]
+close $report
+puts "leakage: $slew_misses pins over the slew limit at the end"
 lassign [report_mix "end"] cells mix
 set slvt_limit_pct 28
 set rvt_floor_pct 32
