@@ -204,3 +204,70 @@ and its fault case, the scan shift of all 17,753 scan flops in eight chains,
 the floorplan check (utilization 57.6%), and the clock report, with the SRAMs
 95.4 to 184.9 ps ahead of their port registers at SS and 49.9 to 114.7 ps at FF
 (at least 30 ps required at FF). Bank 4's SRAM is the closest, at 49.9 ps.
+
+Sign-off
+--------
+
+::
+
+   SIGNOFF FAIL gse (not signed off): 22 passed; failed: routing, drc, lvs, electrical, record; open: slack, clocks; not applicable: lock, frozen, antenna, rebuilt, levels
+   fail hold/func/FF: -0.001481 ns (at least 0), u_conv.stage_aux[46]$_DFF_P_/QN to g_bank[1].u_port.c_clear_last$_SDFF_PP0_/SI; 3 of 36771 endpoints miss
+   fail slew/func/TT: 73.85 ps (at most 60), g_bank[2].u_port.a_addr[7]$_DFF_P_/CLK; 1 of 17757 pins over
+   fail pending/*: nothing fails under the pending row gse:drc: remove the row
+
+``signoff run signoff/gse.toml -j 8 --record`` ran in 61 minutes beside the
+leakage ECO. Routing, drc, lvs, electrical and record failed on their pending
+rows alone, which the findings of this run made stale: the router's own check
+of the routed strips, the kit's deck on 114 windows and the trace of the GDS
+found nothing, and no pin breaks the slew or capacitance limits at any corner
+(379 pins at SS on run pin-access-route). Those rows were removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run pin-access-route (not recorded)
+     - Run route-balance
+   * - setup at SS
+     - -2.6 ps on 2 endpoints
+     - +5.4 ps
+   * - hold at FF
+     - -13.2 ps on 17 endpoints
+     - -1.48 ps on 3 endpoints
+   * - hold at TT
+     - -3.5 ps on 2 endpoints
+     - met
+   * - port skew at SS
+     - 53.4 ps (24 of 1,134 over 50 ps)
+     - met
+   * - clock slew at TT
+     - 80.9 ps on one pin
+     - 73.85 ps on the same pin
+   * - slew over 0.32 ns at SS
+     - 379 pins
+     - none
+   * - kit deck, rules stock blocks keep clear
+     - 4 rules, 37,254 markers
+     - none
+   * - GDS against the database
+     - 16 M2 shapes missing
+     - none missing, no short
+   * - router's own check
+     - not finished
+     - passes
+   * - static IR drop, VDD and VSS
+     - 2.24% and 2.20%
+     - 2.30% and 2.15%
+
+The three hold misses are scan links whose only cells are two RVT hold buffers,
+from ``u_conv`` into bank 1's port and like it. The route ECO slows logic cells
+only, so it found nothing to slow. A pass that also slows the launching register,
+where every path into and out of it keeps 40 ps of setup, is the next attempt.
+The clock pin with 73.85 ps of slew belongs to a register that the tree builder
+hung straight on a branch net of bank 2's gated tree, 55 um from its BUFx12,
+with ten other loads spread over 90 um. Neither a flavour swap nor the hold and
+slew margins of this run reach it.
+
+What was not checked: the leakage ECO's own sign-off is in
+``runs/leakage.rst``. The memory of the detailed router (47.7 GB at its peak) was
+not explained.
