@@ -231,3 +231,32 @@ of its own in this folder (``first-full-pass.rst`` and the others).
      - -13.2
      - 0
      - 0 router violations
+   * - route-balance, hold repair (balance on the trial route, SRAM gate
+       buffers, slew margin, scan-link hold margin)
+     - hold repair
+     - 136,299
+     - 31,243
+     - -106.6
+     - -10,649
+     - 0.0
+     - not routed
+     - not routed
+   * - route-balance, global route with hold repair (global-route parasitics)
+     - global route
+     - 136,642
+     - 31,268
+     - -157.2
+     - -18,379
+     - 0.0
+     - 0
+     - not routed
+   * - route-balance, detailed route (six iterations), route ECO on the
+       router's wiring, fill, extraction
+     - GDS
+     - 136,642
+     - 31,268
+     - -3.0
+     - -5
+     - -1.5
+     - 0
+     - 0 router violations; the kit's deck clean at sign-off
