@@ -481,11 +481,15 @@ inputs and command into a stamp. CI builds every stage afresh in its clean check
        final extraction, and sign-off read up to 57 ps less than this stage
    * - Global route
      - layer adjustments 0.5 on M2, 0.45 on M3, 0.3 on M4 and M5, 0.2 on M6 and M7,
-       at most 20 extra iterations, no repair on routed parasitics
+       at most 20 extra iterations, hold repaired again on the route with a 10 ps
+       margin and its buffers routed incrementally, no setup or electrical repair
      - calibrated against the detailed route of run third-full-pass: with 0.25 down
        to 0.1 the global route showed no overflow where the router could not finish,
        and with these values its overflows fell where the router's violations were
-       (runs/parasitics-correlation.rst has the wire figures of the same run)
+       (runs/parasitics-correlation.rst has the wire figures of the same run). The
+       hold stage's trial route comes before its own buffers, and in run
+       route-balance the global route then moved a leaf of bank 1's port to 82 ps
+       at FF, with 26.9 ps of hold lost on its scan links (343 buffers mended it)
    * - Detailed route
      - starts only from a global route without overflow (``scripts/check_overflow.py``)
      - a route over overflowed cells does not converge in the time budget
