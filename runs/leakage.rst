@@ -383,6 +383,59 @@ The sign-off command was not run on the ECO's database (``signoff run
 signoff/gse_leak.toml`` takes about 75 minutes and much of the memory, which a
 detailed route on this machine needed at the time).
 
+On run route-balance's final database
+-------------------------------------
+
+``make -k signoff`` of run route-balance (``runs/route-balance.rst``) ran the
+ECO, its reports, its sign-off and the views on that run's final database, the
+best routed database so far. It is not closed either: hold misses by 1.48 ps on
+three scan links at FF and one clock pin has 73.85 ps of slew at TT.
+
+::
+
+   leakage: 26453 cells swapped, 4742 taken back, 0 nets of changed pins
+   vt_mix leakage-final: 136642 cells, LVT 4.1%, RVT 94.7%, SLVT 1.3%
+   leakage TT: 117.41 uW closed, 46.86 uW after the ECO (-60.1%)
+   leakage SS: 990.27 uW closed, 420.95 uW after the ECO (-57.5%)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner, check
+     - Closed database (ps)
+     - After the ECO (ps)
+   * - func SS setup
+     - +3.4
+     - +5.2
+   * - func FF hold
+     - -1.5 (3 endpoints)
+     - +4.3
+   * - func SS hold
+     - +3.5
+     - +23.6
+   * - shift SS setup
+     - +694.7
+     - +653.6
+   * - shift FF hold
+     - +5.2
+     - +6.1
+
+The table comes from ``eco/timing.tcl`` (``reports/timing_*.txt``). The ECO's
+hold rounds gave the three failing scan links their margin by taking back
+faster cells around them. Sign-off of ``gse-leak`` ended SIGNOFF FAIL with 24
+checks passed, frozen among them, setup at +3.6 ps and hold at +4.3 ps. Its
+routing, drc, slack and record items failed on pending rows that the result had
+made stale. Clocks failed on the closed design's clock pin (73.72 ps at TT), which
+a swap cannot change, and electrical stayed open on 222 pins over the 0.32 ns
+slew limit at SS (worst ``_148477_/A``, 0.386 ns), where the closed database has
+none. The ECO guarded setup and hold but not slew.
+
+Commit 5752800 adds a slew step to each pass: a driver of the pass whose load
+comes within 20 ps of the limit goes back before the timing rounds. Run alone on
+the same database it took back 8, 25, 49, 17 and 7 drivers in the five passes,
+swapped 26,425 cells and left no pin over the limit in its own check. That
+result has not been through sign-off.
+
 What was not run
 ----------------
 
