@@ -216,6 +216,10 @@ block then uses this share of the limit:
      - VDD
      - VSS
      - Source
+   * - run route-balance, final
+     - 2.30% (16.1 mV)
+     - 2.15% (15.0 mV)
+     - sign-off, recorded
    * - run tall-band-route, final
      - 2.85% (19.97 mV)
      - 2.18% (15.3 mV)
@@ -472,8 +476,11 @@ What is open
 * The block is not signed off. Each miss of the sign-off command stands in
   ``signoff/pending`` with its figure and cause, and the README's table of
   targets gives the latest run's figures.
-* The views have been built only from the leakage ECO's trial on a routed
-  database that is not closed (*Views of the routed trial*).
+* The views have been built only from leakage ECO databases of routed runs
+  that are not closed: the trial of *Views of the routed trial*, and ``make
+  signoff`` of run route-balance, whose read-backs and six bad-input cases
+  passed on its ECO's database (hold at FF met there, one clock pin at 73.72 ps
+  of slew at TT and 222 slew pins at SS open in its sign-off).
 * The abstract has not been read by a chip-level router, so pin access
   through its full-layer obstructions is untested.
 * The power-aware netlist is not shipped. It is written by ``write_verilog
