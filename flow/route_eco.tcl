@@ -37,6 +37,32 @@ proc swap_flavour {inst master} {
   $inst swapMaster $master
 }
 
+# The register that launches a path
+proc launch_register {path_end} {
+  foreach pin [lrange [[$path_end path] pins] 1 end] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} break
+    set inst [sta::sta_to_db_inst $cell]
+    if {[[$inst getMaster] isSequential]} { return $inst }
+  }
+  return ""
+}
+
+# Worst setup slack in ps over a register's data pins, which a slower register
+# changes through its clock-to-output and its setup time. The pin property comes in
+# the user's time unit.
+proc register_setup_slack_ps {inst} {
+  set worst ""
+  foreach term {D SI QN Q} {
+    set pin [get_pins -quiet [$inst getName]/$term]
+    if {$pin eq ""} continue
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack]} continue
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
 # The logic cells of a path's data part with their output pins, from its endpoint back
 # to the launching register
 proc data_path_cells {path_end} {
@@ -150,27 +176,48 @@ for {set pass 1} {$pass <= $setup_passes} {incr pass} {
 
 # HOLD
 # A cell on a failing hold path at FF is slowed by one flavour where the setup slack
-# through it at SS keeps a guard.
+# through it at SS keeps a guard. A scan link often holds only hold buffers, already
+# RVT, so the launching register is slowed too where every path into and out of it
+# keeps the guard (run route-balance left three scan links 1.48 ps short with nothing
+# else to slow). Every cell is collected before the first swap, because a swapped
+# register's timing arcs are built anew and the paths found before it then point at
+# arcs that are gone (an assertion in the timing graph stopped a trial).
 set hold_passes 4
 set hold_endpoints 1000
 set setup_guard_ps 40
 for {set pass 1} {$pass <= $hold_passes} {incr pass} {
   set ends [find_timing_paths -path_delay min -group_path_count $hold_endpoints -endpoint_path_count 1 -slack_max 0]
   if {[llength $ends] == 0} break
+  set cells {}
+  set registers {}
+  foreach path_end $ends {
+    foreach {inst pin} [data_path_cells $path_end] { lappend cells $inst $pin }
+    set register [launch_register $path_end]
+    if {$register ne ""} { lappend registers $register }
+  }
   set swaps 0
   set done {}
-  foreach path_end $ends {
-    foreach {inst pin} [data_path_cells $path_end] {
-      if {[dict exists $done $inst]} continue
-      dict set done $inst 1
-      set master [swapped_master $inst -1]
-      if {$master eq ""} continue
-      set setup_path [sta::vertex_worst_slack_path [lindex [$pin vertices] 0] max]
-      if {$setup_path eq "NULL" || [$setup_path slack] * 1e12 < $setup_guard_ps} continue
-      if {[string match *_SL [[$inst getMaster] getName]]} { incr slvt_count -1 }
-      swap_flavour $inst $master
-      incr swaps
-    }
+  foreach {inst pin} $cells {
+    if {[dict exists $done $inst]} continue
+    dict set done $inst 1
+    set master [swapped_master $inst -1]
+    if {$master eq ""} continue
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack] || $slack < $setup_guard_ps} continue
+    if {[string match *_SL [[$inst getMaster] getName]]} { incr slvt_count -1 }
+    swap_flavour $inst $master
+    incr swaps
+  }
+  foreach inst $registers {
+    if {[dict exists $done $inst]} continue
+    dict set done $inst 1
+    set master [swapped_master $inst -1]
+    if {$master eq ""} continue
+    set slack [register_setup_slack_ps $inst]
+    if {$slack eq "" || $slack < $setup_guard_ps} continue
+    if {[string match *_SL [[$inst getMaster] getName]]} { incr slvt_count -1 }
+    swap_flavour $inst $master
+    incr swaps
   }
   puts "route_eco: hold pass $pass, [llength $ends] failing endpoints, $swaps cells one flavour slower"
   report_wns
