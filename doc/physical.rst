@@ -503,10 +503,13 @@ inputs and command into a stamp. CI builds every stage afresh in its clean check
      - on extracted parasitics, the drivers of pins within 20 ps of the slew limit
        one flavour faster (clock cells excepted), then the logic cells of setup
        paths under 5 ps one flavour faster (SLVT kept under 27% of cells) and those
-       of failing hold paths one flavour slower where setup keeps 40 ps
+       of failing hold paths one flavour slower where setup keeps 40 ps, the
+       launching register included
      - the three flavours share footprint and pins, so every route stays.
        ``repair_timing`` crashed in ``replaceCell`` on the routed database.
-       Sign-off read 2.6 ps less setup than the flow on run pin-access-route
+       Sign-off read 2.6 ps less setup than the flow on run pin-access-route. A
+       scan link may hold only RVT hold buffers, as did the three that missed hold
+       by 1.48 ps in run route-balance
    * - Route ECO
      - the swaps are written as a list and applied in a second session to the
        routed database as the router wrote it (``route_eco_apply.tcl``)
