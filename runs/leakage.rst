@@ -433,8 +433,23 @@ none. The ECO guarded setup and hold but not slew.
 Commit 5752800 adds a slew step to each pass: a driver of the pass whose load
 comes within 20 ps of the limit goes back before the timing rounds. Run alone on
 the same database it took back 8, 25, 49, 17 and 7 drivers in the five passes,
-swapped 26,425 cells and left no pin over the limit in its own check. That
-result has not been through sign-off.
+swapped 26,425 cells and left no pin over the limit in its own check.
+
+``make -k eco-signoff eco-timing leakage-report leakage-cases final-views
+SIGNOFF_FLAGS=--record`` in a clean clone of commit 3305fa3, with run
+route-balance's closed database taken over, ran the ECO with that step and its
+sign-off again. RVT ended at 94.6% (LVT 4.1%, SLVT 1.3%), leakage at 46.88 uW at
+TT and 421.46 uW at SS, every timing check of ``eco/timing.tcl`` met as before,
+and sign-off ended with 27 checks passed:
+
+::
+
+   SIGNOFF FAIL gse-leak (not signed off): 27 passed; failed: electrical; open: clocks; not applicable: lock, antenna, rebuilt, levels, record
+           fail pending/*: nothing fails under the pending row gse-leak:electrical: remove the row
+
+Electrical failed only on its pending row, which was removed, and clocks stays
+open on the closed design's one clock pin (73.72 ps at TT). The gse-leak figures
+in ``runs/signoff.csv`` come from this sign-off (setup +3.6 ps, hold +4.3 ps).
 
 What was not run
 ----------------

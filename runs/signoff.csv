@@ -22,7 +22,7 @@ gse-leak,exceptions,14
 gse-leak,hold_slack_ns,0.004252
 gse-leak,max_delays_ns,1
 gse-leak,period_ns,1
-gse-leak,power_mw,122.721
+gse-leak,power_mw,122.722
 gse-leak,setup_slack_ns,0.003619
 gse-leak,synth_cells,121718
 gse-leak,timed_endpoints,74669
