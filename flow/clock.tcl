@@ -61,6 +61,82 @@ proc buffer_sram_gates {master_name} {
   puts "clock: $count SRAM gates buffered with $master_name"
 }
 
+# LONE SINKS
+# The builder can hang a register straight on a branch net, beside the clock buffers
+# of the level below. In runs pin-access-route and route-balance it left
+# g_bank[2].u_port.a_addr[7] on a branch net of bank 2's gated tree, 55.8 um from the
+# net's BUFx12, and the wire gave its clock pin 73.85 ps of slew at TT (limit 60 ps).
+# A register farther than the builder's cluster diameter from the driver of such a net
+# joins the nearest leaf buffer on the same net, which keeps its clock gate and puts it
+# at the tree level of its neighbours. Nearer ones stay, since their wire is short.
+
+# Whether a cell drives a connected net from an output other than a register's
+proc drives_clock_cells {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])} continue
+    foreach pin [$inst getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { return 1 }
+    }
+  }
+  return 0
+}
+
+proc rehang_branch_registers {max_distance_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![drives_clock_cells $net]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set registers {}
+    set leaves {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} continue
+      if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        lappend registers $iterm
+      } elseif {[string match BUF* [$master getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && ![drives_clock_cells $output]} { lappend leaves $inst }
+      }
+    }
+    foreach iterm $registers {
+      set register [$iterm getInst]
+      lassign [$register getLocation] x y
+      set distance [expr {double(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu}]
+      if {$distance <= $max_distance_um} continue
+      set nearest ""
+      foreach leaf $leaves {
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set to_leaf [expr {double(abs($x - $leaf_x) + abs($y - $leaf_y)) / $dbu}]
+        if {$nearest eq "" || $to_leaf < $nearest_um} {
+          set nearest $leaf
+          set nearest_um $to_leaf
+        }
+      }
+      if {$nearest eq ""} {
+        puts [format "clock: %s lies %.1f um from the driver of %s, which has no leaf buffer" \
+          [$register getName] $distance [$net getName]]
+        continue
+      }
+      $iterm disconnect
+      $iterm connect [[$nearest findITerm Y] getNet]
+      puts [format "clock: %s moved from %s (%.1f um from its driver) to leaf %s (%.1f um)" \
+        [$register getName] [$net getName] $distance [$nearest getName] $nearest_um]
+      incr moved
+    }
+  }
+  puts "clock: $moved registers moved from branch nets to leaf buffers"
+  return $moved
+}
+
 # Clock arrival of the rising edge at a pin in ps, the latest (max) or earliest (min)
 proc clock_arrival_ps {pin_name side} {
   set pin [get_pins $pin_name]

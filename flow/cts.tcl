@@ -23,6 +23,12 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
   -repair_clock_nets
+
+# LONE SINKS
+# A register left on a branch net farther from its driver than the cluster diameter
+# joins the nearest leaf buffer of that net (flow/clock.tcl).
+set clock_lone_sink_um 30
+rehang_branch_registers $clock_lone_sink_um
 set ::clock_tree_built 1
 load_constraints
 
