@@ -268,6 +268,17 @@ free-running registers with its own delay model, which on the placement of run
 third-full-pass left its leaves between 409 and 589 ps at SS and the port registers
 up to 94 ps from their mean at sign-off.
 
+The builder can also hang a register straight on a branch net beside the leaf buffers
+of the level below. In runs pin-access-route and route-balance it left
+``g_bank[2].u_port.a_addr[7]`` on a branch net of bank 2's gated tree, 55.8 um from the
+net's BUFx12, and that wire gave its clock pin 73.85 ps of slew at TT against the
+specification's 60 ps. After the builder, ``rehang_branch_registers`` in
+``flow/clock.tcl`` moves a register that lies farther than the cluster diameter (30 um)
+from the driver of a branch net to the nearest leaf buffer on the same net, which keeps
+its clock gate and puts it at its neighbours' level of the tree. On run route-balance's
+tree it moves that register alone, to a leaf 10.5 um away; two others on branch nets,
+10.7 and 14.7 um from their drivers, stay, since their wires are short.
+
 The flow therefore balances the built tree by measurement. ``balance_clock_tree`` in
 ``flow/clock.tcl`` times every leaf buffer's registers at SS on the parasitics of a
 trial global route, which the delay buffers of each round join incrementally, sets a target at the 95th percentile of the leaves or 40 ps ahead of the
@@ -437,6 +448,11 @@ inputs and command into a stamp. CI builds every stage afresh in its clean check
        own balance left its leaves 180 ps apart. Balanced on the placement
        estimate, two leaves of run pin-access-route were 142 ps apart at global
        route (commit e4984e9)
+   * - Clock tree
+     - a register on a branch net more than 30 um from the net's driver joins the
+       nearest leaf buffer on that net
+     - the builder left one register 55.8 um from a BUFx12 in runs pin-access-route
+       and route-balance, with 73.85 ps of clock slew at TT (limit 60 ps)
    * - Clock tree
      - a BUFx12 beside each bank SRAM's clock gate drives the wire to the SRAM's
        clock pin
