@@ -38,10 +38,14 @@ foreach corner $corners { read_spef -corner $corner [file rootname $route_spef]_
 # test_mode is held at 0 by case analysis, so buffer_ports and repair skip its net, and
 # in run pin-access-route its port drove five loads 120 um apart with 0.40 ns of slew
 # at SS. The case is lifted for this repair. Sign-off's slew read up to 16% above the
-# trial route's after extraction, so repair aims 20% under the limit.
+# trial route's after extraction, so repair aims 20% under the limit. Capacitance gets
+# the same margin: in run lone-sink-route one net that met its limit here, from an
+# AOI21x1 to four loads beside it and two 67 um west, read 24.06 fF at FF at sign-off
+# against the cell's 23.04 fF.
 set slew_margin_percent 20
+set cap_margin_percent 20
 unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin $slew_margin_percent
+repair_design -slew_margin $slew_margin_percent -cap_margin $cap_margin_percent
 set_case_analysis 0 [get_ports test_mode]
 
 # PORT HOLD MARGIN

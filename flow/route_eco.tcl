@@ -142,6 +142,17 @@ set_max_transition $slew_limit_ps [current_design]
 report_wns
 report_worst_slack -min
 
+# CAPACITANCE
+# A flavour swap keeps a cell's capacitance limit, so pins over it are only reported
+# here, where they show before sign-off.
+set cap_report $report_dir/5_3_eco_capacitance.txt
+report_check_types -max_capacitance -violators > $cap_report
+set cap_pins 0
+set report [open $cap_report]
+foreach line [split [read $report] \n] { if {[string match *VIOLATED* $line]} { incr cap_pins } }
+close $report
+puts "route_eco: $cap_pins pins over their capacitance limit, listed in $cap_report"
+
 # SETUP
 # Each pass speeds up every logic cell on the worst path of each failing endpoint by one
 # flavour, while SLVT stays under the specification's 28% of cells with 1% to spare.
