@@ -473,14 +473,12 @@ logs and views of that run, on 4 threads.
 What is open
 ------------
 
-* The block is not signed off. Each miss of the sign-off command stands in
-  ``signoff/pending`` with its figure and cause, and the README's table of
-  targets gives the latest run's figures.
-* The views have been built only from leakage ECO databases of routed runs
-  that are not closed: the trial of *Views of the routed trial*, and ``make
-  signoff`` of run route-balance, whose read-backs and six bad-input cases
-  passed on its ECO's database (hold at FF met there, one clock pin at 73.72 ps
-  of slew at TT and 222 slew pins at SS open in its sign-off).
+* The block is not signed off. Release 1.0 (run lone-sink-route) has one
+  pin over its capacitance limit (``_169158_/Y``, 24.06 fF at FF against
+  23.04 fF) on the closed database and the ECO's; every other sign-off check
+  passes. ``signoff/pending`` holds the row, and the README the figures.
+* The views of release 1.0 were built from run lone-sink-route's ECO database by
+  ``make signoff``; their read-backs and bad-input cases passed.
 * The abstract has not been read by a chip-level router, so pin access
   through its full-layer obstructions is untested.
 * The power-aware netlist is not shipped. It is written by ``write_verilog

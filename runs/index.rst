@@ -260,3 +260,23 @@ of its own in this folder (``first-full-pass.rst`` and the others).
      - -1.5
      - 0
      - 0 router violations; the kit's deck clean at sign-off
+   * - lone-sink-route, global route with hold repair (lone register moved to
+       a leaf, commit 9e41613)
+     - global route
+     - 135,564
+     - 31,193
+     - -77.7
+     - -12,736
+     - 0.0
+     - 0
+     - not routed
+   * - lone-sink-route, detailed route (eight iterations), route ECO, fill,
+       extraction; release 1.0
+     - GDS
+     - 135,564
+     - 31,193
+     - 0.0
+     - 0
+     - 0.0
+     - 0
+     - 0 router violations; the kit's deck clean at sign-off

@@ -204,3 +204,17 @@ standard-cell leakage 118.97 to 47.21 uW at TT and 998.79 to 423.91 uW at SS;
 ``eco/timing.tcl`` after the ECO: SS setup +5.6 ps, hold +23.8 ps, FF hold
 +6.4 ps. The views were built from the ECO's database and read back, and their
 bad-input cases were caught.
+
+Release run
+-----------
+
+``signoff run signoff/gse.toml -j 7 --release`` in the same clone, after the
+recorded run, at commit a2454c1 (recorded figures, pending rows, and commit
+f8a9723's flow change, which this build did not use):
+
+::
+
+   SIGNOFF FAIL gse (not signed off): 29 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels
+
+The release bars fail the open electrical row. The release run of ``gse-leak``
+was not started before the session ended.
