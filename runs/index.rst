@@ -280,3 +280,23 @@ of its own in this folder (``first-full-pass.rst`` and the others).
      - 0.0
      - 0
      - 0 router violations; the kit's deck clean at sign-off
+   * - capacitance-margin, global route with hold repair (capacitance repaired
+       20% under the limit in the hold stage, commit f8a9723)
+     - global route
+     - 136,557
+     - 31,261
+     - -99.0
+     - -16,407
+     - 0.0
+     - 0
+     - not routed
+   * - capacitance-margin, detailed route (seven iterations), route ECO, fill,
+       extraction
+     - GDS
+     - 136,557
+     - 31,261
+     - 0.0
+     - 0
+     - 0.5
+     - 0
+     - 0 router violations; the kit's deck clean at sign-off
