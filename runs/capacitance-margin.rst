@@ -115,6 +115,7 @@ Sign-off
 ::
 
    SIGNOFF FAIL gse (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS gse-leak: 30 passed; not applicable: antenna, rebuilt, levels, record
    fail hold/func/TT: -0.000647 ns (at least 0), u_bcast.stage2_q[241]$_DFF_P_/QN to g_bank[3].u_port.b_last[14]$_DFF_P_/SI; 1 of 36771 endpoints miss, by 0.000647 ns in all
 
 .. list-table::
@@ -122,19 +123,27 @@ Sign-off
 
    * - Figure
      - gse
+     - gse-leak
    * - setup at SS, worst over both modes
      - +5.2 ps
+     - +4.8 ps
    * - hold at SS, TT and FF
      - +0.5, -0.65, +0.5 ps
+     - +26.4, +13.4, +6.8 ps
    * - clock slew at TT, worst register pin (limit 60 ps)
      - 32.9 ps (``u_bcast.stage2_q[145]``)
+     - 32.4 ps
    * - port registers from their mean arrival, func (limit 50 ps)
      - 21.3 ps at SS, 16.8 at TT, 15.3 at FF
+     - passed
    * - static IR drop, worst rail (limit 3%)
      - 2.31%
+     - 2.28%
    * - router violations, kit deck markers judged
      - 0, 0 (44,604 stock markers in 13 rules not judged)
+     - 0, 0
    * - placed cells, utilization
+     - 136,557, 57.6%
      - 136,557, 57.6%
 
 Electrical passes: the capacitance margin closed the last item of run
@@ -150,3 +159,16 @@ TT and FF loaded (``report_checks`` through the register's output) read the same
 -0.65 ps, and 411.7 ps of setup slack on the register's other load, the port
 ``bcast_out[241]``, so the route ECO's hold pass may slow the register by one
 flavour. Commit b9c9f21 has the route ECO load TT beside SS and FF.
+
+The leakage ECO's database signs off: ``gse-leak`` passes every check, the
+``[frozen]`` comparison with this run's closed database among them, since its
+flavour swaps toward RVT slowed the scan link that misses at TT. That pass
+stands on a closed database that does not itself sign off.
+
+Project scripts in the same make, all passed: the four-state check and its fault
+case, the scan shift of the routed netlist (8 chains), the floorplan check
+(57.6%), and the clock report. Leakage ECO: RVT 94.8%, LVT 4.0%, SLVT 1.2%
+(``scripts/vt_mix.py``); standard-cell leakage 117.84 to 43.80 uW at TT and
+992.31 to 402.89 uW at SS; ``eco/timing.tcl`` after the ECO: SS setup +4.8 ps and
+hold +26.4 ps, FF hold +6.8 ps in both modes. The views were built from the ECO's
+database and read back.
