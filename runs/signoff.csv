@@ -5,7 +5,7 @@ gse,core_area_um2,54288
 gse,die_area_um2,56337.1
 gse,excepted_endpoints,356
 gse,exceptions,14
-gse,hold_slack_ns,-0.000647
+gse,hold_slack_ns,0.000709
 gse,max_delays_ns,1
 gse,period_ns,1
 gse,power_mw,123.773
