@@ -300,3 +300,13 @@ of its own in this folder (``first-full-pass.rst`` and the others).
      - 0.5
      - 0
      - 0 router violations; the kit's deck clean at sign-off
+   * - tt-hold-route-eco, capacitance-margin's detailed route through the route
+       ECO with TT loaded beside SS and FF (commit b9c9f21)
+     - GDS
+     - 136,557
+     - 31,261
+     - 0.0
+     - 0
+     - 0.7 (worst of SS, TT and FF)
+     - 0
+     - 0 router violations; the kit's deck clean at sign-off
