@@ -473,12 +473,17 @@ logs and views of that run, on 4 threads.
 What is open
 ------------
 
-* The block is not signed off. Release 1.0 (run lone-sink-route) has one
-  pin over its capacitance limit (``_169158_/Y``, 24.06 fF at FF against
-  23.04 fF) on the closed database and the ECO's; every other sign-off check
-  passes. ``signoff/pending`` holds the row, and the README the figures.
-* The views of release 1.0 were built from run lone-sink-route's ECO database by
-  ``make signoff``; their read-backs and bad-input cases passed.
+* Release 1.1 (run release-1.1) signs off on the closed database and on the
+  leakage ECO's. The only row in ``signoff/pending`` is the planned size.
+* The views of release 1.1 were built from run release-1.1's ECO database by
+  ``make signoff``, and their read-backs and bad-input cases passed. The
+  figures in *Views of the routed trial* above are from the earlier trial, not
+  from this run. In release 1.1 the functional view reads setup +7.8 ps and
+  hold +22.0 ps at SS, and the FF timing hold +5.2 ps.
+* Hold inside the block is thin at FF (+0.8 ps on the closed database, +5.2 ps
+  after the leakage ECO). Flat timing with the chip's other blocks can read
+  hold a few ps worse than the block alone, so the chip's timing must be run
+  flat at FF before tape-out.
 * The abstract has not been read by a chip-level router, so pin access
   through its full-layer obstructions is untested.
 * The power-aware netlist is not shipped. It is written by ``write_verilog

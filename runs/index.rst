@@ -310,3 +310,23 @@ of its own in this folder (``first-full-pass.rst`` and the others).
      - 0.7 (worst of SS, TT and FF)
      - 0
      - 0 router violations; the kit's deck clean at sign-off
+   * - release-1.1, global route with hold repair (full pass of commit 65ecaf7
+       on a new machine, every stage afresh)
+     - global route
+     - 136,733
+     - 31,275
+     - -68.8
+     - -12,793
+     - 0.0
+     - 0
+     - not routed
+   * - release-1.1, detailed route (seven iterations), route ECO with SS, TT
+       and FF, fill, extraction
+     - GDS
+     - 136,733
+     - 31,275
+     - 0.0
+     - 0
+     - 0.8 (worst of SS, TT and FF)
+     - 0
+     - 0 router violations; the kit's deck clean at sign-off
