@@ -4,7 +4,7 @@ Release notes
 Release 1.1
 -----------
 
-Release 1.1 is to be tagged ``v1.1`` once both release runs pass. Its databases come from run
+Release 1.1 is tag ``v1.1``. Its databases come from run
 release-1.1 (``runs/release-1.1.rst``): ``make -k -j 3 signoff
 SIGNOFF_FLAGS=--record THREADS=8 ROUTE_THREADS=12`` in a clean clone of commit
 65ecaf7 on a new machine, every stage built afresh. The tagged commit adds to
@@ -20,10 +20,10 @@ Sign-off:
 
 * ``gse``, recorded run from the make: SIGNOFF PASS, 29 checks passed.
 * ``gse-leak``, recorded run from the make: SIGNOFF PASS, 30 checks passed (frozen among them).
-* ``gse`` with ``--release``: started in the same clone after the recorded figures were committed (commit
-  1313b5b); not ended when this was written.
-* ``gse-leak`` with ``--release``: started in the same clone at commit ae8f9dd; not ended when this was
-  written.
+* ``gse`` with ``--release``: run in the same clone after the recorded figures were committed (commit
+  1313b5b): SIGNOFF PASS, 30 checks passed (record and lock among them).
+* ``gse-leak`` with ``--release``: run in the same clone at commit ae8f9dd: SIGNOFF PASS, 31 checks passed
+  (record, lock and frozen among them).
 
 What is closed: setup at SS (+6.9 ps) and hold at SS, TT and FF (+0.8 ps at
 worst) in both modes, electrical (no pin over its slew or capacitance limit),

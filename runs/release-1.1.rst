@@ -201,3 +201,19 @@ The SRAM macros are left out of the leakage table: their one view (0.7 V, 25 C)
 gives a fixed leakage that no corner moves and no Vt swap touches. ``make views`` built every view from the ECO's
 database and read each back, and ``make views-cases`` saw each read-back fail on
 its bad input. The make ended at 02:46, 5 h 50 min after it started.
+
+Release runs
+------------
+
+The recorded figures were committed (1313b5b for ``gse``, ae8f9dd for
+``gse-leak``) and pulled into the clone, and each configuration was then run
+with ``--release`` in the same clone on the same databases:
+
+::
+
+   SIGNOFF PASS gse: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS gse-leak: 31 passed; not applicable: antenna, rebuilt, levels
+
+Every figure lay within the record's tolerance of ``runs/signoff.csv``, and both
+slacks equalled the recorded ones. The ``gse`` run took 69 minutes and
+``gse-leak`` 63, partly overlapping.
