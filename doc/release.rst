@@ -4,7 +4,7 @@ Release notes
 Release 1.1
 -----------
 
-Release 1.1 is tag ``v1.1``. Its databases come from run
+Release 1.1 is tag ``v1.1`` on commit 2558296. Its databases come from run
 release-1.1 (``runs/release-1.1.rst``): ``make -k -j 3 signoff
 SIGNOFF_FLAGS=--record THREADS=8 ROUTE_THREADS=12`` in a clean clone of commit
 65ecaf7 on a new machine, every stage built afresh. The tagged commit adds to
