@@ -75,3 +75,11 @@ max = 48000
 [[goal]]
 figure = "die_area_um2"
 max = 56400
+
+# HOLD MARGIN
+# Flat timing of the chip reads hold inside a block a few ps worse than the block
+# alone (4 to 6 ps on this kit), so the block keeps 6 ps beyond its hold uncertainty,
+# worst over corners and modes.
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006
