@@ -177,6 +177,9 @@ check-cases: global-place
 	  $(OPENROAD) scripts/check_floorplan.tcl
 	CHECK_ODB=$(BUILD)/cases/floorplan_faults.odb scripts/expect_failure.sh "u_value_table.u_macro closes the middle band" \
 	  $(OPENROAD) scripts/check_floorplan.tcl
+	$(OPENROAD) tests/cases/spare_faults.tcl
+	CHECK_ODB=$(BUILD)/cases/spare_faults.odb scripts/expect_failure.sh "region east holds no spare cells" \
+	  $(OPENROAD) scripts/check_floorplan.tcl
 	scripts/expect_failure.sh "unconstrained" python3 scripts/check_reports.py tests/cases/reports_unconstrained
 	scripts/expect_failure.sh "15 global-route overflows" python3 scripts/check_overflow.py tests/cases/grt_overflow.log
 	SCAN_DIR=$(BUILD)/cases/scan_broken_link scripts/expect_failure.sh "is broken after" \

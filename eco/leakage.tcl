@@ -165,9 +165,10 @@ proc cell_slack {inst} {
 # An endpoint must keep setup_guard_ps of setup slack after the swaps, or, where it had
 # less to begin with, what it had within slack_tolerance_ps, and a met endpoint stays
 # met. Extraction after the ECO sees the same wires, so the guard only covers the small
-# change in input capacitance between flavours. Hold is held to the same rule at zero.
+# change in input capacitance between flavours. Hold is held to the same rule with the
+# 6 ps that the chip's flat timing needs (flow/hold.tcl).
 set setup_guard_ps 10
-set hold_guard_ps 0
+set hold_guard_ps 6
 set slack_tolerance_ps 1.0
 set watch_count 100000
 

@@ -295,6 +295,17 @@ proc crossing_scan_links {} {
   return $found
 }
 
+# Scan inputs of the links between two clock gates' branches, which routing moves
+# most, held to an extra margin during hold repair as a minimum delay, which only
+# slows scan data
+proc hold_scan_crossings {margin_ps} {
+  set pins {}
+  foreach {capture launch} [crossing_scan_links] { lappend pins [get_pins [$capture getName]/SI] }
+  puts "hold: [llength $pins] scan links between clock branches get $margin_ps ps more"
+  if {[llength $pins] > 0} { set_min_delay $margin_ps -to $pins }
+  return $pins
+}
+
 # TREE BALANCE
 # The clock port at the top of a clock net, found through buffers and gates
 proc clock_source {net} {

@@ -63,6 +63,16 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set bcast_inset_um 5.0
 
+# SPARE CELLS
+# Clusters of one mix for metal-only fixes, placed and fixed at the floorplan, in each
+# standard-cell region in proportion to its cells (doc/physical.rst). The kit has no
+# two-input multiplexer, so AO22 with an inverter stands in for one.
+set spare_mix {INVx2 2 BUFx2 2 NAND2x1 2 NOR2x1 2 AOI21x1 1 OAI21x1 1 AOI22x1 1 OAI22x1 1 XOR2x1 1 AO22x1 1}
+set spare_flavour R
+set spare_tie TIELOx1
+set spare_tie_inputs 12
+set spare_clusters {west 54 middle 20 channel_0 3 channel_1 3 channel_2 3 channel_3 3 east 6 north 1 south 1}
+
 # SCAN
 set scan_chains_clk 7
 set scan_chains_hclk 1

@@ -133,11 +133,149 @@ set field_top [expr {[lindex $row_bottom 1] + $bank_height}]
 fence bcast_stage1 [port_flops bcast_in* in] [list $field_left $field_top $field_right [expr {$height + $core_margin_um}]]
 fence bcast_stage2 [port_flops bcast_out* out] [list $field_left $core_margin_um $field_right [lindex $row_bottom 0]]
 
+# SPARE CELLS
+# Each region gets its clusters on an even grid, one cluster in one row segment near
+# each grid point, clear of the taps and end caps. The cells are fixed and, with their
+# tie nets, marked dont-touch below, so that no placement or repair moves, sizes or
+# removes them. Outputs stay open.
+source flow/regions.tcl
+set regions [cell_regions]
+set row_list {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend row_list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$row getOrient] [[$row getSite] getWidth]]
+}
+set occupied {}
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+}
+proc span_free {y x0 x1} {
+  global occupied
+  if {![dict exists $occupied $y]} { return 1 }
+  foreach span [dict get $occupied $y] {
+    if {$x0 < [lindex $span 1] && [lindex $span 0] < $x1} { return 0 }
+  }
+  return 1
+}
+
+# The free row segment in a region nearest a point, as x, y and orientation
+proc cluster_slot {box x y width} {
+  global row_list
+  lassign $box rx0 ry0 rx1 ry1
+  set rows {}
+  foreach row $row_list {
+    lassign $row x0 y0 x1 y1
+    if {$y0 < $ry0 || $y1 > $ry1 || $x1 <= $rx0 || $x0 >= $rx1} continue
+    lappend rows [list [expr {abs(($y0 + $y1) / 2 - $y)}] $row]
+  }
+  foreach entry [lsort -integer -index 0 $rows] {
+    lassign [lindex $entry 1] x0 y0 x1 y1 orient site
+    set low [expr {max($x0, $rx0)}]
+    set high [expr {min($x1, $rx1) - $width}]
+    if {$high < $low} continue
+    set start [expr {min(max($x - $width / 2, $low), $high)}]
+    set start [expr {$x0 + (($start - $x0 + $site - 1) / $site) * $site}]
+    for {set step 0} {$step <= ($high - $low) / $site + 1} {incr step} {
+      foreach candidate [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
+        if {$candidate < $low || $candidate > $high} continue
+        if {[span_free $y0 $candidate [expr {$candidate + $width}]]} { return [list $candidate $y0 $orient] }
+      }
+    }
+  }
+  return ""
+}
+
+set spare_masters {}
+foreach {cell count} $spare_mix {
+  set master [[ord::get_db] findMaster ${cell}_ASAP7_75t_$spare_flavour]
+  if {$master eq "NULL"} { error "spare cell ${cell}_ASAP7_75t_$spare_flavour not found" }
+  for {set copy 0} {$copy < $count} {incr copy} { lappend spare_masters [list $cell $copy $master] }
+}
+set tie_master [[ord::get_db] findMaster ${spare_tie}_ASAP7_75t_$spare_flavour]
+foreach term [$tie_master getMTerms] {
+  if {[$term getIoType] eq "OUTPUT"} { set tie_output [$term getName] }
+}
+
+# The cluster's cells in row order, each tie cell ahead of the cells it feeds
+set cluster_order {}
+set inputs 0
+set ties 0
+foreach entry $spare_masters {
+  set master [lindex $entry 2]
+  set count 0
+  foreach term [$master getMTerms] {
+    if {[$term getIoType] eq "INPUT" && [$term getSigType] eq "SIGNAL"} { incr count }
+  }
+  if {$ties == 0 || $inputs + $count > $spare_tie_inputs} {
+    lappend cluster_order [list tie $ties $tie_master]
+    incr ties
+    set inputs 0
+  }
+  incr inputs $count
+  lappend cluster_order $entry
+}
+set cluster_width 0
+foreach entry $cluster_order { incr cluster_width [[lindex $entry 2] getWidth] }
+
+set spare_count 0
+set spare_objects {}
+dict for {region count} $spare_clusters {
+  if {![dict exists $regions $region]} { error "spare region $region is not in the floorplan" }
+  lassign [dict get $regions $region] x0 y0 x1 y1
+  set columns [expr {max(1, round(sqrt($count * double($x1 - $x0) / ($y1 - $y0))))}]
+  set lines [expr {int(ceil(double($count) / $columns))}]
+  for {set cluster 0} {$cluster < $count} {incr cluster} {
+    set x [expr {$x0 + round(($cluster % $columns + 0.5) * ($x1 - $x0) / $columns)}]
+    set y [expr {$y0 + round(($cluster / $columns + 0.5) * ($y1 - $y0) / $lines)}]
+    set slot [cluster_slot [list $x0 $y0 $x1 $y1] $x $y $cluster_width]
+    if {$slot eq ""} { error "no row segment in $region for spare cluster $cluster" }
+    lassign $slot x y orient
+    dict lappend occupied $y [list $x [expr {$x + $cluster_width}]]
+    set prefix spare_${region}_$cluster
+    set net NULL
+    set members {}
+    set nets {}
+    foreach entry $cluster_order {
+      lassign $entry cell copy master
+      set inst [odb::dbInst_create $block $master ${prefix}_[string tolower $cell]_$copy]
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      lappend members $inst
+      incr x [$master getWidth]
+      incr spare_count
+      if {$cell eq "tie"} {
+        set net [odb::dbNet_create $block ${prefix}_low_$copy]
+        lappend nets $net
+        [$inst findITerm $tie_output] connect $net
+        continue
+      }
+      foreach term [$inst getITerms] {
+        if {[$term isInputSignal]} { $term connect $net }
+      }
+    }
+    lappend spare_objects {*}$members {*}$nets
+
+    # The broadcast bands are fences, so their spares join the band's group.
+    if {$region in {north south}} {
+      set group [$block findGroup [dict get {north bcast_stage1 south bcast_stage2} $region]]
+      foreach inst $members { $group addInst $inst }
+    }
+  }
+}
+puts "floorplan: $spare_count spare cells in [tcl::mathop::+ {*}[dict values $spare_clusters]] clusters"
+
 # PINS
 source flow/pins.tcl
 
 # POWER GRID
 source flow/pdn.tcl
+
+# The spare cells become dont-touch once their supply pins are connected, because
+# global_connect skips a dont-touch cell.
+foreach object $spare_objects { $object setDoNotTouch 1 }
 
 check_power_grid -net VDD
 check_power_grid -net VSS

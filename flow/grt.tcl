@@ -1,5 +1,6 @@
 source flow/load.tcl
 source flow/report.tcl
+source flow/clock.tcl
 load_stage 4_hold
 set ::clock_tree_built 1
 load_constraints
@@ -27,15 +28,20 @@ global_route -congestion_iterations $route_congestion_iterations -allow_congesti
 # of the buffered block moves clock nets. In run route-balance one leaf net of bank
 # 1's port took 82 ps of wire and buffer at FF, and its scan links missed hold here
 # by up to 26.9 ps (-880.9 ps in all). Hold is repaired again on this route, with
-# the hold stage's margin, and the new buffers' nets are routed incrementally.
+# the hold stage's margins (flow/hold.tcl) and the hold of rst_n timed as in that stage, and the new
+# buffers' nets are routed incrementally.
 # Setup and electrical repair on routed parasitics are left out: at 120,000 cells each
 # repair_design round took over half an hour.
 estimate_parasitics -global_routing
 report_worst_slack -min
 global_route -start_incremental
-set hold_margin_ps 10
-set hold_buffer_percent 2
+unset_path_exceptions -hold -from [get_ports rst_n]
+set hold_margin_ps 16
+set scan_crossing_margin_ps 10
+set scan_margin_pins [hold_scan_crossings $scan_crossing_margin_ps]
+set hold_buffer_percent 5
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
+if {[llength $scan_margin_pins] > 0} { unset_path_exceptions -hold -to $scan_margin_pins }
 detailed_placement -max_displacement $legalize_reach_um
 check_placement -verbose
 global_route -end_incremental

@@ -60,27 +60,31 @@ set core_inputs [get_ports {part_valid part_data[*] part_last force_ready halo_t
   scan_in[6] rst_n}]
 set_input_delay {*}[at_mean_arrival clk] -min -$port_hold_margin_ps $core_inputs
 
+# HOLD MARGINS
+# The chip's flat timing reads hold inside the block 4 to 6 ps worse than the block
+# alone, so the block keeps 6 ps beyond the 8 ps uncertainty at sign-off. From the
+# global route to the final extraction of run release-1.1, hold at FF fell by up to
+# 14.6 ps on links within one clock gate's branch and 18.7 ps on scan links between
+# two gates' branches, because the estimate put both clocks about 27 ps late and the
+# two branches did not err alike. Repair before routing therefore aims 16 ps above
+# the uncertainty, and scan links between branches 10 ps more. The global-route stage
+# repeats both, the route ECO aims 7 ps up and the leakage ECO keeps 6.
+set hold_margin_ps 16
+set scan_crossing_margin_ps 10
+
 # SCAN LINK HOLD MARGIN
 # Links between two clock branches drift with their skew once routed. In run
-# pin-access-route the 17 hold misses at FF after routing (to -13.2 ps) were all scan
-# links into bank 7's port from other units, with the capture clock 50 to 84 ps after
-# the launch clock, which this stage had left at its 10 ps margin. Scan inputs fed
-# from another branch with more than 35 ps of skew at FF get 15 ps more, as a minimum
-# delay during repair, which only slows scan data.
-set scan_skew_limit_ps 35
-set scan_extra_margin_ps 15
-set scan_margin_pins {}
+# pin-access-route the 17 hold misses at FF after routing were all scan links into
+# bank 7's port from other units. In run release-1.1 such links lost up to 18.7 ps
+# from the global route to the final extraction at FF (13.2 ps at the 99th
+# percentile) whatever their skew here, against 14.6 ps (6.1 ps) within one branch.
+# Every scan link between two clock gates' branches therefore gets its extra margin,
+# as a minimum delay during repair.
 report_worst_slack -min
-foreach {capture launch} [crossing_scan_links] {
-  set skew [expr {[clock_arrival_ps [$capture getName]/CLK min] - [clock_arrival_ps [$launch getName]/CLK min]}]
-  if {$skew > $scan_skew_limit_ps} { lappend scan_margin_pins [get_pins [$capture getName]/SI] }
-}
-puts "hold: [llength $scan_margin_pins] scan links with more than $scan_skew_limit_ps ps of skew"
-if {[llength $scan_margin_pins] > 0} { set_min_delay $scan_extra_margin_ps -to $scan_margin_pins }
+set scan_margin_pins [hold_scan_crossings $scan_crossing_margin_ps]
 
 # HOLD REPAIR
 # SS and FF are loaded together, so that hold buffers at FF keep setup at SS.
-set hold_margin_ps 10
 set hold_buffer_percent 20
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
 set_input_delay {*}[at_mean_arrival clk] -min 0 $core_inputs

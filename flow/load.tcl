@@ -2,6 +2,9 @@ source flow/config.tcl
 file mkdir $build_dir $report_dir
 set_thread_count $threads
 source $platform_dir/liberty_suppressions.tcl
+# global_connect warns once for every spare cell, which is dont-touch from the
+# floorplan on, where its supply pins were connected.
+suppress_message ODB 383
 
 # LIBRARIES
 # SS and FF are loaded together so that repair sees setup at SS and hold at FF. A

@@ -20,6 +20,7 @@ report_tns
 set flavours {R L SL}
 proc swapped_master {inst step} {
   global flavours
+  if {[$inst isDoNotTouch]} { return "" }
   set name [[$inst getMaster] getName]
   if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> base flavour]} { return "" }
   set index [expr {[lsearch $flavours $flavour] + $step}]
@@ -193,11 +194,14 @@ for {set pass 1} {$pass <= $setup_passes} {incr pass} {
 # else to slow). Every cell is collected before the first swap, because a swapped
 # register's timing arcs are built anew and the paths found before it then point at
 # arcs that are gone (an assertion in the timing graph stopped a trial).
-set hold_passes 4
+# The passes aim 7 ps above the uncertainty, 1 ps over the margin that the chip's flat
+# timing needs (flow/hold.tcl).
+set hold_target_ps 7
+set hold_passes 6
 set hold_endpoints 1000
 set setup_guard_ps 40
 for {set pass 1} {$pass <= $hold_passes} {incr pass} {
-  set ends [find_timing_paths -path_delay min -group_path_count $hold_endpoints -endpoint_path_count 1 -slack_max 0]
+  set ends [find_timing_paths -path_delay min -group_path_count $hold_endpoints -endpoint_path_count 1 -slack_max $hold_target_ps]
   if {[llength $ends] == 0} break
   set cells {}
   set registers {}
@@ -230,7 +234,7 @@ for {set pass 1} {$pass <= $hold_passes} {incr pass} {
     swap_flavour $inst $master
     incr swaps
   }
-  puts "route_eco: hold pass $pass, [llength $ends] failing endpoints, $swaps cells one flavour slower"
+  puts "route_eco: hold pass $pass, [llength $ends] endpoints under $hold_target_ps ps, $swaps cells one flavour slower"
   report_wns
   if {$swaps == 0} break
 }
@@ -239,7 +243,8 @@ puts [format "route_eco: SLVT %.1f%% of %d cells" [expr {100.0 * $slvt_count / $
 
 # The hold misses that the swaps leave take buffers in route_eco_apply.tcl.
 set hold_ends [find_timing_paths -path_delay min -group_path_count $hold_endpoints -endpoint_path_count 1 -slack_max 0]
-puts "route_eco: [llength $hold_ends] hold endpoints left for buffers"
+set hold_short [find_timing_paths -path_delay min -group_path_count $hold_endpoints -endpoint_path_count 1 -slack_max $hold_target_ps]
+puts "route_eco: [llength $hold_ends] hold endpoints left for buffers, [llength $hold_short] under $hold_target_ps ps"
 
 # SWAP LIST
 set swap_file [open $build_dir/5_3_eco_swaps.txt w]

@@ -152,6 +152,47 @@ foreach {group band} {bcast_stage1 north bcast_stage2 south} {
   }
 }
 
+# SPARE CELLS
+# Every region holds its clusters, fixed, dont-touch and RVT, with each input on a tie
+# cell and the supply pins connected.
+source flow/regions.tcl
+set spare_regions [expr {$banks == 8 ? [cell_regions] : {}}]
+set spare_cells {}
+set spare_groups {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^spare_(.+)_([0-9]+)_[a-z0-9]+_[0-9]+$} $name -> planned cluster]} continue
+  set master [[$inst getMaster] getName]
+  if {![string match *_ASAP7_75t_$spare_flavour $master]} { fail "$name is $master, not of flavour $spare_flavour" }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} { fail "$name is not fixed" }
+  if {![$inst isDoNotTouch]} { fail "$name is not dont-touch" }
+  foreach term [$inst getITerms] {
+    if {[[$term getMTerm] getSigType] in {POWER GROUND} && [$term getNet] eq "NULL"} {
+      fail "$name/[[$term getMTerm] getName] is on no supply net"
+    }
+    if {![$term isInputSignal]} continue
+    set driver [expr {[$term getNet] eq "NULL" ? "NULL" : [[$term getNet] getFirstOutput]}]
+    if {$driver eq "NULL" || ![string match ${spare_tie}_* [[[$driver getInst] getMaster] getName]]} {
+      fail "$name/[[$term getMTerm] getName] is not tied"
+    }
+  }
+  lassign [$inst getLocation] x y
+  set region [region_of $spare_regions $x $y]
+  if {$region ne $planned} { fail "$name lies in [expr {$region eq "" ? "no region" : $region}], not $planned" }
+  dict incr spare_cells $region
+  dict set spare_groups $region $cluster 1
+}
+dict for {region planned} $spare_clusters {
+  set cells [expr {[dict exists $spare_cells $region] ? [dict get $spare_cells $region] : 0}]
+  set clusters [expr {[dict exists $spare_groups $region] ? [dict size [dict get $spare_groups $region]] : 0}]
+  note "spare cells in $region: $cells in $clusters clusters"
+  if {$cells == 0} {
+    fail "region $region holds no spare cells"
+  } elseif {$clusters < $planned} {
+    fail "region $region holds $clusters spare clusters, $planned planned"
+  }
+}
+
 # PINS
 proc edge_of {port} {
   global die

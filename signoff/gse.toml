@@ -91,6 +91,11 @@ what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "a transfer is taken on NONSEQ or SEQ (htrans 2'b10, 2'b11), which htrans[1] alone tells apart from IDLE and BUSY"
 
+# SPARE CELLS
+# The spare clusters' outputs are open and drive no net, so the structure check finds
+# no constant output among them (0 findings on a placed database with the clusters),
+# and no [[allow]] is listed for them.
+
 # CROSSINGS
 # Registers go by their names in the final netlist. Synthesis names a flop after the
 # net it drives, and where that net is a port of a unit the top-level name wins:

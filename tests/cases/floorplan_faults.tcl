@@ -26,7 +26,7 @@ odb::dbBox_create $pin $layer 0 $y [expr {round(0.2 * $micron)}] [expr {$y + rou
 # BUFFER IN THE KEEP-OUT OF BANK 0
 set bank_box [[$block findInst {g_bank\[0\].u_port.u_sram.u_macro}] getBBox]
 foreach inst [$block getInsts] {
-  if {[string match BUF* [[$inst getMaster] getName]]} {
+  if {[string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
     $inst setLocation [expr {[$bank_box xMax] + 100}] [$bank_box yMin]
     break
   }
