@@ -29,7 +29,7 @@ synth:
 	python3 scripts/vt_mix.py $(BUILD)/1_synth.v --stage synth
 
 floorplan: synth
-	$(STAGE) floorplan "$(BUILD)/1_synth.v flow/floorplan.tcl flow/scan.tcl flow/pins.tcl flow/pdn.tcl $(FLOW_COMMON)" \
+	$(STAGE) floorplan "$(BUILD)/1_synth.v flow/floorplan.tcl flow/regions.tcl flow/scan.tcl flow/pins.tcl flow/pdn.tcl $(FLOW_COMMON)" \
 	  "$(BUILD)/2_floorplan.odb $(BUILD)/2_floorplan.v $(BUILD)/reports/2_floorplan.rpt" $(LOGS)/2_floorplan.log \
 	  $(OPENROAD) flow/floorplan.tcl
 	python3 scripts/vt_mix.py $(BUILD)/2_floorplan.v --stage floorplan
@@ -61,13 +61,13 @@ cts: setup
 	python3 scripts/vt_mix.py $(BUILD)/4_cts.v --stage cts
 
 hold: cts
-	$(STAGE) hold "$(BUILD)/4_cts.odb flow/hold.tcl $(FLOW_COMMON)" \
+	$(STAGE) hold "$(BUILD)/4_cts.odb flow/hold.tcl flow/clock.tcl $(FLOW_COMMON)" \
 	  "$(BUILD)/4_hold.odb $(BUILD)/4_hold.v $(BUILD)/reports/4_hold.rpt" $(LOGS)/4_hold.log \
 	  $(OPENROAD) flow/hold.tcl
 	python3 scripts/vt_mix.py $(BUILD)/4_hold.v --stage hold
 
 global-route: hold
-	$(STAGE) grt "$(BUILD)/4_hold.odb flow/grt.tcl $(FLOW_COMMON)" \
+	$(STAGE) grt "$(BUILD)/4_hold.odb flow/grt.tcl flow/clock.tcl $(FLOW_COMMON)" \
 	  "$(BUILD)/5_1_grt.odb $(BUILD)/5_1_grt.v $(BUILD)/reports/5_1_grt.rpt" $(LOGS)/5_1_grt.log \
 	  $(OPENROAD) flow/grt.tcl
 	python3 scripts/vt_mix.py $(BUILD)/5_1_grt.v --stage grt
