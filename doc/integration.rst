@@ -273,6 +273,67 @@ were left untimed on the trial's databases. The sign-off times them with a
 mended view of the gate, and a chip-level timing of the shift mode needs the
 same.
 
+Spare cells
+-----------
+
+The block carries 94 clusters of spare gates for metal-only fixes, placed and
+fixed at the floorplan stage (*Physical design*, section *Spare cells*). Each
+cluster is one row segment of 14 RVT gates (two each of INVx2, BUFx2, NAND2x1
+and NOR2x1, one each of AOI21x1, OAI21x1, AOI22x1, OAI22x1, XOR2x1 and
+AO22x1) and three TIELOx1 cells that hold every input low. The outputs are
+open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Clusters
+     - Names
+   * - West column
+     - 54
+     - ``spare_west_0_*`` to ``spare_west_53_*``
+   * - Middle band
+     - 20
+     - ``spare_middle_0_*`` to ``spare_middle_19_*``
+   * - Bank-port channels
+     - 3 in each of 4
+     - ``spare_channel_0_0_*`` to ``spare_channel_3_2_*``
+   * - East strip
+     - 6
+     - ``spare_east_0_*`` to ``spare_east_5_*``
+   * - North band
+     - 1
+     - ``spare_north_0_*``
+   * - South band
+     - 1
+     - ``spare_south_0_*``
+
+A cell is named ``spare_REGION_CLUSTER_CELL_COPY`` (``spare_west_12_nand2x1_1``,
+say), a tie cell ``spare_REGION_CLUSTER_tie_N`` and its net
+``spare_REGION_CLUSTER_low_N``, so a query such as ``get_cells spare_west_12_*``
+lists a cluster. Every spare cell and tie net is dont-touch in the database.
+
+A metal-only fix takes the nearest cluster's gates. Each input to be used is cut
+from its tie net and wired to the logic, the output is wired to the load, and the
+replaced logic is left in place with its output cut. The base layers (the cells and
+their places, fill included) must not change. The fix is then signed off like the
+leakage ECO, with a configuration of its own whose ``[frozen]`` table starts from
+the released database and keeps the base layers, naming the spares that it uses as
+the only changes:
+
+.. code-block:: toml
+
+   [frozen]
+   start = "build/gse-leak/6_final.odb"
+   keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
+   except = ["spare*"]
+   reason = "metal-only fix through the spare cells"
+
+The ``rtl`` and ``equiv`` checks then compare the mended netlist with the changed
+RTL, as for any ECO. No such fix has been made yet. A configuration with this
+table passes ``signoff validate``, but the frozen check has not been run on a
+metal-only change.
+
 Views
 -----
 

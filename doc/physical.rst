@@ -124,6 +124,101 @@ Standard-cell rows stop 1.08 um beside a macro and 0.54 um above or below it. Ta
 are placed every 25 um, under the kit's 30 um limit. In the 14 um channels the rows keep
 11.8 um after the halos, and every row segment starts and ends with a tap.
 
+Spare cells
+~~~~~~~~~~~
+
+Spare gates let a logic fix after tape-out change only the metal and via masks. They
+are placed at the floorplan stage in clusters of one mix, RVT, and fixed before any
+other cell is placed. Each cluster holds the gates that the likely fixes of this
+design need:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Typical use
+   * - INVx2, BUFx2
+     - 2 each
+     - a lost or wrong polarity, a missing buffer or delay
+   * - NAND2x1, NOR2x1
+     - 2 each
+     - a missing enable, qualifier or clear term
+   * - AOI21x1, OAI21x1, AOI22x1, OAI22x1
+     - 1 each
+     - a missed condition in a handshake, stall or bank-select term
+   * - XOR2x1
+     - 1
+     - a sum, carry or parity bit of the saturating adders
+   * - AO22x1
+     - 1
+     - with one of the inverters, a two-input select, since the kit has no
+       multiplexer cell
+
+That is 14 gates with 32 inputs. Three TIELOx1 cells tie them, at most 12 inputs
+each (12, 10 and 10), with each tie cell placed ahead of the gates that it feeds, so
+that a tie net stays within about 2 um. The outputs are open. A cluster is one row
+segment 5.83 um long. The cells and their tie nets are marked dont-touch once the
+power grid has connected their supply pins (``global_connect`` skips a dont-touch
+cell), so that no repair, tree or ECO moves, sizes or removes them, and the leakage
+ECO leaves them as they are.
+
+We leave flops out. A spare flop would need a clock pin on the tree and a place in a
+scan chain, and the sign-off equivalence checks pair every register of the final
+netlist with one of the synthesized netlist. A fix that needs a new state bit
+therefore needs the base layers.
+
+The count is about 1% of the cells, shared out by the cells that each region held in
+run release-1.1's final database (136,733 cells), with at least one cluster a region:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Cells in release 1.1
+     - Clusters
+     - Grid
+     - Pitch (um)
+   * - West column, 94.2 x 265.7 um
+     - 79,503
+     - 54
+     - 4 x 14
+     - 23.5 x 19.0
+   * - Middle band, 94.9 x 67.2 um
+     - 29,364
+     - 20
+     - 5 x 4
+     - 19.0 x 16.8
+   * - Channels, 14 x 84 um each
+     - 18,058
+     - 3 each, 12 in all
+     - 1 x 3
+     - 28.0 (vertical)
+   * - East strip, 15.3 x 265.7 um
+     - 9,232
+     - 6
+     - 1 x 6
+     - 44.3 (vertical)
+   * - North band
+     - 288
+     - 1
+     - first point of 2 x 1
+     - 
+   * - South band
+     - 288
+     - 1
+     - first point of 3 x 1
+     - 
+
+That gives 94 clusters, 1,316 gates and 282 tie cells, 1,598 cells in all (0.96% of
+the cells as gates). The grid of a region has ``round(sqrt(n w / h))`` columns for n
+clusters in a box w wide and h tall, so the pitch is close to square, and a cluster
+goes to the free row segment nearest each grid point, clear of taps and end caps. A
+fix anywhere in the west column and the middle band then has a cluster within about
+15 um. The clusters of the north and south bands join the broadcast stages' fences.
+The regions are found from the placed banks (``flow/regions.tcl``), and the floorplan
+check counts the spare cells of each region and fails on a region without them.
+
 Pins
 ~~~~
 
@@ -360,6 +455,70 @@ late derate turns into 924 ps of library delay. After a flop's clock-to-output a
 time, about 880 ps of logic and wire remain per stage at SS. The SRAMs have only a typical view and
 take 10% derates, so a bank read of 218 ps counts as about 240 ps late.
 
+Hold margin
+~~~~~~~~~~~
+
+Flat timing of the block inside the chip reads hold inside it 4 to 6 ps worse than
+the block alone, so the block keeps 6 ps of hold slack beyond the 8 ps uncertainty in
+both modes at SS, TT and FF. The constraints keep the 8 ps, and the margin belongs to
+the flow.
+
+Run release-1.1 ended at +0.8 ps at FF, with every stage before routing repaired to
+10 ps. We followed each hold endpoint under 40 ps at FF from a fresh global route of
+its ``5_1_grt`` database to the final extraction (``scripts/hold_trace.tcl``). The
+loss falls on the clock. The estimate put the clock about 27 ps late at FF at both
+ends of a path (the median drop of both arrivals on the paths between branches), and
+where the two registers hang on different clock gates the two branches did not err
+alike. The loss was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Count
+     - Median (ps)
+     - 99th percentile (ps)
+     - 99.9th percentile (ps)
+     - Worst (ps)
+   * - scan links within one gate's branch
+     - 14,588
+     - 0.6
+     - 6.1
+     - 11.9
+     - 14.6
+   * - scan links between two branches
+     - 2,499
+     - -0.3
+     - 13.2
+     - 17.8
+     - 18.7
+   * - functional paths within one branch
+     - 3,469
+     - 1.2
+     - 5.2
+     - 8.3
+     - 13.7
+   * - functional paths between two branches
+     - 202
+     - 3.8
+     - 13.0
+     - 14.9
+     - 14.9
+
+Of the 92 endpoints that ended under 8 ps, 66 were scan links between two branches.
+A likely cause is the layer resistance of the estimate, which carries the signal
+wires' extra vias on M2 to M5 (*Flow settings*, Parasitics) while the clock runs on
+M4 and M5 with few vias. That has not been measured net by net.
+
+The hold stage and the global-route repair therefore aim 16 ps above the
+uncertainty, 6 ps plus 10 ps that covers the 99.9th percentile of the functional
+paths and nearly that of the scan links within a branch. Scan links between two
+branches get 10 ps more, 26 ps in all, which covers their worst loss with 1 ps to
+spare. They carry scan data, which has most of a cycle of setup to spare. The few
+endpoints that still fall short after routing are left to the route ECO, whose hold
+passes aim 7 ps above the uncertainty, and the leakage ECO takes back any swap that
+brings an endpoint under 6 ps.
+
 Flow settings
 -------------
 
@@ -468,13 +627,14 @@ inputs and command into a stamp. CI builds every stage afresh in its clean check
      - the port budgets follow the built tree, and the gated branches shift the
        clock gates' enable paths
    * - Hold repair
-     - ``repair_timing -hold`` with a 10 ps margin and at most 20% more buffers, SS
+     - ``repair_timing -hold`` with a 16 ps margin and at most 20% more buffers, SS
        and FF loaded together, in a stage of its own (``4_hold``), on the
        parasitics of a trial global route read back from SPEF, with the hold of
        ``rst_n`` checked at the shift budget
      - hold is judged at FF while setup stays visible at SS. On the placement
        estimate the bank ports' gated clocks arrived about 34 ps early at FF, and
-       their scan inputs missed hold once routed
+       their scan inputs missed hold once routed. The margin is derived in
+       *Hold margin* below
    * - Hold repair
      - ``repair_design`` first, on the same trial route, aiming 20% under the slew
        limit, with the case analysis of ``test_mode`` lifted
@@ -484,12 +644,13 @@ inputs and command into a stamp. CI builds every stage afresh in its clean check
        pin-access-route sign-off still read up to 16% over the limit after
        extraction, and ``test_mode``, held at 0, had no buffer at all (0.40 ns)
    * - Hold repair
-     - scan inputs fed from a register behind another clock gate, with more than
-       35 ps of skew at FF, repaired to 15 ps more margin (a minimum delay during
-       repair)
-     - such links drift with their skew once routed. In run pin-access-route the
-       17 hold misses after routing were all of this kind, into bank 7's port,
-       with 50 to 84 ps of skew. Scan data has most of a cycle of setup to spare
+     - scan inputs fed from a register behind another clock gate repaired to 10 ps
+       more margin (a minimum delay during repair)
+     - such links drift most once routed. In run pin-access-route the 17 hold
+       misses after routing were all of this kind, into bank 7's port. In run
+       release-1.1 they lost up to 18.7 ps from the global route to the final
+       extraction at FF, whatever their skew. Scan data has most of a cycle of
+       setup to spare
    * - Hold repair
      - the minimum input delay of the ``clk`` inputs 50 ps early during repair
      - the port registers lie later than the reference register of the budgets.
@@ -497,8 +658,9 @@ inputs and command into a stamp. CI builds every stage afresh in its clean check
        final extraction, and sign-off read up to 57 ps less than this stage
    * - Global route
      - layer adjustments 0.5 on M2, 0.45 on M3, 0.3 on M4 and M5, 0.2 on M6 and M7,
-       at most 20 extra iterations, hold repaired again on the route with a 10 ps
-       margin and its buffers routed incrementally, no setup or electrical repair
+       at most 20 extra iterations, hold repaired again on the route with the hold
+       stage's margins (16 ps, scan links between clock branches 10 ps more) and
+       its buffers routed incrementally, no setup or electrical repair
      - calibrated against the detailed route of run third-full-pass: with 0.25 down
        to 0.1 the global route showed no overflow where the router could not finish,
        and with these values its overflows fell where the router's violations were
@@ -519,8 +681,9 @@ inputs and command into a stamp. CI builds every stage afresh in its clean check
      - on extracted parasitics, the drivers of pins within 20 ps of the slew limit
        one flavour faster (clock cells excepted), then the logic cells of setup
        paths under 5 ps one flavour faster (SLVT kept under 27% of cells) and those
-       of failing hold paths one flavour slower where setup keeps 40 ps, the
-       launching register included
+       of hold paths under 7 ps one flavour slower where setup keeps 40 ps, the
+       launching register included. Dont-touch cells (the spares) keep their
+       flavour
      - the three flavours share footprint and pins, so every route stays.
        ``repair_timing`` crashed in ``replaceCell`` on the routed database.
        Sign-off read 2.6 ps less setup than the flow on run pin-access-route. A

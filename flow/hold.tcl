@@ -84,8 +84,10 @@ report_worst_slack -min
 set scan_margin_pins [hold_scan_crossings $scan_crossing_margin_ps]
 
 # HOLD REPAIR
-# SS and FF are loaded together, so that hold buffers at FF keep setup at SS.
-set hold_buffer_percent 20
+# SS and FF are loaded together, so that hold buffers at FF keep setup at SS. With the
+# 16 ps margin a trial on run release-1.1's tree stopped at 11,939 buffers, the cap of
+# 20%, with 33 ps still missing on input ports (RSZ-0064), so the cap is 40%.
+set hold_buffer_percent 40
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
 set_input_delay {*}[at_mean_arrival clk] -min 0 $core_inputs
 if {[llength $scan_margin_pins] > 0} { unset_path_exceptions -hold -to $scan_margin_pins }
