@@ -85,8 +85,9 @@ set scan_margin_pins [hold_scan_crossings $scan_crossing_margin_ps]
 
 # HOLD REPAIR
 # SS and FF are loaded together, so that hold buffers at FF keep setup at SS. With the
-# 16 ps margin a trial on run release-1.1's tree stopped at 11,939 buffers, the cap of
-# 20%, with 33 ps still missing on input ports (RSZ-0064), so the cap is 40%.
+# 16 ps margin a trial on run release-1.1's tree ended with 11,939 buffers and input
+# port paths still 33 ps short (RSZ-0064), so the cap goes from 20% to 40%, to keep it
+# from being what stops the repair.
 set hold_buffer_percent 40
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
 set_input_delay {*}[at_mean_arrival clk] -min 0 $core_inputs
