@@ -330,3 +330,13 @@ of its own in this folder (``first-full-pass.rst`` and the others).
      - 0.8 (worst of SS, TT and FF)
      - 0
      - 0 router violations; the kit's deck clean at sign-off
+   * - spare-margin, global route with hold repair (full pass of commit 3c2103e,
+       pulled to 646943d before the hold stage: spare cells, 16 ps hold margin)
+     - global route
+     - 144,442
+     - 31,864
+     - -182.2
+     - -87,768
+     - 0.0 (+15.4 on the route after repair)
+     - 0
+     - not routed
