@@ -545,6 +545,8 @@ What is open
   after the leakage ECO). Flat timing with the chip's other blocks can read
   hold a few ps worse than the block alone, so the chip's timing must be run
   flat at FF before tape-out.
+* The spare cells of section *Spare cells* are in the flow from commit d445d11
+  on. Release 1.1 has none, and no signed-off database has them yet.
 * The abstract has not been read by a chip-level router, so pin access
   through its full-layer obstructions is untested.
 * The power-aware netlist is not shipped. It is written by ``write_verilog
