@@ -340,3 +340,12 @@ of its own in this folder (``first-full-pass.rst`` and the others).
      - 0.0 (+15.4 on the route after repair)
      - 0
      - not routed
+   * - spare-margin, detailed route, route ECO, fill, extraction
+     - GDS and sign-off (SIGNOFF FAIL: setup)
+     - 144,442
+     - 31,864
+     - -100.1
+     - 
+     - 7.9 (worst of SS, TT and FF)
+     - 0
+     - 0 router violations; the kit's deck clean at sign-off

@@ -191,10 +191,67 @@ cell with an open supply pin. ``signoff run --only structure`` on a placed datab
 with the clusters passed with no ``[[allow]]`` for them (``0 unlisted constant
 outputs``), since their outputs drive no net.
 
+After routing
+-------------
+
+The detailed route took 1 h 45 min (27,033 violations after the first pass, none
+after the seventh). On its extraction, before any swap, the worst hold over SS, TT
+and FF was already +7.94 ps and the route ECO found no endpoint under its 7 ps aim:
+
+::
+
+   wns max -174.20
+   worst slack min 7.94
+   route_eco: setup pass 1, 1000 failing endpoints, 3743 cells one flavour faster
+   wns max -103.55
+   route_eco: setup pass 8, 10 failing endpoints, 0 cells one flavour faster
+   wns max -95.01
+   route_eco: 0 hold endpoints left for buffers, 0 under 7 ps
+
+Sign-off of the closed database (``signoff run signoff/gse.toml --record`` in the
+make) gave SIGNOFF FAIL, 27 checks passed, ``slack`` and ``goals`` failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - This pass
+   * - hold at SS, TT, FF (both modes)
+     - +4.5, +2.4, +0.8 ps
+     - +24.4, +16.9, +7.9 ps
+   * - ``hold_slack_ns``
+     - 0.0008
+     - 0.007943 (goal at least 0.006, met)
+   * - setup at SS
+     - +6.9 ps
+     - -100.1 ps, 9 of 36,775 endpoints
+   * - cells, cell area
+     - 136,733, 31,275 um2
+     - 144,442 (1,598 spares), 31,864 um2 at global route
+   * - hold buffers, hold stage and global route
+     - 6,967 and 363
+     - 12,927 and 1,061
+   * - leakage TT, SS before and after the leakage ECO
+     - 117.43 to 45.99, 990.55 to 416.70 uW
+     - 118.34 to 84.10, 1,004.49 to 757.40 uW
+
+The hold goal is met on the closed database, and sign-off asks for its pending row
+to be removed for ``gse``. The worst setup path runs from the input
+``halo_tx_ready`` (500 ps budget) to ``u_halo.u_tx.used[4]``. It holds two hold
+buffers (``hold9709``, ``hold11058``, SLVT after the route ECO) ahead of a fan-out
+chain of eight slew buffers, so it is a path where the hold margin and setup meet:
+the hold stage repairs input ports with its 16 ps margin on top of the 50 ps port
+margin. Equivalence, ``rtl``, structure, grid, LVS, DRC and routing passed with the
+spare cells in. The leakage ECO recovered much less than in release 1.1 (RVT 83.3%,
+SLVT 1.4%), since it keeps every endpoint's setup and hold guards and this database
+starts with failing setup.
+
 What was not run
 ----------------
 
-At the time of this record the pass was in its detailed route. Extraction, the
-route ECO, sign-off, the leakage ECO and the views of this pass have not run, so no
-sign-off figure of the spare cells or of the new margins after routing exists yet.
-The hold goal stays in ``signoff/pending``.
+The sign-off of the leakage ECO's database was still running when the session
+ended, so its figures are not in this record. The views were built. The next pass
+must keep the input ports' hold repair off their setup paths (the port margin and
+the hold margin together, 66 ps, are more than such a path can carry) and recover
+the setup repair described above.
