@@ -251,7 +251,7 @@ What was not run
 ----------------
 
 The sign-off of the leakage ECO's database was still running when the session
-ended, so its figures are not in this record. The views were built. The next pass
+ended, so its figures are not in this record, nor were the views read back. The next pass
 must keep the input ports' hold repair off their setup paths (the port margin and
 the hold margin together, 66 ps, are more than such a path can carry) and recover
 the setup repair described above.
