@@ -23,7 +23,7 @@ module gse_halo_tx #(
   output logic [127:0]               halo_tx_data,
   output logic                       halo_tx_last,
 
-  output logic                       sent,           // last beat of a data message left
+  output logic                       sent,           // last beat of a data message moved
   output logic [1:0]                 sent_type,
   output logic [1:0]                 sent_axis
 );
@@ -356,6 +356,14 @@ module gse_halo_tx #(
 
   // LINK OUTPUT
   // halo_tx_ready only advances the output register and the ring, as in a register slice.
+  // A data message counts as sent once its last beat has moved, so the end flag and the
+  // tag of the beat stay beside the output register until it does.
+  logic       out_end;
+  logic [3:0] out_tag;
+  logic       moved;
+
+  assign moved = halo_tx_valid && halo_tx_ready;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       halo_tx_valid <= 1'b0;
@@ -368,14 +376,21 @@ module gse_halo_tx #(
       end else if (halo_tx_ready) begin
         halo_tx_valid <= 1'b0;
       end
-      sent <= pop && slot_end[head_ptr];
+      sent <= moved && out_end;
     end
   end
 
   always_ff @(posedge clk) begin
     if (pop) begin
       halo_tx_data <= slot_data[head_ptr];
-      {sent_type, sent_axis} <= slot_tag[head_ptr];
+      out_end <= slot_end[head_ptr];
+      out_tag <= slot_tag[head_ptr];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (moved) begin
+      {sent_type, sent_axis} <= out_tag;
     end
   end
 
