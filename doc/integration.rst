@@ -390,6 +390,10 @@ Some properties of the views need care:
 
 * The timing models hold the functional mode only. The shift mode is timed
   with the netlist, the SPEF and ``gse_shift.sdc``.
+* The SRAMs have only a typical Liberty view (0.7 V, 25 C), which the flow
+  and the views read at SS and FF alike, with the SRAMs' derate widened to
+  0.90 early and 1.10 late. Every setup and hold slack at SS and FF in these
+  notes is therefore an estimate.
 * ``write_timing_model`` counts the clock port's driving cell into every arc
   (about 25 ps), which would make the chip's hold at the block look better
   than flat timing finds it, so the models are written without
@@ -540,7 +544,8 @@ What is open
   ``make signoff``, and their read-backs and bad-input cases passed. The
   figures in *Views of the routed trial* above are from the earlier trial, not
   from this run. In release 1.1 the functional view reads setup +7.8 ps and
-  hold +22.0 ps at SS, and the FF timing hold +5.2 ps.
+  hold +22.0 ps at SS, and the FF timing hold +5.2 ps, all of them estimates
+  (see *Views*).
 * Hold inside the block is thin at FF (+0.8 ps on the closed database, +5.2 ps
   after the leakage ECO). Flat timing with the chip's other blocks can read
   hold a few ps worse than the block alone, so the chip's timing must be run

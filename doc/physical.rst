@@ -627,7 +627,7 @@ inputs and command into a stamp. CI builds every stage afresh in its clean check
      - the port budgets follow the built tree, and the gated branches shift the
        clock gates' enable paths
    * - Hold repair
-     - ``repair_timing -hold`` with a 16 ps margin and at most 20% more buffers, SS
+     - ``repair_timing -hold`` with a 16 ps margin and at most 40% more buffers, SS
        and FF loaded together, in a stage of its own (``4_hold``), on the
        parasitics of a trial global route read back from SPEF, with the hold of
        ``rst_n`` checked at the shift budget

@@ -25,15 +25,17 @@ Sign-off:
 * ``gse-leak`` with ``--release``: run in the same clone at commit ae8f9dd: SIGNOFF PASS, 31 checks passed
   (record, lock and frozen among them).
 
-What is closed: setup at SS (+6.9 ps) and hold at SS, TT and FF (+0.8 ps at
-worst) in both modes, electrical (no pin over its slew or capacitance limit),
-clock slew (34.7 ps at TT) and port-register skew (23.2 ps at SS), static IR
-drop (2.30% and 2.12%), the kit's deck on the windows that sign-off samples,
-LVS by tracing, the router's check, the function, bench, gate-level, coverage
-and mutant checks, the project's own scripts (scan shift, four-state check,
-floorplan check, clock report, Vt mix), the leakage ECO's targets (RVT 94.6%,
-leakage 117.43 to 45.99 uW at TT and 990.55 to 416.70 uW at SS) and the views'
-read-backs.
+What is closed: setup at SS (+6.9 ps, estimate) and hold at SS, TT and FF
+(+0.8 ps at worst, estimate) in both modes, electrical (no pin over its slew or
+capacitance limit), clock slew (34.7 ps at TT) and port-register skew (23.2 ps
+at SS), static IR drop (2.30% and 2.12%), the kit's deck on the windows that
+sign-off samples, LVS by tracing, the router's check, the function, bench,
+gate-level, coverage and mutant checks, the project's own scripts (scan shift,
+four-state check, floorplan check, clock report, Vt mix), the leakage ECO's
+targets (RVT 94.6%, leakage 117.43 to 45.99 uW at TT and 990.55 to 416.70 uW at
+SS) and the views' read-backs. The setup and hold figures are estimates,
+because the SRAMs have only a typical Liberty view (0.7 V, 25 C). The flow reads
+it at every corner and widens the SRAMs' derate to 0.90 early and 1.10 late.
 
 What is open:
 
@@ -69,13 +71,13 @@ Sign-off:
 
 What is closed:
 
-Setup at SS (+5.5 ps) and hold at FF (+1.6 ps) in both modes at every corner,
-clock slew (34.5 ps at TT) and port-register skew (29.3 ps), static IR drop
-(2.25% and 2.11%), DRC of the kit's deck, LVS by tracing, the router's check,
-the function, bench, coverage and mutant checks, the project's own scripts
-(scan shift, four-state check, floorplan check, clock report, Vt mix), the
-leakage ECO's targets (RVT 94.5%, leakage 118.97 to 47.21 uW at TT and 998.79
-to 423.91 uW at SS) and the views' read-backs.
+Setup at SS (+5.5 ps, estimate) and hold at FF (+1.6 ps, estimate) in both
+modes at every corner, clock slew (34.5 ps at TT) and port-register skew (29.3
+ps), static IR drop (2.25% and 2.11%), DRC of the kit's deck, LVS by tracing,
+the router's check, the function, bench, coverage and mutant checks, the
+project's own scripts (scan shift, four-state check, floorplan check, clock
+report, Vt mix), the leakage ECO's targets (RVT 94.5%, leakage 118.97 to 47.21
+uW at TT and 998.79 to 423.91 uW at SS) and the views' read-backs.
 
 What is open:
 

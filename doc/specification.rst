@@ -22,8 +22,8 @@ reason from a run's report, a review finding or a failing test, and its
 commit names that reason. One change followed the freeze: the clock gates open
 at once on reset, because a gate-level run from a random start failed with
 ``force_valid`` still high in the third cycle of the core reset, the gates'
-enables being registered. At freeze the core is 203.904 x 265.680 um
-(54,173 um2) inside a die of 208.224 x 270.000 um (56,220 um2). The cells and
+enables being registered. At freeze the core is 204.336 x 265.680 um
+(54,288 um2) inside a die of 208.656 x 270.000 um (56,337 um2). The cells and
 macros fill 52.8% of the core after synthesis and 57% after hold repair (run
 second-full-pass).
 
