@@ -78,8 +78,10 @@ address       name          access  contents
 0x00C         FLAGS         RW1C    bit 0 SPREAD_SAT, 1 SHELL_SAT, 2 CONV_SAT,
                                     3 GATHER_SAT, 4 PROTO_ERR, 5 COUNT_ERR
 0x010         EVAL_COUNT    RO      evaluations completed since the core reset
-0x014         EVAL_CYCLES   RO      cycles from the first spread record of the last
-                                    completed evaluation to the end of its clear
+0x014         EVAL_CYCLES   RO      ``clk`` cycles from the one that accepts the
+                                    first spread record of the last completed
+                                    evaluation to the last cycle of its clear, both
+                                    counted
 0x040..0x060  COEF          RW      ``coef[n]`` in bits 15:0 at 0x040 + 4n, with
                                     ``n = 3 * axis + tap`` (axis x 0, y 1, z 2)
 0x400..0x7FC  VALUE_TABLE   RW      entry ``p`` at 0x400 + 8p: low word, then high
@@ -109,8 +111,8 @@ code    phase
 
 BUSY is set in every phase but IDLE, including the clear after a core reset.
 A table entry is written by writing its low word, which is held, and then its
-high word, which writes the whole entry. Table reads return the addressed
-word from the SRAM.
+high word, which writes the whole entry. One held low word serves both tables.
+Table reads return the addressed word from the SRAM.
 
 Requests that meet
 ------------------

@@ -75,8 +75,8 @@ An evaluation is counted from the first accepted spread record to the first
 accepted spread record of the next evaluation, with the particle source and
 the force sink always ready and the engine wired to itself through a network
 without delay. The target is an average of at most 48,000 cycles over several
-back-to-back evaluations of 512 particles. The testbench prints the average as
-``FIGURE eval_cycles N``.
+back-to-back evaluations of 512 particles at positions uniform over the home
+cube. The testbench prints the average as ``FIGURE eval_cycles N``.
 
 =====================  ============  ==================================
 phase                  cycles        bound
@@ -253,7 +253,8 @@ bits        field           values
 ==========  ==============  ===================================================
 1:0         type            0 READY, 1 SHELL_SUM, 2 PLANE, 3 FINAL
 3:2         sub             READY: the type it grants (1..3). PLANE: axis
-                            (0 x, 1 y, 2 z). Otherwise 0
+                            (0 x, 1 y, 2 z). Otherwise 0, and ignored on
+                            receipt
 8:4         direction       ``9 (dx+1) + 3 (dy+1) + (dz+1)``, the direction the
                             message is sent toward. 13 is not a direction
 9           parity          the sender's evaluation parity
@@ -333,13 +334,14 @@ the row updates of all 26 incoming FINAL messages have been written. A
 neighbor's late ``READY`` therefore delays the pass that would overwrite the
 rows the engine still has to send.
 
-A FINAL counts as sent once its last beat has left, by which time all its rows
-have been read. An incoming FINAL counts once its last row update is done, not
-when its last beat is taken. A FINAL that the network delays past the end of
-the gather holds the engine in phase 9, and neither its values nor its arrival
-flag reach the next evaluation.
+A data message counts as sent once its last beat has left, by which time all
+its rows have been read. An incoming FINAL counts once its last row update is
+done, not when its last beat is taken. A FINAL that the network delays past the
+end of the gather holds the engine in phase 9, and neither its values nor its
+arrival flag reach the next evaluation.
 
-Among messages that may go, ``READY`` messages go first, then data messages in
+Each message is chosen when its header enters the transmit queue: among the
+messages that may go then, ``READY`` messages first, then data messages in
 ascending direction code. Receivers must not depend on this order.
 
 The receiver never holds ``halo_rx_ready`` low to wait for another message or a
@@ -421,16 +423,17 @@ flip-flops are reset too.
   ``halo_tx_valid`` and ``halo_rx_ready`` are low, and they stay low during the
   reset.
 * The evaluation is dropped. Token counters, parity, flags, CTRL and the
-  coefficients return to zero. The tables keep their contents.
+  coefficients return to zero. The tables and the held low word keep their
+  contents.
 * After ``rst_n`` rises the engine clears the grid (256 cycles, BUSY set), and
   only then may ``part_ready`` rise again, once RUN is set.
 * AHB accesses that reach the core while it is in reset complete with ERROR
-  and are not performed. An access whose address phase starts at least 4
-  ``hclk`` cycles after ``rst_n`` falls and at least 4 ``hclk`` cycles before it
-  rises gets ERROR. An access whose address phase starts at least 4 ``hclk``
-  cycles after ``rst_n`` rises is handled as in normal operation. Either outcome
-  is possible in between, and an access answered with ERROR is never
-  performed.
+  and are not performed. An access whose address phase is sampled (HREADY
+  high) at least 4 ``hclk`` cycles after ``rst_n`` falls and at least 4
+  ``hclk`` cycles before it rises gets ERROR. An access whose address phase is
+  sampled (HREADY high) at least 4 ``hclk`` cycles after ``rst_n`` rises is
+  handled as in normal operation. Either outcome is possible in between, and
+  an access answered with ERROR is never performed.
 
 Fabric reset
 ~~~~~~~~~~~~
