@@ -237,7 +237,10 @@ make) gave SIGNOFF FAIL, 27 checks passed, ``slack`` and ``goals`` failed:
      - 118.34 to 84.10, 1,004.49 to 757.40 uW
 
 The hold goal is met on the closed database, and sign-off asks for its pending row
-to be removed for ``gse``. The worst setup path runs from the input
+to be removed for ``gse``. The rows in ``signoff/pending`` name only what a finished
+sign-off showed to fail: ``gse:slack:setup/func/SS`` with the setup figure of this
+run, and ``gse-leak:goals:hold_slack_ns`` with 5.2 ps, read by the last finished
+sign-off of the leakage ECO (run release-1.1). The worst setup path runs from the input
 ``halo_tx_ready`` (500 ps budget) to ``u_halo.u_tx.used[4]``. It holds two hold
 buffers (``hold9709``, ``hold11058``, SLVT after the route ECO) ahead of a fan-out
 chain of eight slew buffers, so it is a path where the hold margin and setup meet:
