@@ -29,6 +29,7 @@ module gse_tb;
   localparam int IDLE_LIMIT = 30000;
   localparam int AHB_WAIT_LIMIT = 2000;
   localparam int PASS_CYCLES = 4096;
+  localparam longint NEVER = 64'h7fff_ffff_ffff_ffff;
   localparam real HCLK_HALF_NS = 1.0;
   localparam real HCLK_OFFSET_NS = 0.37;
 
@@ -301,6 +302,27 @@ module gse_tb;
     if (powered_up && ahb_hresetn && (^{ahb_hreadyout, ahb_hresp}) === 1'bx) begin
       report("hreadyout or hresp unknown after reset");
     end
+  end
+
+  // CLEAR MONITOR
+  // part_ready next rises when the clear is over, and the clear may start only
+  // once every FINAL of the evaluation has left.
+  logic ready_before_rise = 1'b0;
+  int   rise_slot;
+
+  always @(negedge clk) begin
+    if (!model_reset && part_ready === 1'b1 && !ready_before_rise && u_source.gather_passes > 0 &&
+        u_source.gather_passes == u_source.spread_passes && !u_source.in_gather) begin
+      rise_slot = (u_source.spread_passes - 1) % 16;
+      if (u_network.left_kind[rise_slot][5] != 26) begin
+        report($sformatf("part_ready rose after the gather with %0d of the 26 FINAL messages sent",
+                         u_network.left_kind[rise_slot][5]));
+      end else if (cycle < u_network.last_left[rise_slot][5] + 256) begin
+        report($sformatf("part_ready rose %0d cycles after the last FINAL left, before the clear could end",
+                         cycle - u_network.last_left[rise_slot][5]));
+      end
+    end
+    ready_before_rise = part_ready === 1'b1;
   end
 
   // EVALUATIONS
@@ -789,32 +811,90 @@ module gse_tb;
     check_status_idle();
   endtask
 
+  task automatic check_tail(input string what);
+    if (u_network.tail_armed) begin
+      report($sformatf("the last beat of the %s was never held", what));
+    end else if (u_network.tail_left == NEVER) begin
+      report($sformatf("the held last beat of the %s had not moved when the evaluation completed", what));
+    end else begin
+      $display("gse_tb: last beat of the %s held from cycle %0d, moved at cycle %0d", what, u_network.tail_presented,
+               u_network.tail_left);
+    end
+  endtask
+
+  // The READY(FINAL) toward 17 is held until the other 25 FINAL messages have
+  // gone, and the FINAL that it grants is delivered from the copy, so the
+  // FINAL toward 9 is the last one sent while every region has arrived. Its
+  // last beat then waits on the link past the end of the gather, and the
+  // engine must stay in phase 9 until the beat has moved.
+  task automatic final_tail();
+    logic [31:0] value;
+    longint      deadline;
+
+    load_case("small_0");
+    snapshot_messages();
+    u_network.hold(0, READY, FINAL, 17, 2000, 1'b1);
+    u_network.hold_tail(FINAL, 2'd0, 9, 3000);
+    queue_evaluation(record_count, 1'b1);
+    deadline = cycle + 40000;
+    while (u_network.tail_armed && cycle < deadline) @(negedge clk);
+    if (u_network.tail_armed) begin
+      report("the last beat of the FINAL toward 9 was never held");
+    end else begin
+      if (u_network.sent_data[FINAL] - data_before[FINAL] != 26) begin
+        report($sformatf("the FINAL toward 9 was held with %0d of 26 FINAL messages sent",
+                         u_network.sent_data[FINAL] - data_before[FINAL]));
+      end
+      while (cycle + 100 < u_network.tail_until) @(negedge clk);
+      if (u_sink.pending_count != 0) report("the gather had not ended 100 cycles before the held beat was released");
+      ahb_read(STATUS_ADDR, value);
+      if (value[7:4] != 4'd9 || !value[0]) begin
+        report($sformatf("STATUS %h with the last beat of the last FINAL held, expected BUSY and phase 9", value));
+      end
+      ahb_expect(EVAL_COUNT_ADDR, evaluations_queued - 1, 32'hffff_ffff);
+    end
+    wait_evaluation();
+    check_tail("FINAL toward 9");
+    check_flags(expected_flags, 6'h3f);
+    check_messages(1);
+    check_status_idle();
+    if (u_network.swallowed != 4) begin
+      report($sformatf("%0d of 4 messages replaced by a copy were sent", u_network.swallowed));
+    end
+  endtask
+
   task automatic run_holdready();
     cycle_limit = 300000;
     power_up();
     wait_idle();
 
-    // x face, planes recorded
-    u_network.record_planes = 1'b1;
+    // x face, planes and final shell recorded
+    u_network.record_copies = 1'b1;
     u_network.hold(0, READY, PLANE, 22, 4000, 1'b0);
     evaluate_case("small_0");
-    u_network.record_planes = 1'b0;
+    u_network.record_copies = 1'b0;
     check_hold(0, 0, 3, "READY(PLANE) toward +x");
 
     // In the next two evaluations the engine receives a plane from the copy
     // before it may send its own, so it has both planes of the axis but has
     // sent only one. Its own plane must still carry the data of the copy.
+    // The last beat of that plane then waits on the link, and the next axis
+    // may not start its pass before it has moved.
     u_network.hold(0, READY, PLANE, 16, 6000, 1'b1);
     u_network.hold(1, PLANE, 2'd2, 14, 2000, 1'b0);
+    u_network.hold_tail(PLANE, 2'd1, 10, 2000);
     evaluate_case("small_0");
     check_hold(0, 1, 2, "READY(PLANE) toward +y");
     check_hold(1, 1, 1, "PLANE toward +z");
+    check_tail("y PLANE toward 10");
 
     u_network.hold(0, READY, PLANE, 12, 5000, 1'b1);
     u_network.hold(1, READY, PLANE, 4, 3000, 1'b1);
+    u_network.hold_tail(PLANE, 2'd0, 22, 2500);
     evaluate_case("small_0");
     check_hold(0, 2, 1, "READY(PLANE) toward -z");
     check_hold(1, 2, 3, "READY(PLANE) toward -x");
+    check_tail("x PLANE toward 22");
     if (u_network.swallowed != 3) report($sformatf("%0d of 3 planes replaced by a copy were sent", u_network.swallowed));
 
     // final shell
@@ -825,6 +905,7 @@ module gse_tb;
 
     late_final();
     evaluate_case("small_0");
+    final_tail();
   endtask
 
   // EMPTY

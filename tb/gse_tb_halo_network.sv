@@ -28,7 +28,7 @@ module gse_tb_halo_network (
   localparam int RX_STALL_LIMIT = 2000;
   localparam int HOLDS = 2;
   localparam int PASS_CYCLES = 4096;
-  localparam int PLANE_BEATS = 256;
+  localparam int COPY_BEATS = 256;        // longest PLANE or FINAL region
   localparam longint NEVER = 64'h7fff_ffff_ffff_ffff;
 
   // MESSAGE STORE
@@ -64,6 +64,7 @@ module gse_tb_halo_network (
   logic         capture_duplicate;
   logic         capture_swallow;         // compared with the copy delivered in its place, then dropped
   logic         capture_drop;            // READY replaced by an injected one, dropped
+  logic         capture_tail;            // last beat held on the link
 
   // DELIVERY
   logic         rx_fire;
@@ -89,7 +90,12 @@ module gse_tb_halo_network (
   logic         hold_substitute [HOLDS];
   longint       hold_until [HOLDS];
   int           hold_behind [HOLDS];     // delivered right after the message of this hold, -1 for none
-  logic         record_planes;
+  logic         record_copies;           // PLANE and FINAL messages of the evaluation
+  logic         tail_armed;
+  logic [1:0]   tail_type;
+  logic [1:0]   tail_sub;
+  logic [4:0]   tail_direction;
+  int           tail_cycles;
   logic         count_armed;
   logic [1:0]   count_type;
   logic         cut_armed;
@@ -111,9 +117,9 @@ module gse_tb_halo_network (
   int           sent_data [4];           // by type
   int           ready_toward [4][27];
   int           data_toward [4][27];
-  logic [127:0] plane_copy [27][PLANE_BEATS];
-  int           plane_copy_beats [27];
-  logic         swallow_armed [27];
+  logic [127:0] region_copy [2][27][COPY_BEATS];   // PLANE, FINAL
+  int           region_copy_beats [2][27];
+  logic         swallow_armed [2][27];
   int           swallowed;
   int           dropped;
   int           behind_gap;              // messages delivered between a pair, -1 before the pair
@@ -122,9 +128,15 @@ module gse_tb_halo_network (
   int           captured;
   int           injected_delivered;
   int           marked_delivered;
+  longint       tail_presented;
+  longint       tail_until;              // halo_tx_ready low before this cycle
+  longint       tail_left;               // NEVER while the held beat waits
   longint       first_sent [HISTORY][KINDS];
   longint       last_delivered [HISTORY][KINDS];
   int           delivered_kind [HISTORY][KINDS];
+  longint       last_left [HISTORY][KINDS];   // last beat of a data message moved
+  int           left_kind [HISTORY][KINDS];
+  logic [31:0]  slot_evaluation;
 
   // Seeded at first use, because the seed port may still be settling when
   // the initial blocks run.
@@ -163,6 +175,20 @@ module gse_tb_halo_network (
   function automatic int slot_of_evaluation();
     return evaluation == 0 ? 0 : int'((evaluation - 1) % HISTORY);
   endfunction
+
+  function automatic int copy_of(input logic [1:0] kind);
+    return kind == FINAL ? 1 : 0;
+  endfunction
+
+  task automatic clear_slot(input int slot);
+    for (int kind = 0; kind < KINDS; kind++) begin
+      first_sent[slot][kind] = 0;
+      last_delivered[slot][kind] = 0;
+      delivered_kind[slot][kind] = 0;
+      last_left[slot][kind] = 0;
+      left_kind[slot][kind] = 0;
+    end
+  endtask
 
   // REGION SIZES
   // Ranges on one axis in the receiver's frame, for the origin e on that axis.
@@ -261,6 +287,10 @@ module gse_tb_halo_network (
     capture_duplicate = 1'b0;
     capture_swallow = 1'b0;
     capture_drop = 1'b0;
+    capture_tail = 1'b0;
+    tail_presented = NEVER;
+    tail_until = 0;
+    tail_left = NEVER;
     rx_fire = 1'b0;
     delivering = 1'b0;
     deliver_slot = 0;
@@ -283,7 +313,7 @@ module gse_tb_halo_network (
       sent_ready[kind] = 0;
       sent_data[kind] = 0;
     end
-    for (int direction = 0; direction < 27; direction++) swallow_armed[direction] = 1'b0;
+    for (int index = 0; index < 2 * 27; index++) swallow_armed[index / 27][index % 27] = 1'b0;
     overflows = 0;
     swallowed = 0;
     dropped = 0;
@@ -293,13 +323,8 @@ module gse_tb_halo_network (
     captured = 0;
     injected_delivered = 0;
     marked_delivered = 0;
-    for (int slot = 0; slot < HISTORY; slot++) begin
-      for (int kind = 0; kind < KINDS; kind++) begin
-        first_sent[slot][kind] = 0;
-        last_delivered[slot][kind] = 0;
-        delivered_kind[slot][kind] = 0;
-      end
-    end
+    for (int slot = 0; slot < HISTORY; slot++) clear_slot(slot);
+    slot_evaluation = 0;
   endtask
 
   task automatic disarm();
@@ -315,7 +340,12 @@ module gse_tb_halo_network (
       hold_until[index] = 0;
       hold_behind[index] = -1;
     end
-    record_planes = 1'b0;
+    record_copies = 1'b0;
+    tail_armed = 1'b0;
+    tail_type = FINAL;
+    tail_sub = 2'd0;
+    tail_direction = 5'd0;
+    tail_cycles = 0;
     count_armed = 1'b0;
     count_type = SHELL_SUM;
     cut_armed = 1'b0;
@@ -334,16 +364,16 @@ module gse_tb_halo_network (
     first_error = "";
     random_state = '0;
     idle_data = '0;
-    for (int direction = 0; direction < 27; direction++) plane_copy_beats[direction] = 0;
+    for (int index = 0; index < 2 * 27; index++) region_copy_beats[index / 27][index % 27] = 0;
     disarm();
     clear_state();
   end
 
   // Hold the next message of the given header type, sub and direction for a
   // number of cycles after its last beat. With substitute set on a held
-  // READY(PLANE), the plane that this READY would have granted is delivered
-  // at once from the copy recorded earlier, and the engine's own plane is
-  // later compared with that copy and dropped.
+  // READY(PLANE) or READY(FINAL), the message that this READY would have
+  // granted is delivered at once from the copy recorded earlier, and the
+  // engine's own message is later compared with that copy and dropped.
   task automatic hold(input int index, input logic [1:0] kind, input logic [1:0] sub, input int direction,
                       input int cycles, input logic substitute);
     hold_armed[index] = 1'b1;
@@ -361,6 +391,20 @@ module gse_tb_halo_network (
   // the next message delivered after it.
   task automatic hold_pair(input int index, input int follower);
     hold_behind[follower] = index;
+  endtask
+
+  // Keep halo_tx_ready low for a number of cycles from the first cycle in
+  // which the last beat of the next data message of the given type, sub and
+  // direction is presented.
+  task automatic hold_tail(input logic [1:0] kind, input logic [1:0] sub, input int direction, input int cycles);
+    tail_armed = 1'b1;
+    tail_type = kind;
+    tail_sub = sub;
+    tail_direction = 5'(direction);
+    tail_cycles = cycles;
+    tail_presented = NEVER;
+    tail_until = 0;
+    tail_left = NEVER;
   endtask
 
   // Drop the engine's own READY of the given type toward every direction once,
@@ -389,14 +433,16 @@ module gse_tb_halo_network (
     end
   endtask
 
-  task automatic inject_plane_copy(input logic [127:0] copy_header);
+  task automatic inject_copy(input logic [127:0] copy_header);
     int direction;
+    int copy;
 
     direction = int'(copy_header[8:4]);
+    copy = copy_of(copy_header[1:0]);
     injection_legal.push_back(1'b1);
     injection.push_back({1'b0, copy_header});
-    for (int index = 0; index < plane_copy_beats[direction]; index++) begin
-      injection.push_back({index == plane_copy_beats[direction] - 1, plane_copy[direction][index]});
+    for (int index = 0; index < region_copy_beats[copy][direction]; index++) begin
+      injection.push_back({index == region_copy_beats[copy][direction] - 1, region_copy[copy][direction][index]});
     end
   endtask
 
@@ -505,7 +551,8 @@ module gse_tb_halo_network (
   endtask
 
   // A data message may not go out before the messages that its phase waits
-  // for have reached the engine, and a pass takes at least PASS_CYCLES.
+  // for have reached the engine, and a pass takes at least PASS_CYCLES. A pass
+  // also waits until the engine's own planes of its axis have left.
   task automatic check_order(input logic [127:0] beat);
     int slot;
     int kind;
@@ -523,29 +570,36 @@ module gse_tb_halo_network (
     end else if (kind > 2 && cycle < last_delivered[slot][waited] + PASS_CYCLES) begin
       report($sformatf("%s toward %0d sent %0d cycles after the planes it waits for, less than a pass",
                        type_name(beat[1:0]), beat[8:4], cycle - last_delivered[slot][waited]));
+    end else if (kind > 2 && cycle < last_left[slot][waited] + PASS_CYCLES) begin
+      report($sformatf("%s toward %0d sent %0d cycles after the engine's own planes it waits for left, less than a pass",
+                       type_name(beat[1:0]), beat[8:4], cycle - last_left[slot][waited]));
     end
   endtask
 
-  // The READY(PLANE) toward d grants the plane toward -d, which the engine
-  // itself receives as coming from d.
-  task automatic substitute_plane(input logic [127:0] ready_header);
+  // The READY toward d grants the message toward -d, which the engine itself
+  // receives as coming from d.
+  task automatic substitute_region(input logic [127:0] ready_header);
     int           direction;
+    logic [1:0]   kind;
     logic [127:0] copy_header;
 
     direction = 26 - int'(ready_header[8:4]);
-    if (ready_header[3:2] != PLANE || plane_copy_beats[direction] == 0) begin
-      report($sformatf("no recorded PLANE toward %0d to deliver in place of the engine's own", direction));
+    kind = ready_header[3:2];
+    if ((kind != PLANE && kind != FINAL) || region_copy_beats[copy_of(kind)][direction] == 0) begin
+      report($sformatf("no recorded %s toward %0d to deliver in place of the engine's own", type_name(kind),
+                       direction));
       return;
     end
     copy_header = ready_header;
-    copy_header[1:0] = PLANE;
-    copy_header[3:2] = 2'(direction == 4 || direction == 22 ? 0 : direction == 10 || direction == 16 ? 1 : 2);
+    copy_header[1:0] = kind;
+    copy_header[3:2] = kind == FINAL ? 2'd0 :
+                       2'(direction == 4 || direction == 22 ? 0 : direction == 10 || direction == 16 ? 1 : 2);
     copy_header[8:4] = 5'(direction);
-    copy_header[21:10] = 12'(plane_copy_beats[direction]);
-    inject_plane_copy(copy_header);
-    swallow_armed[direction] = 1'b1;
-    $display("halo: cycle %0d: PLANE toward %0d delivered from the copy, the engine's own will be dropped", cycle,
-             direction);
+    copy_header[21:10] = 12'(region_copy_beats[copy_of(kind)][direction]);
+    inject_copy(copy_header);
+    swallow_armed[copy_of(kind)][direction] = 1'b1;
+    $display("halo: cycle %0d: %s toward %0d delivered from the copy, the engine's own will be dropped", cycle,
+             type_name(kind), direction);
   endtask
 
   // CAPTURE
@@ -574,8 +628,8 @@ module gse_tb_halo_network (
     slot = slot_of_evaluation();
     if (first_sent[slot][kind_of(beat)] == 0) first_sent[slot][kind_of(beat)] = cycle;
 
-    if (kind == PLANE && swallow_armed[beat[8:4]]) begin
-      swallow_armed[beat[8:4]] = 1'b0;
+    if ((kind == PLANE || kind == FINAL) && swallow_armed[copy_of(kind)][beat[8:4]]) begin
+      swallow_armed[copy_of(kind)][beat[8:4]] = 1'b0;
       capture_swallow = 1'b1;
       capturing = 1'b1;
       return;
@@ -586,7 +640,7 @@ module gse_tb_halo_network (
       capturing = 1'b1;
       return;
     end
-    if (kind == PLANE && record_planes) plane_copy_beats[beat[8:4]] = 0;
+    if ((kind == PLANE || kind == FINAL) && record_copies) region_copy_beats[copy_of(kind)][beat[8:4]] = 0;
 
     for (int index = 0; index < HOLDS; index++) begin
       if (hold_armed[index] && kind == hold_type[index] && beat[3:2] == hold_sub[index] &&
@@ -595,7 +649,7 @@ module gse_tb_halo_network (
         capture_held = 1'b1;
         capture_hold = index;
         release_cycle = NEVER;
-        if (hold_substitute[index]) substitute_plane(beat);
+        if (hold_substitute[index]) substitute_region(beat);
         break;
       end
     end
@@ -690,6 +744,8 @@ module gse_tb_halo_network (
 
   task automatic capture(input logic [127:0] beat, input logic last);
     logic stored_last;
+    int   copy;
+    int   direction;
 
     if (!capturing) begin
       start_message(beat, last);
@@ -697,16 +753,21 @@ module gse_tb_halo_network (
       report("a dropped READY has data beats");
     end else if (capture_swallow) begin
       capture_data_beats++;
-      if (capture_data_beats > plane_copy_beats[capture_header[8:4]] ||
-          beat !== plane_copy[capture_header[8:4]][capture_data_beats - 1]) begin
-        report($sformatf("PLANE toward %0d differs at data beat %0d from the copy delivered in its place",
-                         capture_header[8:4], capture_data_beats));
+      copy = copy_of(capture_header[1:0]);
+      direction = int'(capture_header[8:4]);
+      if (capture_data_beats > region_copy_beats[copy][direction] ||
+          beat !== region_copy[copy][direction][capture_data_beats - 1]) begin
+        report($sformatf("%s toward %0d differs at data beat %0d from the copy delivered in its place",
+                         type_name(capture_header[1:0]), direction, capture_data_beats));
       end
     end else begin
       capture_data_beats++;
-      if (record_planes && capture_header[1:0] == PLANE && capture_data_beats <= PLANE_BEATS) begin
-        plane_copy[capture_header[8:4]][capture_data_beats - 1] = beat;
-        plane_copy_beats[capture_header[8:4]] = capture_data_beats;
+      copy = copy_of(capture_header[1:0]);
+      direction = int'(capture_header[8:4]);
+      if (record_copies && (capture_header[1:0] == PLANE || capture_header[1:0] == FINAL) &&
+          capture_data_beats <= COPY_BEATS) begin
+        region_copy[copy][direction][capture_data_beats - 1] = beat;
+        region_copy_beats[copy][direction] = capture_data_beats;
       end
       if (!capture_discard) begin
         stored_last = last || capture_data_beats == capture_cut;
@@ -722,6 +783,16 @@ module gse_tb_halo_network (
       if (capture_data_beats != int'(capture_header[21:10])) begin
         report($sformatf("%s toward %0d: count %0d in the header, %0d data beats", type_name(capture_header[1:0]),
                          capture_header[8:4], capture_header[21:10], capture_data_beats));
+      end
+      if (capture_header[1:0] != READY) begin
+        last_left[slot_of_evaluation()][kind_of(capture_header)] = cycle;
+        left_kind[slot_of_evaluation()][kind_of(capture_header)]++;
+      end
+      if (capture_tail) begin
+        capture_tail = 1'b0;
+        tail_left = cycle;
+        $display("halo: cycle %0d: the held last beat of %s toward %0d has moved", cycle,
+                 type_name(capture_header[1:0]), capture_header[8:4]);
       end
       if (capture_swallow) swallowed++;
       else if (capture_drop) dropped++;
@@ -875,6 +946,17 @@ module gse_tb_halo_network (
       halo_tx_ready = 1'b1;
     end
 
+    if (tail_armed && capturing && halo_tx_valid === 1'b1 && halo_tx_last === 1'b1 &&
+        capture_header[1:0] == tail_type && capture_header[3:2] == tail_sub && capture_header[8:4] == tail_direction) begin
+      tail_armed = 1'b0;
+      capture_tail = 1'b1;
+      tail_presented = cycle;
+      tail_until = cycle + tail_cycles;
+      $display("halo: cycle %0d: last beat of %s toward %0d held on the link until cycle %0d", cycle,
+               type_name(tail_type), tail_direction, tail_until);
+    end
+    if (cycle < tail_until) halo_tx_ready = 1'b0;
+
     if ((^halo_tx_valid) === 1'bx) report("halo_tx_valid unknown");
     tx_seen_valid = halo_tx_valid === 1'b1;
     tx_seen_data = halo_tx_data;
@@ -888,6 +970,10 @@ module gse_tb_halo_network (
     if (reset) begin
       clear_state();
     end else begin
+      if (evaluation != slot_evaluation) begin
+        slot_evaluation = evaluation;
+        clear_slot(slot_of_evaluation());
+      end
       transmit_side();
       commit_injection();
       receive_side();
