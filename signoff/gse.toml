@@ -156,3 +156,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/faults/rx_drop_after_last.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/sent_on_load.patch"
+fails = "bench"
