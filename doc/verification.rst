@@ -135,7 +135,11 @@ These checks are made in every run:
 * An x PLANE goes out only after all 26 SHELL_SUM messages of the evaluation
   have been delivered. A y or z PLANE or a FINAL goes out only after both
   planes of the axis before it have been delivered, and at least 4,096 cycles
-  (one pass) later.
+  (one pass) later. It also goes out at least 4,096 cycles after the last beat
+  of the engine's own later plane of that axis has moved on ``halo_tx``.
+* When ``part_ready`` rises after the gather pass, the last beats of all 26
+  FINAL messages have moved, the last of them at least 256 cycles (the clear)
+  earlier.
 * A clean evaluation sends READY and data of each type exactly once toward
   each of its 26, 6 and 26 directions.
 * With the source always ready, no spread record waits more than 32 cycles
@@ -200,11 +204,15 @@ The network can also drop the engine's own READY of a type toward every
 direction once (the six faces for PLANE), for a run that injects those READY
 messages early in their place or runs on kept tokens.
 
-The network can also record the planes of one evaluation. When a held
-READY(PLANE) is marked for it, the plane that this READY grants is delivered
-at once from the recording, so the engine holds both planes of the axis
-while it has sent only one. The engine's own plane is compared with the
-recording when it comes, and dropped.
+The network can also record the planes and FINAL messages of one evaluation.
+When a held READY(PLANE) or READY(FINAL) is marked for it, the message that
+this READY grants is delivered at once from the recording, so the engine holds
+both planes of the axis, or all 26 incoming FINAL regions, while it has not
+sent its own. The engine's own message is compared with the recording when it
+comes, and dropped.
+
+The network can keep ``halo_tx_ready`` low for a given time from the first
+cycle in which the last beat of a chosen data message is presented.
 
 While ``halo_rx_valid`` is low, ``halo_rx_data`` carries the last header
 delivered, also through a core reset, so a receiver that acts on the data
@@ -214,26 +222,26 @@ Results
 ~~~~~~~
 
 We ran the eleven runs with Verilator 5.046 on the RTL, seed 1, in the
-sign-off bench check of ``make test THREADS=8`` on a clean clone of commit
-f5423a7 (verdict PARTIAL with design, bench, coverage and mutants passed). Its
-figure ``rtl_simulation_s`` is 22.7 s for all runs together. The seconds below
-are the wall times in the run logs of that check, on a machine shared with
-other jobs.
+sign-off bench check of ``signoff run signoff/gse.toml --only
+lock,design,bench,faults -j 3`` on commit 2337657 (verdict PARTIAL with lock,
+design, bench and faults passed). Its figure ``rtl_simulation_s`` is 8.3 s for
+all runs together. The seconds below are the wall times in the run logs of
+that check, on a machine shared with other jobs.
 
 ================  ==========  =======  ========================================
 run               clk cycles  seconds  result
 ================  ==========  =======  ========================================
-workload          201,450     5.6      pass, ``FIGURE eval_cycles 47781``
-stalls            57,460      1.5      pass
-holdready         137,050     4.2      pass
-empty             64,722      1.4      pass
-saturation        77,554      1.9      pass
-halo_errors       206,064     5.8      pass
-core_reset        34,952      1.3      pass
-fabric_reset      37,194      1.6      pass
-edges             115,830     2.9      pass
-registers         89,834      2.3      pass
-boundary          28,998      0.5      pass
+workload          201,450     1.6      pass, ``FIGURE eval_cycles 47781``
+stalls            57,224      0.4      pass
+holdready         163,222     1.3      pass
+empty             64,722      0.5      pass
+saturation        77,554      0.7      pass
+halo_errors       206,066     1.6      pass
+core_reset        34,952      0.2      pass
+fabric_reset      37,194      0.3      pass
+edges             115,830     0.9      pass
+registers         89,834      0.7      pass
+boundary          28,998      0.2      pass
 ================  ==========  =======  ========================================
 
 In the workload run the phases measured at the ports take, per evaluation,
@@ -241,9 +249,13 @@ In the workload run the phases measured at the ports take, per evaluation,
 last shell sum, 13,236 cycles of planes and passes, 16,917 cycles of gather
 and 265 cycles of clear. EVAL_CYCLES reads 47,782.
 
-In holdready the centre case gives its last force at cycle 113,141, and the
-held FINAL toward 22 is released at cycle 116,976. In halo_errors the 26 early
-READY(SHELL_SUM) messages are all taken by cycle 69,086, when 4 of the 64
+In holdready the last beat of the plane toward -y is held from cycle 42,813
+and moves at cycle 44,814, and that of the plane toward +x from 64,946 to
+67,447. The centre case gives its last force at cycle 117,647, and the held
+FINAL toward 22 is released at cycle 121,482. The last beat of the FINAL
+toward 9 is held from cycle 159,855 and moves at cycle 162,856, and that
+evaluation completes at cycle 163,130. In halo_errors the 26 early
+READY(SHELL_SUM) messages are all taken by cycle 69,088, when 4 of the 64
 spread records have been accepted. In fabric_reset 26 of the 40 table writes
 and 30 of the 40 COEF writes were performed before their reset, and every
 other one left its target unchanged. The 40 pipelined reads with ``clk`` at
@@ -256,10 +268,14 @@ Checks seen to fail
 Each check added for the late FINAL, the early READY, the fabric reset during
 a write and the early ``last`` was run once on a copy of the RTL with a fault
 put in by hand, in a bench built by hand with the sign-off build options. The
-patches are kept in ``tests/cases/faults/`` and listed as ``[[fault]]`` entries
-in ``signoff/gse.toml``, so that every full sign-off run plants each one in a
-copy of the project and expects the bench to fail. The first such run
-(``--only lock,design,bench,faults``) caught all six.
+checks for the held last beat were run in the bench check of ``signoff run
+--only design,bench`` on a copy of the project with ``rtl/gse_halo_tx.sv`` of
+commit 56cb764, where a message counts as sent when its last beat is loaded
+into the output register. The patches are kept in ``tests/cases/faults/`` and
+listed as ``[[fault]]`` entries in ``signoff/gse.toml``, so that every full
+sign-off run plants each one in a copy of the project and expects the bench to
+fail. The run of commit 2337657 (``--only lock,design,bench,faults``) caught
+all seven.
 
 ===================================  ============  ==========================================
 fault                                run           first failure
@@ -283,12 +299,27 @@ from the second reset edge on                      reset edge
 a SHELL_SUM beat with early          halo_errors   watchdog in the evaluation with the short
 ``last`` dropped to the next                       SHELL_SUM, the x pass never starts
 ``last``
+a data message counted as sent       holdready     the z PLANE toward 12 sent 2,137 cycles
+when its last beat is loaded into                  after the held y plane moved. Then the y
+the output register                                planes 1,637 cycles after the held x
+                                                   plane, and ``part_ready`` high with 25
+                                                   of the 26 FINAL messages sent, STATUS
+                                                   IDLE and EVAL_COUNT advanced while the
+                                                   last FINAL beat was held
 ===================================  ============  ==========================================
 
 The table writes of the fabric_reset sweep cannot show a cleared payload in a
 zero-delay simulation, because the core side's reset ends the access before
 its table cycle. The COEF writes, performed one cycle earlier, can, and the
 last two faults in ``gse_ahb`` are seen only by its assertions.
+
+The checks that keep the holds of the last beat meaningful were each seen to
+fail once in a scratch copy of the bench with the holds changed: a hold that
+never takes place, a FINAL toward 9 that is not the last one, a gather still
+running 100 cycles before the release, and a FINAL not delivered from the
+recording. With the last FINAL beat held only 100 cycles on the faulty RTL,
+``part_ready`` rose 163 cycles after that beat moved, which the clear check
+reports as well.
 
 Mutant survivors
 ~~~~~~~~~~~~~~~~
@@ -424,7 +455,9 @@ The sign-off mutant check of the same ``make test`` run (default draw,
 ``-j 8``) then caught all 30 mutants over all modules, with 4 more proved
 equivalent, and all 20 in control logic. The five former survivors were
 caught by halo_errors (three), fabric_reset and edges. The check took 620 s,
-against 894 s with the five survivors on the bench of commit 395ab5f.
+against 894 s with the five survivors on the bench of commit 395ab5f. On
+commit 2337657 (``--only lock,design,bench,mutants -j 3``) it again caught 30
+of 30 and 20 of 20, with 4 more proved equivalent, in 450 s.
 
 
 A weakness found by a sign-off run, not by a mutant: the RTL bench passed on
@@ -447,18 +480,28 @@ workload          workload_0 to workload_3 back to back, with no stall on any
 stalls            small_0 and small_1 with random stalls on the particle,
                   force and halo ports, and a network that delays and reorders
                   whole messages
-holdready         small_0 three times, then small_1. First the READY(PLANE)
-                  toward +x is held for 4,000 cycles and the planes are
-                  recorded. Then the READY(PLANE) toward +y is held with its
-                  plane delivered from the recording, and the PLANE toward +z
-                  is held. Then the same is done for the READY(PLANE) toward
-                  -z and -x. The gather may start only one pass per gated
-                  axis after each release. small_1 holds the READY(FINAL)
-                  toward direction 26 for 3,000 cycles, which must delay the
-                  clear. Then the centre case, whose gather ends some 30
-                  cycles after the z pass, with the FINAL toward 22 held
-                  3,000 cycles. STATUS must show phase 9 just before its
-                  release, and small_0 after it must be exact
+holdready         small_0 three times, small_1, the centre case and small_0
+                  twice. First the READY(PLANE) toward +x is held for 4,000
+                  cycles, and the planes and FINAL messages are recorded.
+                  Then the READY(PLANE) toward +y is held with its plane
+                  delivered from the recording, the last beat of the
+                  engine's own plane toward -y is held on the link for 2,000
+                  cycles, and the PLANE toward +z is held. Then the same is
+                  done for the READY(PLANE) toward -z and -x, with the last
+                  beat of the plane toward +x held 2,500 cycles. The gather
+                  may start only one pass per gated axis after each release.
+                  small_1 holds the READY(FINAL) toward direction 26 for
+                  3,000 cycles, which must delay the clear. Then the centre
+                  case, whose gather ends some 30 cycles after the z pass,
+                  with the FINAL toward 22 held 3,000 cycles. STATUS must
+                  show phase 9 just before its release, and small_0 after it
+                  must be exact. In the last small_0 the READY(FINAL) toward
+                  17 is held 2,000 cycles with the FINAL toward 9 delivered
+                  from the recording, so the engine's own FINAL toward 9 goes
+                  out last. Its last beat is held on the link for 3,000
+                  cycles, past the end of the gather. 100 cycles before the
+                  release STATUS must show BUSY and phase 9, and EVAL_COUNT
+                  must not have advanced
 empty             small_0, the empty case (one zero force), small_1
 saturation        the saturation and saturation_negative cases through the
                   reordering network, each with all four saturation flags
