@@ -193,6 +193,10 @@ def port_clamps(values, records):
 
 
 # CASES
+# The workload run chains the sets back to back and averages the 16 intervals between them
+WORKLOAD_SETS = 17
+
+
 def build_cases():
     values, derivs = gaussian_tables()
     coef = mild_coef()
@@ -202,9 +206,9 @@ def build_cases():
     def add(name, records, purpose, tables=(values, derivs, coef)):
         cases.append((name, tables, records, purpose))
 
-    for number in range(4):
+    for number in range(WORKLOAD_SETS):
         add(f"workload_{number}", random_records(random.Random(100 + number), 512),
-            "512 random particles")
+            "512 random particles at uniform positions")
     for number in range(4):
         add(f"small_{number}", random_records(random.Random(200 + number), 64),
             "64 random particles")

@@ -102,6 +102,7 @@ module gse_tb;
   logic stall_sink = 1'b0;
   logic stall_network = 1'b0;
   logic reorder = 1'b0;
+  logic straight_link = 1'b0;      // halo_tx wired to halo_rx, the network only watching
 
   gse dut (
     .clk           (clk),
@@ -166,6 +167,19 @@ module gse_tb;
     .force_last  (force_last)
   );
 
+  // STRAIGHT LINK
+  // On the straight link the network sees only the beats that moved and takes each at once, so
+  // its checks and counts still hold.
+  logic         network_tx_ready;
+  logic         network_rx_valid;
+  logic [127:0] network_rx_data;
+  logic         network_rx_last;
+
+  assign halo_tx_ready = straight_link ? halo_rx_ready : network_tx_ready;
+  assign halo_rx_valid = straight_link ? halo_tx_valid : network_rx_valid;
+  assign halo_rx_data = straight_link ? halo_tx_data : network_rx_data;
+  assign halo_rx_last = straight_link ? halo_tx_last : network_rx_last;
+
   gse_tb_halo_network u_network (
     .clk           (clk),
     .reset         (model_reset),
@@ -174,14 +188,14 @@ module gse_tb;
     .evaluation    (u_source.spread_passes),
     .reorder       (reorder),
     .stall         (stall_network),
-    .halo_tx_ready (halo_tx_ready),
-    .halo_tx_valid (halo_tx_valid),
+    .halo_tx_ready (network_tx_ready),
+    .halo_tx_valid (halo_tx_valid && (!straight_link || halo_rx_ready)),
     .halo_tx_data  (halo_tx_data),
     .halo_tx_last  (halo_tx_last),
-    .halo_rx_valid (halo_rx_valid),
-    .halo_rx_ready (halo_rx_ready),
-    .halo_rx_data  (halo_rx_data),
-    .halo_rx_last  (halo_rx_last)
+    .halo_rx_valid (network_rx_valid),
+    .halo_rx_ready (straight_link || halo_rx_ready),
+    .halo_rx_data  (network_rx_data),
+    .halo_rx_last  (network_rx_last)
   );
 
   gse_tb_ahb_master u_master (
@@ -660,89 +674,115 @@ module gse_tb;
   endtask
 
   // WORKLOAD
+  localparam int WORKLOAD_SETS = 17;
+
+  longint workload_spread;
+  longint workload_exchange;
+  longint workload_passes;
+  longint workload_gather;
+  longint workload_restart;
+
+  // The port monitors keep 16 evaluations, so each one is read before its slot is reused.
+  task automatic add_phases(input int evaluation);
+    int slot;
+
+    slot = evaluation % 16;
+    workload_spread += u_source.spread_end[slot] - u_source.spread_first[slot];
+    workload_exchange += u_network.last_delivered[slot][1] - u_source.spread_end[slot];
+    workload_passes += u_source.gather_first[slot] - u_network.last_delivered[slot][1];
+    workload_gather += u_sink.last_force[slot] - u_source.gather_first[slot];
+    if (evaluation < WORKLOAD_SETS - 1) begin
+      workload_restart += u_source.spread_first[(evaluation + 1) % 16] - u_sink.last_force[slot];
+    end
+    $display("evaluation %0d: spread from %0d, shell sums %0d..%0d, x planes %0d..%0d, y planes %0d..%0d, z planes %0d..%0d, final %0d..%0d, gather from %0d, last force %0d",
+             evaluation, u_source.spread_first[slot], u_network.first_sent[slot][1], u_network.last_delivered[slot][1],
+             u_network.first_sent[slot][2], u_network.last_delivered[slot][2], u_network.first_sent[slot][3],
+             u_network.last_delivered[slot][3], u_network.first_sent[slot][4], u_network.last_delivered[slot][4],
+             u_network.first_sent[slot][5], u_network.last_delivered[slot][5], u_source.gather_first[slot],
+             u_sink.last_force[slot]);
+  endtask
+
   task automatic run_workload();
-    string       names [4];
     logic [5:0]  all_flags;
     logic [31:0] value;
-    longint      spread;
-    longint      exchange;
-    longint      passes;
-    longint      gather;
-    longint      restart;
+    string       first_name;
+    longint      starts [WORKLOAD_SETS];
     longint      interval;
-    int          slot;
+    longint      shortest;
+    longint      longest;
 
-    names[0] = "workload_0";
-    names[1] = "workload_1";
-    names[2] = "workload_2";
-    names[3] = "workload_3";
-    cycle_limit = 400000;
+    cycle_limit = 1000000;
+    straight_link = 1'b1;
     power_up();
     wait_idle();
     all_flags = 6'h00;
     snapshot_messages();
-    for (int index = 0; index < 4; index++) begin
-      load_case(names[index]);
+    for (int index = 0; index < WORKLOAD_SETS; index++) begin
+      load_case($sformatf("workload_%0d", index));
       if (index == 0) begin
+        first_name = case_name;
         program_tables();
         program_coefficients();
         set_run();
       end else if (!same_setup()) begin
-        report($sformatf("%s has other tables or coefficients than %s, so it cannot run back to back", names[index],
-                         names[0]));
+        report($sformatf("%s has other tables or coefficients than %s, so it cannot run back to back", case_name,
+                         first_name));
       end
-      if (record_count != 512) report($sformatf("%s has %0d records, not 512", names[index], record_count));
+      if (record_count != 512) report($sformatf("%s has %0d records, not 512", case_name, record_count));
       all_flags |= expected_flags;
       queue_evaluation(record_count, 1'b1);
     end
 
+    workload_spread = 0;
+    workload_exchange = 0;
+    workload_passes = 0;
+    workload_gather = 0;
+    workload_restart = 0;
     stop_polling = 1'b0;
     fork
       poll_status();
       begin
+        for (int index = 0; index < WORKLOAD_SETS; index++) begin
+          wait (u_source.spread_passes > index);
+          starts[index] = u_source.spread_first[index % 16];
+          if (index > 0) add_phases(index - 1);
+        end
         wait_streams();
+        add_phases(WORKLOAD_SETS - 1);
         stop_polling = 1'b1;
       end
     join
     wait_evaluation();
     check_flags(all_flags, 6'h3f);
-    check_messages(4);
+    check_messages(WORKLOAD_SETS);
     ahb_read(EVAL_CYCLES_ADDR, value);
     $display("EVAL_CYCLES of the last evaluation: %0d", value);
 
-    // phases from port activity
-    spread = 0;
-    exchange = 0;
-    passes = 0;
-    gather = 0;
-    restart = 0;
-    for (slot = 0; slot < 4; slot++) begin
-      spread += u_source.spread_end[slot] - u_source.spread_first[slot];
-      exchange += u_network.last_delivered[slot][1] - u_source.spread_end[slot];
-      passes += u_source.gather_first[slot] - u_network.last_delivered[slot][1];
-      gather += u_sink.last_force[slot] - u_source.gather_first[slot];
-      if (slot < 3) restart += u_source.spread_first[slot + 1] - u_sink.last_force[slot];
-      $display("evaluation %0d: spread from %0d, shell sums %0d..%0d, x planes %0d..%0d, y planes %0d..%0d, z planes %0d..%0d, final %0d..%0d, gather from %0d, last force %0d",
-               slot, u_source.spread_first[slot], u_network.first_sent[slot][1], u_network.last_delivered[slot][1],
-               u_network.first_sent[slot][2], u_network.last_delivered[slot][2], u_network.first_sent[slot][3],
-               u_network.last_delivered[slot][3], u_network.first_sent[slot][4], u_network.last_delivered[slot][4],
-               u_network.first_sent[slot][5], u_network.last_delivered[slot][5], u_source.gather_first[slot],
-               u_sink.last_force[slot]);
-    end
-    $display("phase spread, first to last record: %0d cycles", spread / 4);
-    $display("phase spread end to last shell sum delivered: %0d cycles", exchange / 4);
-    $display("phase planes and passes, to the first gather record: %0d cycles", passes / 4);
-    $display("phase gather, first record to last force: %0d cycles", gather / 4);
-    $display("phase clear and restart, last force to next spread: %0d cycles", restart / 3);
+    $display("phase spread, first to last record: %0d cycles", workload_spread / WORKLOAD_SETS);
+    $display("phase spread end to last shell sum delivered: %0d cycles", workload_exchange / WORKLOAD_SETS);
+    $display("phase planes and passes, to the first gather record: %0d cycles", workload_passes / WORKLOAD_SETS);
+    $display("phase gather, first record to last force: %0d cycles", workload_gather / WORKLOAD_SETS);
+    $display("phase clear and restart, last force to next spread: %0d cycles",
+             workload_restart / (WORKLOAD_SETS - 1));
     for (int code = 0; code < 16; code++) begin
-      if (phase_cycles[code] != 0) $display("STATUS phase code %0d: %0d cycles per evaluation", code, phase_cycles[code] / 4);
+      if (phase_cycles[code] != 0) begin
+        $display("STATUS phase code %0d: %0d cycles per evaluation", code, phase_cycles[code] / WORKLOAD_SETS);
+      end
     end
 
-    if (u_source.spread_passes != 4 || u_source.spread_first[3] <= u_source.spread_first[0]) begin
+    if (u_source.spread_passes != WORKLOAD_SETS) begin
       report("eval_cycles cannot be measured");
     end else begin
-      interval = u_source.spread_first[3] - u_source.spread_first[0];
-      $display("FIGURE eval_cycles %0d", (interval + 1) / 3);
+      shortest = starts[1] - starts[0];
+      longest = shortest;
+      for (int index = 1; index < WORKLOAD_SETS; index++) begin
+        interval = starts[index] - starts[index - 1];
+        if (interval < shortest) shortest = interval;
+        if (interval > longest) longest = interval;
+      end
+      interval = starts[WORKLOAD_SETS - 1] - starts[0];
+      $display("eval_cycles over %0d intervals: shortest %0d, longest %0d", WORKLOAD_SETS - 1, shortest, longest);
+      $display("FIGURE eval_cycles %0d", (interval + (WORKLOAD_SETS - 1) / 2) / (WORKLOAD_SETS - 1));
     end
   endtask
 
