@@ -31,6 +31,16 @@ test adds them.
 
 The same record list is used for the spread pass and the gather pass.
 
+Workload cases
+~~~~~~~~~~~~~~
+
+The workload run plays ``workload_0`` to ``workload_16``, 512 records each,
+with charges of 64 to 12,000 of either sign and positions drawn uniformly over
+all 16 bits of each axis (seeds 100 to 116). About half of such particles reach
+a shell region, so the gather waits for FINAL regions as it does on real data.
+The 17 sets run back to back and give 16 intervals, each of which depends
+mainly on its own set.
+
 Saturation cases
 ~~~~~~~~~~~~~~~~
 
@@ -187,7 +197,12 @@ Network model
 ~~~~~~~~~~~~~
 
 By default the network is a queue without delay that forwards a message as its
-beats arrive. The throughput figure is measured in this setting. In the stalls
+beats arrive. It keeps ``halo_tx_ready`` high, so the transmitter can run ahead
+of a receiver that is backed up. The workload run, which gives the throughput
+figure, wires ``halo_tx`` straight to ``halo_rx`` instead, with
+``halo_tx_ready`` equal to ``halo_rx_ready``. The network then sees only the
+beats that move and takes each one at once, so its checks and counts still
+hold. In the stalls
 and saturation runs it collects each message whole, releases it after a random
 delay of up to 300 cycles, delivers the released messages in random order, and
 prints the order of delivery. The queue has no bound, so the network holds
@@ -226,12 +241,15 @@ sign-off bench check of ``signoff run signoff/gse.toml --only
 lock,design,bench,faults -j 3`` on commit 2337657 (verdict PARTIAL with lock,
 design, bench and faults passed). Its figure ``rtl_simulation_s`` is 8.3 s for
 all runs together. The seconds below are the wall times in the run logs of
-that check, on a machine shared with other jobs.
+that check, on a machine shared with other jobs. The workload row is from the
+bench check of ``signoff run signoff/gse.toml --only lock,design,bench -j 3``
+on commit 9e650d0, after the run grew to 17 sets. There ``rtl_simulation_s``
+went from 9.2 s to 18.2 s against the same check on the commit before it.
 
 ================  ==========  =======  ========================================
 run               clk cycles  seconds  result
 ================  ==========  =======  ========================================
-workload          201,450     1.6      pass, ``FIGURE eval_cycles 47781``
+workload          824,952     7.6      pass, ``FIGURE eval_cycles 47919``
 stalls            57,224      0.4      pass
 holdready         163,222     1.3      pass
 empty             64,722      0.5      pass
@@ -244,10 +262,14 @@ registers         89,834      0.7      pass
 boundary          28,998      0.2      pass
 ================  ==========  =======  ========================================
 
-In the workload run the phases measured at the ports take, per evaluation,
-16,271 cycles from the first to the last spread record, 1,092 cycles to the
-last shell sum, 13,236 cycles of planes and passes, 16,917 cycles of gather
-and 265 cycles of clear. EVAL_CYCLES reads 47,782.
+In the workload run the 16 intervals lie between 47,750 and 48,040 cycles, so
+the average of 47,919 is under the target by 81 cycles only. Per evaluation,
+the phases measured at the ports take 16,271 cycles from the first to the last
+spread record, 1,115 cycles to the last shell sum, 13,243 cycles of planes and
+passes, 17,025 cycles of gather and 265 cycles of clear. The gather's share
+above 16,384 cycles is mostly its wait for FINAL regions, which varies with
+the positions of the first particles of a set. EVAL_CYCLES reads 47,933 after
+the last evaluation.
 
 In holdready the last beat of the plane toward -y is held from cycle 42,813
 and moves at cycle 44,814, and that of the plane toward +x from 64,946 to
@@ -473,10 +495,12 @@ Testbench runs
 ================  ============================================================
 run               what it does
 ================  ============================================================
-workload          workload_0 to workload_3 back to back, with no stall on any
-                  port. Prints ``FIGURE eval_cycles N``, the average of the
-                  three intervals between first spread records, and the cycles
-                  of each phase from port activity and STATUS polling
+workload          workload_0 to workload_16 back to back, with no stall on
+                  any port and ``halo_tx`` wired straight to ``halo_rx``.
+                  Prints ``FIGURE eval_cycles N``, the average of the 16
+                  intervals between first spread records, the shortest and
+                  longest interval, and the cycles of each phase from port
+                  activity and STATUS polling
 stalls            small_0 and small_1 with random stalls on the particle,
                   force and halo ports, and a network that delays and reorders
                   whole messages
