@@ -2,7 +2,9 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 BUILD ?= build/gse
 THREADS ?= 8
-PLACE_TIMING_DRIVEN ?= 0
+# Global placement is timing-driven. CI turns it off (.ci/run), since it judges only the
+# floorplan, constraints and taps of the placement, and the trial repair costs 20 minutes.
+PLACE_TIMING_DRIVEN ?= 1
 ROUTE_END_ITERATION ?= 64
 # The detailed router takes most of the machine's memory on this block: 46.3 GB on 14
 # threads (run second-full-pass), 44.7 GB on 12 (run third-full-pass). ROUTE_THREADS sets

@@ -571,11 +571,12 @@ inputs and command into a stamp. CI builds every stage afresh in its clean check
      - SS and FF loaded together
      - setup repaired at SS without losing sight of hold at FF
    * - Placement
-     - density 0.62, not timing-driven by default (``PLACE_TIMING_DRIVEN=1`` turns
-       it on, with one net reweight at 30% overflow and trial repairs not kept)
-     - the trial repair of a timing-driven placement made no progress in 45
-       minutes on this design (run first-full-pass). Setup is repaired in its own
-       stage instead
+     - density 0.62, timing-driven, with one net reweight at 30% overflow and
+       trial repairs not kept (CI places with ``PLACE_TIMING_DRIVEN=0``)
+     - with the spare cells in, the placement by wire length alone left setup
+       132.8 ps short after its repair stage (run spare-margin), and the
+       timing-driven one 35.5 ps (run timing-driven-place). Its trial repair
+       took 20 minutes there
    * - Placement
      - legalization may move a cell 200 um across and 40 um up or down
      - with the default reach, four port buffers found no free site (DPL-0036)
