@@ -53,7 +53,7 @@ Left out:
   passes that can run when they arrive.
 * The other 24 directions and the diagonal regions.
 * Beats inside a message, the link's transmit order (READY first, then
-  ascending direction code), ``halo_rx_ready`` stalls and the recovery after
+  SHELL_SUM in a fixed order and the rest by ascending direction code), ``halo_rx_ready`` stalls and the recovery after
   a bad header. Delivery in any order covers the first two.
 * Core reset, which restarts all engines and the network together.
 

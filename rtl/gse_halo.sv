@@ -134,7 +134,7 @@ module gse_halo #(
     end
   end
 
-  // READY first, then data messages by direction code, then by type. The choice is
+  // READY first, then SHELL_SUM data by rank, then other data messages by direction code. The choice is
   // registered, and a choice taken this cycle is masked so that it is not chosen again.
   logic       cmd_valid;
   logic       cmd_ready;
@@ -173,6 +173,11 @@ module gse_halo #(
   logic [4:0]       other_region;
   logic [1:0]       other_kind;
 
+  // SHELL_SUM data goes by rank in this table, so that the receiver's adds into the few banks
+  // of the y = 17 regions overlap with reads and adds in other banks.
+  localparam logic [4:0] SHELL_ORDER [26] = '{10, 3, 2, 22, 7, 18, 24, 19, 17, 12, 20, 5, 4, 9, 8, 15, 1, 23,
+                                              13, 21, 6, 11, 16, 14, 0, 25};
+
   function automatic logic [8:0] choose(input logic [2:0][25:0] ready_set, input logic [2:0][25:0] data_set);
     logic             data;
     logic [2:0][25:0] wanted;
@@ -180,6 +185,9 @@ module gse_halo #(
     logic [25:0]      hot;
     logic [4:0]       region;
     logic [1:0]       kind;
+    logic [25:0]      shell_ranked;
+    logic [25:0]      shell_hot;
+    logic [4:0]       shell_region;
     data = !(|ready_set);
     wanted = data ? data_set : ready_set;
     regions = wanted[0] | wanted[1] | wanted[2];
@@ -196,6 +204,21 @@ module gse_halo #(
       kind = 2'd1;
     end else begin
       kind = 2'd2;
+    end
+
+    for (int i = 0; i < 26; i++) begin
+      shell_ranked[i] = data_set[0][SHELL_ORDER[i]];
+    end
+    shell_hot = lowest_one(shell_ranked);
+    shell_region = '0;
+    for (int i = 0; i < 26; i++) begin
+      if (shell_hot[i]) begin
+        shell_region = shell_region | SHELL_ORDER[i];
+      end
+    end
+    if (data && |shell_ranked) begin
+      region = shell_region;
+      kind = 2'd0;
     end
     return {|regions, data, region, kind};
   endfunction
