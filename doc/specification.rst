@@ -335,8 +335,10 @@ neighbor's late ``READY`` therefore delays the pass that would overwrite the
 rows the engine still has to send.
 
 A data message counts as sent once its last beat has left, by which time all
-its rows have been read. An incoming FINAL counts once its last row update is
-done, not when its last beat is taken. A FINAL that the network delays past the
+its rows have been read. An incoming SHELL_SUM or PLANE counts as applied once
+its last row update has been issued to the bank ports, because every later
+access to those rows reaches the same port behind it. An incoming FINAL counts
+once its last row update is done, not when its last beat is taken. A FINAL that the network delays past the
 end of the gather holds the engine in phase 9, and neither its values nor its
 arrival flag reach the next evaluation.
 

@@ -109,9 +109,9 @@ module gse_halo #(
   logic [2:0][25:0]      received;
   logic [2:0][25:0][1:0] tokens;
   logic [4:0]            shell_sent;
-  logic [4:0]            shell_written;
+  logic [4:0]            shell_issued;
   logic [1:0]            planes_sent [3];
-  logic [1:0]            planes_written [3];
+  logic [1:0]            planes_issued [3];
   logic [4:0]            finals_sent;
   logic [25:0]           arrived;                // FINAL regions written
 
@@ -299,6 +299,9 @@ module gse_halo #(
   logic [1:0]       token_type;
   logic [4:0]       token_region;
   logic             header_error;
+  logic             issued;
+  logic [1:0]       issued_type;
+  logic [4:0]       issued_region;
   logic             written;
   logic [1:0]       written_type;
   logic [4:0]       written_region;
@@ -327,6 +330,9 @@ module gse_halo #(
     .east_upd(east_upd),
     .recent_write(recent_write),
     .own_write(own_write),
+    .issued(issued),
+    .issued_type(issued_type),
+    .issued_region(issued_region),
     .written(written),
     .written_type(written_type),
     .written_region(written_region)
@@ -378,7 +384,7 @@ module gse_halo #(
       started <= '0;
       received <= '0;
       shell_sent <= '0;
-      shell_written <= '0;
+      shell_issued <= '0;
       finals_sent <= '0;
       arrived <= '0;
     end else begin
@@ -391,8 +397,8 @@ module gse_halo #(
       if (sent && sent_type == MSG_FINAL) begin
         finals_sent <= finals_sent + 5'd1;
       end
-      if (written && written_type == MSG_SHELL_SUM) begin
-        shell_written <= shell_written + 5'd1;
+      if (issued && issued_type == MSG_SHELL_SUM) begin
+        shell_issued <= shell_issued + 5'd1;
       end
       if (written && written_type == MSG_FINAL) begin
         arrived[written_region] <= 1'b1;
@@ -404,23 +410,25 @@ module gse_halo #(
     always_ff @(posedge clk) begin
       if (rst || eval_clear) begin
         planes_sent[a] <= '0;
-        planes_written[a] <= '0;
+        planes_issued[a] <= '0;
       end else begin
         if (sent && sent_type == MSG_PLANE && sent_axis == 2'(a)) begin
           planes_sent[a] <= planes_sent[a] + 2'd1;
         end
-        if (written && written_type == MSG_PLANE && axis_of(written_region) == 2'(a)) begin
-          planes_written[a] <= planes_written[a] + 2'd1;
+        if (issued && issued_type == MSG_PLANE && axis_of(issued_region) == 2'(a)) begin
+          planes_issued[a] <= planes_issued[a] + 2'd1;
         end
       end
     end
 
-    assign planes_ready[a] = (planes_sent[a] == 2'd2) && (planes_written[a] == 2'd2) && !eval_clear;
+    assign planes_ready[a] = (planes_sent[a] == 2'd2) && (planes_issued[a] == 2'd2) && !eval_clear;
   end
 
   // LEVELS
   // The state clears one cycle after eval_end, so the levels are masked in that cycle.
-  assign shell_done = (shell_written == 5'd26) && !eval_clear;
+  // SHELL_SUM and PLANE regions count once their last update has entered the ports. A later
+  // access to those rows reaches the same bank pipeline behind it and gets the new row.
+  assign shell_done = (shell_issued == 5'd26) && !eval_clear;
   assign final_arrived = arrived & {26{!eval_clear}};
   assign final_done = (finals_sent == 5'd26) && (&arrived) && !eval_clear;
 

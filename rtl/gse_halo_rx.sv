@@ -28,6 +28,9 @@ module gse_halo_rx #(
   output logic [7:0]                recent_write,    // banks written by the decision one cycle back
   output logic [7:0]                own_write,       // banks written by the decision two cycles back
 
+  output logic                      issued,          // every update of a region has entered the ports
+  output logic [1:0]                issued_type,
+  output logic [4:0]                issued_region,
   output logic                      written,         // every update of a region has been written
   output logic [1:0]                written_type,
   output logic [4:0]                written_region
@@ -498,6 +501,10 @@ module gse_halo_rx #(
     done_type <= {done_type[WRITE_DELAY-2:0], retire_type};
     done_region <= {done_region[WRITE_DELAY-2:0], retire_region};
   end
+
+  assign issued = done_valid[0];
+  assign issued_type = done_type[0];
+  assign issued_region = done_region[0];
 
   assign written = done_valid[WRITE_DELAY-1];
   assign written_type = done_type[WRITE_DELAY-1];
