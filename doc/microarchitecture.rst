@@ -96,7 +96,8 @@ code    phase     left when
 5       YPASS     ``pass_done``
 6       ZWAIT     ``planes_ready[2]``, then ``pass_start`` z
 7       ZPASS     ``pass_done``, then ``gather_start``
-8       GATHER    ``gather_done``
+8       GATHER    ``gather_done``, straight to CLEAR with ``clear_start`` when
+                  ``final_done`` is already high
 9       DRAIN     ``final_done``, then ``clear_start``
 10      CLEAR     all eight ``clear_done``, then ``eval_end`` and IDLE
 11      RCLEAR    the clear after a core reset, then IDLE without ``eval_end``
@@ -184,8 +185,9 @@ Clear
 ~~~~~
 
 ``clear_start`` makes every port write zeros to all 256 rows, one a cycle
-through the same pipeline, and pulse ``clear_done`` after the last write. No
-other request arrives during a clear.
+through the same pipeline, and pulse ``clear_done`` when the last row is in
+stage B. Any later request enters A behind it, so it need not wait for the
+write. No other request arrives during a clear.
 
 Busy vector
 ~~~~~~~~~~~

@@ -180,15 +180,12 @@ module gse_bank_port
   logic [3:0]          b_take_c;
   logic                b_east;
   logic                b_lane;
-  logic                b_clear_last;
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       b_valid <= 1'b0;
-      b_clear_last <= 1'b0;
     end else begin
       b_valid <= a_valid;
-      b_clear_last <= a_clear_last;
     end
     b_write <= a_op == OP_ADD || a_op == OP_WRITE;
     b_read <= a_op == OP_READ;
@@ -249,7 +246,6 @@ module gse_bank_port
   logic                            c_valid;
   logic                            c_read;
   logic                            c_east;
-  logic                            c_clear_last;
   logic [ROW_VALUES-1:0][HALF-1:0] c_low;
   logic [ROW_VALUES-1:0]           c_carry;
   logic [ROW_VALUES-1:0][HALF-1:0] c_high;
@@ -266,7 +262,6 @@ module gse_bank_port
       c_read <= 1'b0;
       west_rvalid <= '0;
       east_rvalid <= '0;
-      c_clear_last <= 1'b0;
       clear_done <= 1'b0;
       sat_west <= 1'b0;
       sat_east <= 1'b0;
@@ -276,8 +271,8 @@ module gse_bank_port
       c_read <= b_valid && b_read;
       west_rvalid <= {2{b_valid && b_read && !b_east}} & {b_lane, !b_lane};
       east_rvalid <= {2{b_valid && b_read && b_east}} & {b_lane, !b_lane};
-      c_clear_last <= b_clear_last;
-      clear_done <= c_clear_last;
+      // Done with the last row in B, because any later op enters A behind it
+      clear_done <= a_clear_last;
       sat_west <= c_valid && !c_east && |{clamp_max, clamp_min};
       sat_east <= c_valid && c_east && |{clamp_max, clamp_min};
     end

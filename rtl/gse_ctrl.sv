@@ -198,7 +198,7 @@ module gse_ctrl
       PH_YPASS:  if (pass_done) phase_next = PH_ZWAIT;
       PH_ZWAIT:  if (planes_ready[2]) phase_next = PH_ZPASS;
       PH_ZPASS:  if (pass_done) phase_next = PH_GATHER;
-      PH_GATHER: if (gather_done) phase_next = PH_DRAIN;
+      PH_GATHER: if (gather_done) phase_next = final_done ? PH_CLEAR : PH_DRAIN;
       PH_DRAIN:  if (final_done) phase_next = PH_CLEAR;
       PH_CLEAR:  if (clear_complete) phase_next = PH_IDLE;
       PH_RCLEAR: if (clear_complete) phase_next = PH_IDLE;
@@ -235,7 +235,8 @@ module gse_ctrl
       clear_seen_q <= (phase_q == PH_CLEAR || phase_q == PH_RCLEAR) ? clear_seen_q | clear_done : '0;
       pass_start_q <= (phase_q == PH_XWAIT || phase_q == PH_YWAIT || phase_q == PH_ZWAIT) && phase_next != phase_q;
       gather_start_q <= phase_q == PH_ZPASS && pass_done;
-      clear_start_q <= (phase_q == PH_DRAIN && final_done) || (phase_q == PH_RCLEAR && phase_entered_q);
+      clear_start_q <= ((phase_q == PH_DRAIN || (phase_q == PH_GATHER && gather_done)) && final_done)
+                       || (phase_q == PH_RCLEAR && phase_entered_q);
       eval_end_q <= eval_complete;
       if (eval_complete) begin
         parity_q <= !parity_q;
