@@ -318,7 +318,7 @@ message                toward         sent when
 =====================  =============  =========================================
 READY(SHELL_SUM)       26 directions  the spread is done
 SHELL_SUM              26 directions  the spread is done and a token is held
-READY(PLANE)           6 faces        every SHELL_SUM has been sent
+READY(PLANE)           6 faces        every SHELL_SUM is queued ahead of it
 PLANE, axis x          -x, +x         every SHELL_SUM has been received and
                                       applied, and a token is held
 PLANE, axis y, z       faces          the previous pass is done and a token
@@ -326,6 +326,9 @@ PLANE, axis y, z       faces          the previous pass is done and a token
 READY(FINAL)           26 directions  the z pass is done
 FINAL                  26 directions  the z pass is done and a token is held
 =====================  =============  =========================================
+
+A READY(PLANE) leaves the link after the last SHELL_SUM beat, so a
+neighbor's x plane can only arrive once every shell row has been read.
 
 The x pass starts when both x planes have been sent and both have been
 received, and the y and z passes likewise after the pass before them. The

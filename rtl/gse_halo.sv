@@ -108,7 +108,6 @@ module gse_halo #(
   logic [2:0][25:0]      started;
   logic [2:0][25:0]      received;
   logic [2:0][25:0][1:0] tokens;
-  logic [4:0]            shell_sent;
   logic [4:0]            shell_issued;
   logic [1:0]            planes_sent [3];
   logic [1:0]            planes_issued [3];
@@ -116,6 +115,8 @@ module gse_halo #(
   logic [25:0]           arrived;                // FINAL regions written
 
   // SEND ORDER
+  // READY(PLANE) takes a slot behind the last SHELL_SUM beat, so a neighbor's plane can only
+  // arrive after every shell row has been read.
   logic [2:0][25:0] ready_wanted;
   logic [2:0][25:0] data_wanted;
   logic [25:0]      plane_open;
@@ -126,7 +127,7 @@ module gse_halo #(
   always_comb begin
     for (int r = 0; r < 26; r++) begin
       ready_wanted[SS][r] = spread_seen && !ready_sent[SS][r];
-      ready_wanted[PL][r] = FACES[r] && (shell_sent == 5'd26) && !ready_sent[PL][r];
+      ready_wanted[PL][r] = FACES[r] && (&started[SS]) && !ready_sent[PL][r];
       ready_wanted[FI][r] = pass_seen[2] && !ready_sent[FI][r];
       data_wanted[SS][r] = spread_seen && (tokens[SS][r] != 2'd0) && !started[SS][r];
       data_wanted[PL][r] = plane_open[r] && (tokens[PL][r] != 2'd0) && !started[PL][r];
@@ -383,7 +384,6 @@ module gse_halo #(
       ready_sent <= '0;
       started <= '0;
       received <= '0;
-      shell_sent <= '0;
       shell_issued <= '0;
       finals_sent <= '0;
       arrived <= '0;
@@ -391,9 +391,6 @@ module gse_halo #(
       ready_sent <= (ready_sent | (cmd_data ? '0 : take_hot)) & EXISTS;
       started <= (started | (cmd_data ? take_hot : '0)) & EXISTS;
       received <= (received | accept_hot) & EXISTS;
-      if (sent && sent_type == MSG_SHELL_SUM) begin
-        shell_sent <= shell_sent + 5'd1;
-      end
       if (sent && sent_type == MSG_FINAL) begin
         finals_sent <= finals_sent + 5'd1;
       end
