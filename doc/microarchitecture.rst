@@ -300,12 +300,17 @@ Events to ``gse_ctrl`` and ``gse_halo``:
 signal             from         meaning
 =================  ===========  ==================================================
 ``spread_done``    spread       pulse, every update of the pass has been written
+``spread_ending``  spread       pulse to the halo, the cycle after the last update
+                                was presented
 ``pass_done``      conv         pulse, every write of the pass has been written
+``pass_ending``    conv         pulse to the halo, the last write is presented
 ``gather_done``    gather       pulse, the last force has left the force port
 ``clear_done``     ports        pulse from each port
-``shell_done``     halo         level, all 26 SHELL_SUM received and written
+``shell_done``     halo         level, all 26 SHELL_SUM received and their
+                                last updates issued to the ports
 ``planes_ready``   halo         3 levels, own planes of the axis sent (both
-                                read) and both received and written
+                                read) and both received with their last
+                                updates issued
 ``final_arrived``  halo         26 levels (to the gather), region written,
                                 indexed by the region's origin ``e``
 ``final_done``     halo         level, all FINAL sent and received
@@ -353,7 +358,7 @@ Port lists of the units, as ``gse`` wires them. Lanes are packed arrays of the
 
 ``gse_spread``: ``clk, rst, clk_en, test_en, rec_valid, rec_data[63:0],
 rec_last, rec_ready, vtab_re, vtab_addr[6:0], vtab_rd[63:0],
-west_req[1:0], done``.
+west_req[1:0], ending, done``.
 
 ``gse_gather``: ``clk, rst, clk_en, test_en, start, rec_valid,
 rec_data[63:0], rec_last, rec_ready, vtab_re, vtab_addr[6:0], vtab_rd[63:0],
@@ -362,11 +367,11 @@ west_busy[7:0], final_arrived[25:0], force_valid, force_ready,
 force_data[95:0], force_last, sat, done``.
 
 ``gse_conv``: ``clk, rst, clk_en, test_en, start, axis[1:0], coef[8:0][15:0],
-west_req[1:0], west_rdata[1:0], west_busy[7:0], sat, done``.
+west_req[1:0], west_rdata[1:0], west_busy[7:0], sat, ending, done``.
 
 ``gse_halo``: ``clk, rst, halo_tx_valid, halo_tx_ready, halo_tx_data[127:0],
 halo_tx_last, halo_rx_valid, halo_rx_ready, halo_rx_data[127:0],
-halo_rx_last, spread_done, pass_done, pass_axis[1:0], eval_end, parity,
+halo_rx_last, spread_ending, pass_ending, pass_axis[1:0], eval_end, parity,
 shell_done, planes_ready[2:0], final_arrived[25:0], final_done, proto_err,
 east_upd[1:0], east_rd[1:0], east_rdata[1:0], west_busy[7:0]``.
 

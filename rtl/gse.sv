@@ -80,7 +80,9 @@ module gse
 
   // EVENTS
   logic        spread_done;
+  logic        spread_ending;
   logic        pass_done;
+  logic        pass_ending;
   logic        gather_done;
   logic [7:0]  clear_done;
   logic        shell_done;
@@ -278,6 +280,7 @@ module gse
     .vtab_addr(spread_vtab_addr),
     .vtab_rd(vtab_rd),
     .west_req(spread_west_req),
+    .ending(spread_ending),
     .done(spread_done)
   );
 
@@ -293,6 +296,7 @@ module gse
     .west_rdata(west_rdata),
     .west_busy(conv_west_busy),
     .sat(conv_sat),
+    .ending(pass_ending),
     .done(pass_done)
   );
 
@@ -335,8 +339,8 @@ module gse
     .halo_rx_ready(halo_rx_ready),
     .halo_rx_data(halo_rx_data),
     .halo_rx_last(halo_rx_last),
-    .spread_done(spread_done),
-    .pass_done(pass_done),
+    .spread_ending(spread_ending),
+    .pass_ending(pass_ending),
     .pass_axis(pass_axis),
     .eval_end(eval_end),
     .parity(parity),

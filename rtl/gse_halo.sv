@@ -16,8 +16,8 @@ module gse_halo #(
   input  logic [127:0]              halo_rx_data,
   input  logic                      halo_rx_last,
 
-  input  logic                      spread_done,
-  input  logic                      pass_done,
+  input  logic                      spread_ending,
+  input  logic                      pass_ending,
   input  logic [1:0]                pass_axis,
   input  logic                      eval_end,
   input  logic                      parity,
@@ -75,6 +75,8 @@ module gse_halo #(
   assign write_free = ~busy_2 & ~busy_4;
 
   // EVALUATION EVENTS
+  // A pass counts as over once its last write has been presented. Every read that the halo
+  // issues after that reaches the port behind the write, and a neighbor's data comes later still.
   // The end of an evaluation is registered here first, because it comes from the far side of
   // the macro and clears some 400 flops. Nothing of the next evaluation arrives that early.
   logic       spread_seen;
@@ -94,10 +96,10 @@ module gse_halo #(
       spread_seen <= 1'b0;
       pass_seen <= '0;
     end else begin
-      if (spread_done) begin
+      if (spread_ending) begin
         spread_seen <= 1'b1;
       end
-      if (pass_done) begin
+      if (pass_ending) begin
         pass_seen[pass_axis] <= 1'b1;
       end
     end

@@ -14,6 +14,7 @@ module gse_spread
   output logic [6:0]          vtab_addr,
   input  logic [63:0]         vtab_rd,
   output bank_req_t [1:0]     west_req,
+  output logic                ending,         // the cycle after the last update is presented
   output logic                done
 );
 
@@ -513,6 +514,7 @@ module gse_spread
   logic [2:0] end_delay;
 
   assign done_next = end_delay[2];
+  assign ending = end_delay[0];
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
