@@ -96,9 +96,8 @@ code    phase     left when
 5       YPASS     ``pass_done``
 6       ZWAIT     ``planes_ready[2]``, then ``pass_start`` z
 7       ZPASS     ``pass_done``, then ``gather_start``
-8       GATHER    ``gather_done``, straight to CLEAR with ``clear_start`` when
-                  ``final_done`` is already high
-9       DRAIN     ``final_done``, then ``clear_start``
+8       GATHER    ``gather_done``, straight to CLEAR when the clear has started
+9       DRAIN     ``final_done``, then ``clear_start`` and CLEAR
 10      CLEAR     all eight ``clear_done``, then ``eval_end`` and IDLE
 11      RCLEAR    the clear after a core reset, then IDLE without ``eval_end``
 ======  ========  =============================================================
@@ -305,6 +304,8 @@ signal             from         meaning
 ``pass_done``      conv         pulse, every write of the pass has been written
 ``pass_ending``    conv         pulse to the halo, the last write is presented
 ``gather_done``    gather       pulse, the last force has left the force port
+``reads_done``     gather       pulse to ``gse_ctrl`` (``gather_reads_done``), the
+                                last read of the pass was presented
 ``clear_done``     ports        pulse from each port
 ``shell_done``     halo         level, all 26 SHELL_SUM received and their
                                 last updates issued to the ports
@@ -364,7 +365,7 @@ west_req[1:0], ending, done``.
 rec_data[63:0], rec_last, rec_ready, vtab_re, vtab_addr[6:0], vtab_rd[63:0],
 dtab_re, dtab_addr[6:0], dtab_rd[63:0], west_req[1:0], west_rdata[1:0],
 west_busy[7:0], final_arrived[25:0], force_valid, force_ready,
-force_data[95:0], force_last, sat, done``.
+force_data[95:0], force_last, sat, reads_done, done``.
 
 ``gse_conv``: ``clk, rst, clk_en, test_en, start, axis[1:0], coef[8:0][15:0],
 west_req[1:0], west_rdata[1:0], west_busy[7:0], sat, ending, done``.
@@ -384,7 +385,7 @@ part_ready, rec_valid, rec_data[63:0], rec_last, spread_rec_ready,
 gather_rec_ready, west_conv, west_gather, pass_start, pass_axis[1:0], gather_start,
 clear_start, eval_end, parity, coef[8:0][15:0], spread_clk_en,
 port_clk_en, conv_clk_en, gather_clk_en, spread_done, pass_done,
-gather_done, clear_done[7:0], shell_done, planes_ready[2:0], final_done,
+gather_reads_done, gather_done, clear_done[7:0], shell_done, planes_ready[2:0], final_done,
 spread_sat, shell_sat, conv_sat, gather_sat, proto_err,
 spread_vtab_re, spread_vtab_addr[6:0], gather_vtab_re,
 gather_vtab_addr[6:0], gather_dtab_re, gather_dtab_addr[6:0],

@@ -332,9 +332,10 @@ neighbor's x plane can only arrive once every shell row has been read.
 
 The x pass starts when both x planes have been sent and both have been
 received, and the y and z passes likewise after the pass before them. The
-clear starts when the gather pass has ended, every FINAL has been sent and
-the row updates of all 26 incoming FINAL messages have been written. A
-neighbor's late ``READY`` therefore delays the pass that would overwrite the
+clear starts when the gather has presented its last row read, every FINAL has
+been sent and the row updates of all 26 incoming FINAL messages have been
+written. The last forces of the pass may still be leaving during the clear,
+and the next evaluation waits for both. A neighbor's late ``READY`` therefore delays the pass that would overwrite the
 rows the engine still has to send.
 
 A data message counts as sent once its last beat has left, by which time all

@@ -83,6 +83,7 @@ module gse
   logic        spread_ending;
   logic        pass_done;
   logic        pass_ending;
+  logic        gather_reads_done;
   logic        gather_done;
   logic [7:0]  clear_done;
   logic        shell_done;
@@ -189,6 +190,7 @@ module gse
     .gather_clk_en(gather_clk_en),
     .spread_done(spread_done),
     .pass_done(pass_done),
+    .gather_reads_done(gather_reads_done),
     .gather_done(gather_done),
     .clear_done(clear_done),
     .shell_done(shell_done),
@@ -325,6 +327,7 @@ module gse
     .force_data(force_data),
     .force_last(force_last),
     .sat(gather_sat),
+    .reads_done(gather_reads_done),
     .done(gather_done)
   );
 

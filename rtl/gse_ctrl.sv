@@ -37,6 +37,7 @@ module gse_ctrl
   // EVENTS
   input  logic             spread_done,
   input  logic             pass_done,
+  input  logic             gather_reads_done,
   input  logic             gather_done,
   input  logic [7:0]       clear_done,
   input  logic             shell_done,
@@ -83,6 +84,9 @@ module gse_ctrl
   logic [3:0]        phase_next;
   logic              phase_entered_q;   // first cycle of the current phase
   logic [7:0]        clear_seen_q;
+  logic              reads_over_q;      // the gather has presented its last read
+  logic              clearing_q;        // the clear of this evaluation has started
+  logic              clear_go;
   logic              clear_complete;
   logic              eval_complete;
   logic              busy;
@@ -183,6 +187,12 @@ module gse_ctrl
   // PHASE SEQUENCER
   assign busy = !in_idle_q;
   assign clear_complete = &(clear_seen_q | clear_done);
+
+  // The clear may start once the gather has presented its last read, because its writes then
+  // reach every port behind that read. The last forces are still on their way out, and a
+  // stalled force port can hold GATHER past the end of the clear.
+  assign clear_go = (phase_q == PH_GATHER || phase_q == PH_DRAIN) && (reads_over_q || gather_reads_done)
+                    && final_done && !clearing_q;
   assign eval_complete = phase_q == PH_CLEAR && clear_complete;
 
   // The conv clock opens on entry to XWAIT, so the x pass waits out that first
@@ -198,8 +208,8 @@ module gse_ctrl
       PH_YPASS:  if (pass_done) phase_next = PH_ZWAIT;
       PH_ZWAIT:  if (planes_ready[2]) phase_next = PH_ZPASS;
       PH_ZPASS:  if (pass_done) phase_next = PH_GATHER;
-      PH_GATHER: if (gather_done) phase_next = final_done ? PH_CLEAR : PH_DRAIN;
-      PH_DRAIN:  if (final_done) phase_next = PH_CLEAR;
+      PH_GATHER: if (gather_done) phase_next = (clearing_q || clear_go) ? PH_CLEAR : PH_DRAIN;
+      PH_DRAIN:  if (clearing_q || clear_go) phase_next = PH_CLEAR;
       PH_CLEAR:  if (clear_complete) phase_next = PH_IDLE;
       PH_RCLEAR: if (clear_complete) phase_next = PH_IDLE;
       default:   ;
@@ -214,6 +224,8 @@ module gse_ctrl
       phase_q <= PH_RCLEAR;
       phase_entered_q <= 1'b1;
       clear_seen_q <= '0;
+      reads_over_q <= 1'b0;
+      clearing_q <= 1'b0;
       pass_start_q <= 1'b0;
       gather_start_q <= 1'b0;
       clear_start_q <= 1'b0;
@@ -232,11 +244,12 @@ module gse_ctrl
       west_conv_q <= phase_next >= PH_XWAIT && phase_next <= PH_ZPASS;
       west_gather_q <= phase_next == PH_GATHER || phase_next == PH_DRAIN;
       phase_entered_q <= phase_next != phase_q;
-      clear_seen_q <= (phase_q == PH_CLEAR || phase_q == PH_RCLEAR) ? clear_seen_q | clear_done : '0;
+      clear_seen_q <= (clearing_q || phase_q == PH_RCLEAR) ? clear_seen_q | clear_done : '0;
+      reads_over_q <= (reads_over_q || gather_reads_done) && !eval_complete;
+      clearing_q <= (clearing_q || clear_go) && !eval_complete;
       pass_start_q <= (phase_q == PH_XWAIT || phase_q == PH_YWAIT || phase_q == PH_ZWAIT) && phase_next != phase_q;
       gather_start_q <= phase_q == PH_ZPASS && pass_done;
-      clear_start_q <= ((phase_q == PH_DRAIN || (phase_q == PH_GATHER && gather_done)) && final_done)
-                       || (phase_q == PH_RCLEAR && phase_entered_q);
+      clear_start_q <= clear_go || (phase_q == PH_RCLEAR && phase_entered_q);
       eval_end_q <= eval_complete;
       if (eval_complete) begin
         parity_q <= !parity_q;

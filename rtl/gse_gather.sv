@@ -31,6 +31,7 @@ module gse_gather
   output logic                         force_last,
 
   output logic                         sat,
+  output logic                         reads_done,    // the last read of the pass was presented
   output logic                         done
 );
 
@@ -269,6 +270,14 @@ module gse_gather
                  | (BANKS'(1) << bank_of(point_gx[BUSY_STAGE], point_gy[BUSY_STAGE] + 5'd1, point_gz[BUSY_STAGE]));
     end else begin
       west_busy <= '0;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      reads_done <= 1'b0;
+    end else begin
+      reads_done <= slot_valid[READ_STAGE] && slot_index[READ_STAGE] == LAST_SLOT && tail_last;
     end
   end
 
