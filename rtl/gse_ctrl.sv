@@ -287,8 +287,10 @@ module gse_ctrl
   assign pop = slot_valid_q[0] && rec_ready;
 
   // The window follows a CTRL write in the same cycle, so that part_ready is never
-  // high in IDLE with RUN clear.
-  assign window = ((in_idle_q && run_next) || in_spread_q || in_gather_q) && !pass_closed_q;
+  // high in IDLE with RUN clear. It opens in the last CLEAR cycle, so that the first
+  // IDLE cycle can take a record.
+  assign window = (((in_idle_q && run_next) || in_spread_q || in_gather_q) && !pass_closed_q)
+                  || (eval_complete && run_next);
 
   // part_ready is registered, so it is raised only if the buffer keeps room for one
   // more record after this cycle.
