@@ -811,6 +811,19 @@ module gse_tb_halo_network (
     int count;
     int choice;
 
+    // A pair's follower goes right after its leader, ahead of messages that a backed-up
+    // receiver still holds in the queue.
+    if (since_leader == 0) begin
+      for (int slot = 0; slot < message_first.size(); slot++) begin
+        if (eligible(slot) && message_pair[slot] == 2) begin
+          delivering = 1'b1;
+          deliver_slot = slot;
+          deliver_position = 0;
+          return;
+        end
+      end
+    end
+
     count = 0;
     for (int slot = 0; slot < message_first.size(); slot++) begin
       if (eligible(slot)) begin
