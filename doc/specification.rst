@@ -353,12 +353,13 @@ messages that may go then, ``READY`` messages first in ascending direction
 code, then SHELL_SUM messages in the order below, then the other data messages
 in ascending direction code. Receivers must not depend on this order.
 
-SHELL_SUM messages go toward the direction codes 10, 3, 2, 23, 7, 19, 25, 20,
-18, 12, 21, 5, 4, 9, 8, 16, 1, 24, 14, 22, 6, 11, 17, 15, 0 and 26, in this
+SHELL_SUM messages go toward the direction codes 11, 3, 23, 2, 7, 19, 6, 20,
+18, 17, 12, 21, 5, 4, 9, 8, 16, 1, 24, 14, 25, 26, 10, 15, 22 and 0, in this
 order. The regions sent toward ``dy`` = -1 arrive at ``gy`` = 17, which lies in
 banks 2 and 3 only, and the receiver's adds take two SRAM cycles each. The
 order places those messages among messages that use the other banks. With the
-engine wired to itself it shortens the exchange from 990 to 947 cycles.
+engine wired to itself it shortens the exchange by about 40 cycles against
+ascending order.
 
 The receiver never holds ``halo_rx_ready`` low to wait for another message or a
 phase. It stalls only while its own row updates are backed up. Every message

@@ -1,7 +1,7 @@
 // Halo exchange with the 26 neighbors: message order, tokens and east bank traffic.
 module gse_halo #(
   parameter int TX_SLOTS = 10,
-  parameter int RX_DEPTH = 5,
+  parameter int RX_DEPTH = 6,
   parameter int RX_WINDOW = 2
 ) (
   input  logic                      clk,
@@ -178,8 +178,8 @@ module gse_halo #(
 
   // SHELL_SUM data goes by rank in this table, so that the receiver's adds into the few banks
   // of the y = 17 regions overlap with reads and adds in other banks.
-  localparam logic [4:0] SHELL_ORDER [26] = '{10, 3, 2, 22, 7, 18, 24, 19, 17, 12, 20, 5, 4, 9, 8, 15, 1, 23,
-                                              13, 21, 6, 11, 16, 14, 0, 25};
+  localparam logic [4:0] SHELL_ORDER [26] = '{11, 3, 22, 2, 7, 18, 6, 19, 17, 16, 12, 20, 5, 4, 9, 8, 15, 1,
+                                              23, 13, 24, 25, 10, 14, 21, 0};
 
   function automatic logic [8:0] choose(input logic [2:0][25:0] ready_set, input logic [2:0][25:0] data_set);
     logic             data;
