@@ -299,10 +299,11 @@ Events to ``gse_ctrl`` and ``gse_halo``:
 signal             from         meaning
 =================  ===========  ==================================================
 ``spread_done``    spread       pulse, every update of the pass has been written
-``spread_ending``  spread       pulse to the halo, the cycle after the last update
-                                was presented
+``spread_ending``  spread       pulse to the halo, eight cycles before the last
+                                update is presented
 ``pass_done``      conv         pulse, every write of the pass has been written
-``pass_ending``    conv         pulse to the halo, the last write is presented
+``pass_ending``    conv         pulse to the halo, four cycles before the last
+                                write is presented
 ``gather_done``    gather       pulse, the last force has left the force port
 ``reads_done``     gather       pulse to ``gse_ctrl`` (``gather_reads_done``), the
                                 last read of the pass was presented

@@ -341,9 +341,11 @@ rows the engine still has to send.
 A data message counts as sent once its last beat has left, by which time all
 its rows have been read. An incoming SHELL_SUM or PLANE counts as applied once
 its last row update has been issued to the bank ports, because every later
-access to those rows reaches the same port behind it. For the same reason the
-halo takes the spread and each pass as done once their last row update has
-been presented to the ports. An incoming FINAL counts once its last row update
+access to those rows reaches the same port behind it. The halo starts the
+exchange that follows the spread eight cycles, and the one that follows each
+pass four cycles, before the last row update of the spread or pass is
+presented to the ports. Its own first read and the first update from a
+neighbor come after that update, so both see its result. An incoming FINAL counts once its last row update
 is done, not when its last beat is taken. A FINAL that the network delays past the
 end of the gather holds the engine in phase 9, and neither its values nor its
 arrival flag reach the next evaluation.

@@ -13,7 +13,7 @@ module gse_conv
   input  logic [1:0][ROW_BITS-1:0]   west_rdata,
   output logic [BANKS-1:0]           west_busy,
   output logic                       sat,
-  output logic                       ending,     // the last write is presented
+  output logic                       ending,     // four cycles before the last write is presented
   output logic                       done
 );
 
@@ -574,7 +574,7 @@ module gse_conv
 
   // The last write is in its C stage three cycles after it is presented, so done follows a cycle later.
   assign done = done_delay[4];
-  assign ending = done_delay[0];
+  assign ending = stage_final[STAGES-3];
 
   always_comb begin
     west_req[1].valid = write_valid;

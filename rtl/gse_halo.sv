@@ -75,8 +75,9 @@ module gse_halo #(
   assign write_free = ~busy_2 & ~busy_4;
 
   // EVALUATION EVENTS
-  // A pass counts as over once its last write has been presented. Every read that the halo
-  // issues after that reaches the port behind the write, and a neighbor's data comes later still.
+  // The spread and the conv announce their end eight and four cycles before their last write
+  // is presented. A read of the halo is presented at least six cycles after the announcement
+  // and a neighbor's update at least 24, so both still reach the port behind that write.
   // The end of an evaluation is registered here first, because it comes from the far side of
   // the macro and clears some 400 flops. Nothing of the next evaluation arrives that early.
   logic       spread_seen;
