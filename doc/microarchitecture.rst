@@ -299,7 +299,7 @@ Events to ``gse_ctrl`` and ``gse_halo``:
 signal             from         meaning
 =================  ===========  ==================================================
 ``spread_done``    spread       pulse, every update of the pass has been written
-``spread_ending``  spread       pulse to the halo, eight cycles before the last
+``spread_ending``  spread       pulse to the halo, twelve cycles before the last
                                 update is presented
 ``pass_done``      conv         pulse, every write of the pass has been written
 ``pass_ending``    conv         pulse to the halo, four cycles before the last

@@ -342,7 +342,7 @@ A data message counts as sent once its last beat has left, by which time all
 its rows have been read. An incoming SHELL_SUM or PLANE counts as applied once
 its last row update has been issued to the bank ports, because every later
 access to those rows reaches the same port behind it. The halo starts the
-exchange that follows the spread eight cycles, and the one that follows each
+exchange that follows the spread twelve cycles, and the one that follows each
 pass four cycles, before the last row update of the spread or pass is
 presented to the ports. Its own first read and the first update from a
 neighbor come after that update, so both see its result. An incoming FINAL counts once its last row update

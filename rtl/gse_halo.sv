@@ -75,7 +75,7 @@ module gse_halo #(
   assign write_free = ~busy_2 & ~busy_4;
 
   // EVALUATION EVENTS
-  // The spread and the conv announce their end eight and four cycles before their last write
+  // The spread and the conv announce their end twelve and four cycles before their last write
   // is presented. A read of the halo is presented at least six cycles after the announcement
   // and a neighbor's update at least 24, so both still reach the port behind that write.
   // The end of an evaluation is registered here first, because it comes from the far side of

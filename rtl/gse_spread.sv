@@ -14,7 +14,7 @@ module gse_spread
   output logic [6:0]          vtab_addr,
   input  logic [63:0]         vtab_rd,
   output bank_req_t [1:0]     west_req,
-  output logic                ending,         // eight cycles before the last update is presented
+  output logic                ending,         // twelve cycles before the last update is presented
   output logic                done
 );
 
@@ -515,13 +515,13 @@ module gse_spread
 
   assign done_next = end_delay[2];
 
-  // A particle's points follow each other without a gap, so point 23 of the last one comes
-  // exactly eight cycles before its last request.
+  // A particle's points follow each other without a gap, so point 19 of the last one comes
+  // exactly twelve cycles before its last request.
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       ending <= 1'b0;
     end else begin
-      ending <= point_valid[5] && point_u[5] == 5'd23 && part_last[point_slot[5]];
+      ending <= point_valid[5] && point_u[5] == 5'd19 && part_last[point_slot[5]];
     end
   end
 
