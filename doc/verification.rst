@@ -238,50 +238,55 @@ Results
 
 We ran the eleven runs with Verilator 5.046 on the RTL, seed 1, in the
 sign-off bench check of ``signoff run signoff/gse.toml --only
-lock,design,bench,faults -j 3`` on commit 2337657 (verdict PARTIAL with lock,
-design, bench and faults passed). Its figure ``rtl_simulation_s`` is 8.3 s for
-all runs together. The seconds below are the wall times in the run logs of
-that check, on a machine shared with other jobs. The workload row is from the
-bench check of ``signoff run signoff/gse.toml --only lock,design,bench -j 3``
-on commit 9e650d0, after the run grew to 17 sets. There ``rtl_simulation_s``
-went from 9.2 s to 18.2 s against the same check on the commit before it.
+lock,design,bench,faults -j 3`` on commit 9fb4575 (verdict PARTIAL with lock,
+design, bench and faults passed). Its figure ``rtl_simulation_s`` is 14.6 s
+for all runs together. The seconds below are the wall times in the run logs of
+that check, on a machine shared with other jobs.
 
 ================  ==========  =======  ========================================
 run               clk cycles  seconds  result
 ================  ==========  =======  ========================================
-workload          824,952     7.6      pass, ``FIGURE eval_cycles 47919``
-stalls            57,224      0.4      pass
-holdready         163,222     1.3      pass
-empty             64,722      0.5      pass
-saturation        77,554      0.7      pass
-halo_errors       206,066     1.6      pass
-core_reset        34,952      0.2      pass
-fabric_reset      37,194      0.3      pass
-edges             115,830     0.9      pass
-registers         89,834      0.7      pass
-boundary          28,998      0.2      pass
+workload          822,360     7.4      pass, ``FIGURE eval_cycles 47767``
+stalls            57,098      0.5      pass
+holdready         162,586     1.4      pass
+empty             64,422      0.6      pass
+saturation        77,306      0.6      pass
+halo_errors       205,146     1.7      pass
+core_reset        35,456      0.3      pass
+fabric_reset      37,084      0.3      pass
+edges             115,580     1.0      pass
+registers         89,630      0.7      pass
+boundary          28,908      0.2      pass
 ================  ==========  =======  ========================================
 
-In the workload run the 16 intervals lie between 47,750 and 48,040 cycles, so
-the average of 47,919 is under the target by 81 cycles only. Per evaluation,
-the phases measured at the ports take 16,271 cycles from the first to the last
-spread record, 1,115 cycles to the last shell sum, 13,243 cycles of planes and
-passes, 17,025 cycles of gather and 265 cycles of clear. The gather's share
-above 16,384 cycles is mostly its wait for FINAL regions, which varies with
-the positions of the first particles of a set. EVAL_CYCLES reads 47,933 after
-the last evaluation.
+In the workload run the 16 intervals lie between 47,602 and 47,888 cycles, and
+their average is 47,767. Per evaluation, the phases measured at the ports take
+16,271 cycles from the first to the last spread record, 1,040 cycles to the
+last shell sum, 13,198 cycles of planes and passes, 17,010 cycles of gather and
+248 cycles from the last force to the next spread record. That last figure is
+below the 256 cycles of the clear, because the clear starts once the gather
+has presented its last read. The gather's share above 16,384 cycles is mostly
+its wait for FINAL regions, which varies with the positions of the first
+particles of a set. EVAL_CYCLES reads 47,787 after the last evaluation.
 
-In holdready the last beat of the plane toward -y is held from cycle 42,813
-and moves at cycle 44,814, and that of the plane toward +x from 64,946 to
-67,447. The centre case gives its last force at cycle 117,647, and the held
-FINAL toward 22 is released at cycle 121,482. The last beat of the FINAL
-toward 9 is held from cycle 159,855 and moves at cycle 162,856, and that
-evaluation completes at cycle 163,130. In halo_errors the 26 early
-READY(SHELL_SUM) messages are all taken by cycle 69,088, when 4 of the 64
+Five more sets of 17 evaluations, made by the same generator with other
+seeds, were run through the same bench by hand. Four with positions uniform
+over the home cube average 47,789 to 47,883 cycles, and in each of them one
+interval reaches 48,071, over the target, on a set whose gather waits long for
+its FINAL regions. A set whose particles never reach the shell averages
+47,163.
+
+In holdready the last beat of the plane toward -y is held from cycle 42,626
+and moves at cycle 44,627, and that of the plane toward +x from 64,661 to
+67,162. The centre case gives its last force at cycle 117,182, and the held
+FINAL toward 22 is released at cycle 121,007. The last beat of the FINAL
+toward 9 is held from cycle 159,219 and moves at cycle 162,220, and that
+evaluation completes at cycle 162,494. In halo_errors the 26 early
+READY(SHELL_SUM) messages are all taken by cycle 68,728, when 4 of the 64
 spread records have been accepted. In fabric_reset 26 of the 40 table writes
 and 30 of the 40 COEF writes were performed before their reset, and every
 other one left its target unchanged. The 40 pipelined reads with ``clk`` at
-5 ns end by cycle 35,045, and 95 of the 120 reads of the sweep at that clock
+5 ns end by cycle 34,935, and 95 of the 120 reads of the sweep at that clock
 were abandoned.
 
 Checks seen to fail
@@ -296,7 +301,7 @@ commit 56cb764, where a message counts as sent when its last beat is loaded
 into the output register. The patches are kept in ``tests/cases/faults/`` and
 listed as ``[[fault]]`` entries in ``signoff/gse.toml``, so that every full
 sign-off run plants each one in a copy of the project and expects the bench to
-fail. The run of commit 2337657 (``--only lock,design,bench,faults``) caught
+fail. The run of commit 9fb4575 (``--only lock,design,bench,faults``) caught
 all seven.
 
 ===================================  ============  ==========================================
@@ -478,8 +483,9 @@ The sign-off mutant check of the same ``make test`` run (default draw,
 equivalent, and all 20 in control logic. The five former survivors were
 caught by halo_errors (three), fabric_reset and edges. The check took 620 s,
 against 894 s with the five survivors on the bench of commit 395ab5f. On
-commit 2337657 (``--only lock,design,bench,mutants -j 3``) it again caught 30
-of 30 and 20 of 20, with 4 more proved equivalent, in 450 s.
+commit 9fb4575 (``--only lock,design,bench,mutants,coverage -j 3``) it again
+caught 30 of 30 and 20 of 20, with 4 more proved equivalent, in 709 s, and
+coverage reached 99.7% of lines and 99.2% of branches.
 
 
 A weakness found by a sign-off run, not by a mutant: the RTL bench passed on
