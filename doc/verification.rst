@@ -39,7 +39,11 @@ with charges of 64 to 12,000 of either sign and positions drawn uniformly over
 all 16 bits of each axis (seeds 100 to 116). About half of such particles reach
 a shell region, so the gather waits for FINAL regions as it does on real data.
 The 17 sets run back to back and give 16 intervals, each of which depends
-mainly on its own set.
+mainly on its own set. One interval varies by about 110 cycles (standard
+deviation) from set to set, so the average of 16 by about 28. The run fails
+when that average comes within 100 cycles of the 48,000-cycle target, so that
+the design's average over uniform sets in general, and not only over these 16,
+stays under it.
 
 Saturation cases
 ~~~~~~~~~~~~~~~~
@@ -506,7 +510,8 @@ workload          workload_0 to workload_16 back to back, with no stall on
                   Prints ``FIGURE eval_cycles N``, the average of the 16
                   intervals between first spread records, the shortest and
                   longest interval, and the cycles of each phase from port
-                  activity and STATUS polling
+                  activity and STATUS polling. Fails if the average is
+                  within 100 cycles of 48,000
 stalls            small_0 and small_1 with random stalls on the particle,
                   force and halo ports, and a network that delays and reorders
                   whole messages

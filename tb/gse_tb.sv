@@ -675,6 +675,8 @@ module gse_tb;
 
   // WORKLOAD
   localparam int WORKLOAD_SETS = 17;
+  localparam int EVAL_CYCLES_TARGET = 48000;
+  localparam int EVAL_CYCLES_MARGIN = 100;
 
   longint workload_spread;
   longint workload_exchange;
@@ -710,6 +712,7 @@ module gse_tb;
     longint      interval;
     longint      shortest;
     longint      longest;
+    longint      average;
 
     cycle_limit = 1000000;
     straight_link = 1'b1;
@@ -782,7 +785,16 @@ module gse_tb;
       end
       interval = starts[WORKLOAD_SETS - 1] - starts[0];
       $display("eval_cycles over %0d intervals: shortest %0d, longest %0d", WORKLOAD_SETS - 1, shortest, longest);
-      $display("FIGURE eval_cycles %0d", (interval + (WORKLOAD_SETS - 1) / 2) / (WORKLOAD_SETS - 1));
+      average = (interval + (WORKLOAD_SETS - 1) / 2) / (WORKLOAD_SETS - 1);
+      $display("FIGURE eval_cycles %0d", average);
+
+      // One interval spreads by about 110 cycles over uniform sets, so the mean of 16
+      // by about 28. The mean is held 100 cycles under the target, so that the design's
+      // average over all such sets, and not only over these, stays within it.
+      if (average > EVAL_CYCLES_TARGET - EVAL_CYCLES_MARGIN) begin
+        report($sformatf("the %0d intervals average %0d cycles, within %0d of the target of %0d", WORKLOAD_SETS - 1,
+                         average, EVAL_CYCLES_MARGIN, EVAL_CYCLES_TARGET));
+      end
     end
   endtask
 
