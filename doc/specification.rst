@@ -19,10 +19,20 @@ RTL freeze
 
 The RTL is frozen at commit f49b2ce. From there on, an RTL change needs a
 reason from a run's report, a review finding or a failing test, and its
-commit names that reason. One change followed the freeze: the clock gates open
-at once on reset, because a gate-level run from a random start failed with
-``force_valid`` still high in the third cycle of the core reset, the gates'
-enables being registered. At freeze the core is 204.336 x 265.680 um
+commit names that reason. These changes followed the freeze:
+
+* The clock gates open at once on reset, because a gate-level run from a
+  random start failed with ``force_valid`` still high in the third cycle of the
+  core reset, the gates' enables being registered.
+* A data message counts as sent when its last beat moves on the link, not when
+  it is loaded into the output register (the ``holdready`` run, which holds
+  that beat, and the fault ``sent_on_load``).
+* The halo, the control and the ends of the spread and the passes were
+  rescheduled for throughput, because the workload run's average of 47,919
+  cycles lay within 100 cycles of the 48,000-cycle target (commits dda14d5 to
+  3627759).
+
+At freeze the core is 204.336 x 265.680 um
 (54,288 um2) inside a die of 208.656 x 270.000 um (56,337 um2). The cells and
 macros fill 52.8% of the core after synthesis and 57% after hold repair (run
 second-full-pass).

@@ -242,7 +242,7 @@ Results
 
 We ran the eleven runs with Verilator 5.046 on the RTL, seed 1, in the
 sign-off bench check of ``signoff run signoff/gse.toml --only
-lock,design,bench,faults -j 3`` on commit 9fb4575 (verdict PARTIAL with lock,
+lock,design,bench,faults -j 3`` on commit 3627759 (verdict PARTIAL with lock,
 design, bench and faults passed). Its figure ``rtl_simulation_s`` is 14.6 s
 for all runs together. The seconds below are the wall times in the run logs of
 that check, on a machine shared with other jobs.
@@ -305,7 +305,7 @@ commit 56cb764, where a message counts as sent when its last beat is loaded
 into the output register. The patches are kept in ``tests/cases/faults/`` and
 listed as ``[[fault]]`` entries in ``signoff/gse.toml``, so that every full
 sign-off run plants each one in a copy of the project and expects the bench to
-fail. The run of commit 9fb4575 (``--only lock,design,bench,faults``) caught
+fail. The run of commit 3627759 (``--only lock,design,bench,faults``) caught
 all seven.
 
 ===================================  ============  ==========================================
@@ -487,7 +487,7 @@ The sign-off mutant check of the same ``make test`` run (default draw,
 equivalent, and all 20 in control logic. The five former survivors were
 caught by halo_errors (three), fabric_reset and edges. The check took 620 s,
 against 894 s with the five survivors on the bench of commit 395ab5f. On
-commit 9fb4575 (``--only lock,design,bench,mutants,coverage -j 3``) it again
+commit 3627759 (``--only lock,design,bench,mutants,coverage -j 3``) it again
 caught 30 of 30 and 20 of 20, with 4 more proved equivalent, in 709 s, and
 coverage reached 99.7% of lines and 99.2% of branches.
 
