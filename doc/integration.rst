@@ -539,7 +539,11 @@ What is open
 ------------
 
 * Release 1.1 (run release-1.1) signs off on the closed database and on the
-  leakage ECO's. The only row in ``signoff/pending`` is the planned size.
+  leakage ECO's, with the planned size as the only pending row. The main
+  branch's RTL has changed since (the sent event of a data message and the
+  halo's and control's schedule, *Specification*, section *RTL freeze*), and
+  no layout of it has signed off. Its pending rows name the setup miss of run
+  spare-margin and the hold goal of the leakage ECO.
 * The views of release 1.1 were built from run release-1.1's ECO database by
   ``make signoff``, and their read-backs and bad-input cases passed. The
   figures in *Views of the routed trial* above are from the earlier trial, not
