@@ -349,3 +349,22 @@ of its own in this folder (``first-full-pass.rst`` and the others).
      - 7.9 (worst of SS, TT and FF)
      - 0
      - 0 router violations; the kit's deck clean at sign-off
+   * - timing-driven-place, global route (full pass of commit c6fe0ca with
+       timing-driven placement, RTL of a8d75fa)
+     - global route
+     - 143,816
+     - 31,809
+     - -50.1
+     - -6,005
+     - 0.0 (+16.0 on the route after repair)
+     - 0
+     - not routed
+   * - timing-driven-place, detailed route, route ECO, fill, extraction
+     - GDS and sign-off (SIGNOFF FAIL: setup, port skew)
+     - 143,816
+     - 31,809
+     - -22.6
+     - -412
+     - 7.0 (worst of SS, TT and FF)
+     - 0
+     - 0 router violations; the kit's deck clean at sign-off
