@@ -349,8 +349,8 @@ of its own in this folder (``first-full-pass.rst`` and the others).
      - 7.9 (worst of SS, TT and FF)
      - 0
      - 0 router violations; the kit's deck clean at sign-off
-   * - timing-driven-place, global route (full pass of commit c6fe0ca with
-       timing-driven placement, RTL of a8d75fa)
+   * - timing-driven-place, global route (full pass of commit c432b6e's flow
+       with timing-driven placement, RTL of a8d75fa)
      - global route
      - 143,816
      - 31,809

@@ -3,11 +3,12 @@ Timing-driven placement with spare cells
 
 The second full pass with the spare clusters and the 16 ps hold margin, on the RTL
 of commit a8d75fa (release 1.1's RTL with a data message counted as sent once its
-last beat has moved). It ran in a clean clone of commit c6fe0ca, whose flow equals
-that of the current Makefile but for the default of ``PLACE_TIMING_DRIVEN``, in
-three steps at 8 threads: ``make floorplan``, ``make global-route
-PLACE_TIMING_DRIVEN=1`` and ``make -k -j 3 signoff THREADS=8 ROUTE_THREADS=10
-PLACE_TIMING_DRIVEN=1``.
+last beat has moved). It ran in a clean clone whose RTL, bench, flow, scripts and
+limits equal those of commit c432b6e (the clone was taken before two documentation
+commits were placed ahead of it), in three steps at 8 threads: ``make floorplan``,
+``make global-route PLACE_TIMING_DRIVEN=1`` and ``make -k -j 3 signoff THREADS=8
+ROUTE_THREADS=10 PLACE_TIMING_DRIVEN=1``. The Makefile's default of
+``PLACE_TIMING_DRIVEN`` became 1 after it (commit 0c57278).
 
 Run spare-margin placed by wire length alone, as every release had, and its setup
 repair ended 132.8 ps short on a path from ``u_halo.busy_4[5]`` to
