@@ -158,7 +158,10 @@ that the electrical repair built, ten and six deep, so the last loads see about
 780 ps of buffers. Every cell on the
 path is SLVT, so flavour swaps cannot reach it. The port-skew miss is one register
 of the halo's receive input, clocked 76 ps ahead of the mean, where its neighbours
-lie within 15 ps. The project's own scripts passed: four-state check, scan shift of
+lie within 15 ps. It hangs straight on ``clknet_5_8__leaf_clk_regs``, 21.0 um from
+the net's driver, beside eight clock buffers. The lone-sink step moves only
+registers farther than 30 um from the driver, and the balance works on leaf buffers,
+so neither reached it, and it misses the leaf level's delay. The project's own scripts passed: four-state check, scan shift of
 the final netlist, the floorplan check and the clock report (SRAM clocks 107.6 to
 183.4 ps ahead of their port registers at SS, 48.4 to 77.0 ps at FF, estimates on
 the typical SRAM views).
