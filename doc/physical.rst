@@ -367,12 +367,16 @@ The builder can also hang a register straight on a branch net beside the leaf bu
 of the level below. In runs pin-access-route and route-balance it left
 ``g_bank[2].u_port.a_addr[7]`` on a branch net of bank 2's gated tree, 55.8 um from the
 net's BUFx12, and that wire gave its clock pin 73.85 ps of slew at TT against the
-specification's 60 ps. After the builder, ``rehang_branch_registers`` in
-``flow/clock.tcl`` moves a register that lies farther than the cluster diameter (30 um)
-from the driver of a branch net to the nearest leaf buffer on the same net, which keeps
-its clock gate and puts it at its neighbours' level of the tree. On run route-balance's
-tree it moves that register alone, to a leaf 10.5 um away; two others on branch nets,
-10.7 and 14.7 um from their drivers, stay, since their wires are short.
+specification's 60 ps. A register near the driver of such a net misses the leaf
+level instead: in run timing-driven-place ``u_halo.u_rx.in_data[113]`` stayed on a
+branch net 21.0 um from its driver and was clocked 76 ps ahead of the mean of the port
+registers at SS, against the 50 ps limit. After the builder, ``rehang_branch_registers``
+in ``flow/clock.tcl`` moves every register on a branch net to the nearest leaf buffer
+under that net, through clock buffers only, which keeps its clock gate and puts it at
+its neighbours' level of the tree. On run timing-driven-place's placement it moves
+three registers, that one to a leaf 39.9 um away, and after the clock-tree stage its
+clock arrives at 536.7 ps at SS, where the other 127 receive registers of the halo lie
+between 512.6 and 538.5 ps (449.3 ps before).
 
 The flow therefore balances the built tree by measurement. ``balance_clock_tree`` in
 ``flow/clock.tcl`` times every leaf buffer's registers at SS on the parasitics of a

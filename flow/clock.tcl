@@ -61,14 +61,16 @@ proc buffer_sram_gates {master_name} {
   puts "clock: $count SRAM gates buffered with $master_name"
 }
 
-# LONE SINKS
+# BRANCH REGISTERS
 # The builder can hang a register straight on a branch net, beside the clock buffers
 # of the level below. In runs pin-access-route and route-balance it left
 # g_bank[2].u_port.a_addr[7] on a branch net of bank 2's gated tree, 55.8 um from the
 # net's BUFx12, and the wire gave its clock pin 73.85 ps of slew at TT (limit 60 ps).
-# A register farther than the builder's cluster diameter from the driver of such a net
-# joins the nearest leaf buffer on the same net, which keeps its clock gate and puts it
-# at the tree level of its neighbours. Nearer ones stay, since their wire is short.
+# In run timing-driven-place u_halo.u_rx.in_data[113] stayed on such a net 21.0 um
+# from its driver, and missing the leaf level it was clocked 76 ps ahead of the other
+# port registers at SS (limit 50 ps). Every register on a branch net therefore joins
+# the nearest leaf buffer under that net, through clock buffers only, which keeps its
+# clock gate and puts it at the tree level of its neighbours.
 
 # Whether a cell drives a connected net from an output other than a register's
 proc drives_clock_cells {net} {
@@ -84,34 +86,46 @@ proc drives_clock_cells {net} {
   return 0
 }
 
-proc rehang_branch_registers {max_distance_um} {
+# Leaf buffers under a clock net, through clock buffers only
+proc leaf_buffers_below {net} {
+  set leaves {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} continue
+      if {[drives_clock_cells $output]} {
+        lappend nets $output
+      } else {
+        lappend leaves $inst
+      }
+    }
+  }
+  return $leaves
+}
+
+proc rehang_branch_registers {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set moved 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || ![drives_clock_cells $net]} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    lassign [[$driver getInst] getLocation] driver_x driver_y
     set registers {}
-    set leaves {}
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
+      set master [[$iterm getInst] getMaster]
       if {[$master isBlock]} continue
-      if {[$master isSequential] && ![string match ICG* [$master getName]]} {
-        lappend registers $iterm
-      } elseif {[string match BUF* [$master getName]]} {
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL" && ![drives_clock_cells $output]} { lappend leaves $inst }
-      }
+      if {[$master isSequential] && ![string match ICG* [$master getName]]} { lappend registers $iterm }
     }
+    if {[llength $registers] == 0} continue
+    set leaves [leaf_buffers_below $net]
     foreach iterm $registers {
       set register [$iterm getInst]
       lassign [$register getLocation] x y
-      set distance [expr {double(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu}]
-      if {$distance <= $max_distance_um} continue
       set nearest ""
       foreach leaf $leaves {
         lassign [$leaf getLocation] leaf_x leaf_y
@@ -122,14 +136,13 @@ proc rehang_branch_registers {max_distance_um} {
         }
       }
       if {$nearest eq ""} {
-        puts [format "clock: %s lies %.1f um from the driver of %s, which has no leaf buffer" \
-          [$register getName] $distance [$net getName]]
+        puts "clock: [$register getName] stays on [$net getName], which has no leaf buffer below it"
         continue
       }
       $iterm disconnect
       $iterm connect [[$nearest findITerm Y] getNet]
-      puts [format "clock: %s moved from %s (%.1f um from its driver) to leaf %s (%.1f um)" \
-        [$register getName] [$net getName] $distance [$nearest getName] $nearest_um]
+      puts [format "clock: %s moved from %s to leaf %s (%.1f um)" [$register getName] [$net getName] \
+        [$nearest getName] $nearest_um]
       incr moved
     }
   }

@@ -24,11 +24,9 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
   -repair_clock_nets
 
-# LONE SINKS
-# A register left on a branch net farther from its driver than the cluster diameter
-# joins the nearest leaf buffer of that net (flow/clock.tcl).
-set clock_lone_sink_um 30
-rehang_branch_registers $clock_lone_sink_um
+# BRANCH REGISTERS
+# A register left on a branch net joins the nearest leaf buffer under it (flow/clock.tcl).
+rehang_branch_registers
 set ::clock_tree_built 1
 load_constraints
 

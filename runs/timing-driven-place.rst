@@ -193,6 +193,16 @@ where that logic lay at x = 164 to 192 um. The conv's far sums missed by 196 ps
 there and met by 165 ps here. So the placement of the current RTL, not its logic,
 lost the setup, and no layout of the current RTL has been routed.
 
+Fix that followed
+-----------------
+
+The branch-register step now moves every register on a branch net to the nearest
+leaf buffer under it (*Physical design*, section on the clock tree). On this pass's
+setup-stage database the clock-tree stage then moved three registers, and the halo
+receive register that missed port skew arrived at 536.7 ps at SS, inside the 512.6
+to 538.5 ps of the other 127 (449.3 ps before), on placement parasitics. That stage's
+setup read -3.4 ps against -60.0 ps here. It has not been routed or signed off.
+
 What was not run or failed
 --------------------------
 
