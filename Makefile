@@ -2,7 +2,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 BUILD ?= build/gse
 THREADS ?= 8
-# Global placement is timing-driven. CI turns it off (.ci/run), since it judges only the
+# Global placement is timing-driven. make test turns it off, since it judges only the
 # floorplan, constraints and taps of the placement, and the trial repair costs 20 minutes.
 PLACE_TIMING_DRIVEN ?= 1
 ROUTE_END_ITERATION ?= 64
@@ -199,7 +199,7 @@ early: global-place
 test:
 	$(SIGNOFF) run signoff/gse.toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
 	  --out build/signoff/gse-function & function=$$!; \
-	$(MAKE) -j 3 --output-sync=target flow-ci early; flow=$$?; \
+	$(MAKE) -j 3 --output-sync=target flow-ci early PLACE_TIMING_DRIVEN=0; flow=$$?; \
 	wait $$function && [ $$flow -eq 0 ]
 
 # OTHER ENGINEERS' TARGETS

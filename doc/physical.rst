@@ -576,7 +576,7 @@ inputs and command into a stamp. CI builds every stage afresh in its clean check
      - setup repaired at SS without losing sight of hold at FF
    * - Placement
      - density 0.62, timing-driven, with one net reweight at 30% overflow and
-       trial repairs not kept (CI places with ``PLACE_TIMING_DRIVEN=0``)
+       trial repairs not kept (``make test`` places with ``PLACE_TIMING_DRIVEN=0``)
      - with the spare cells in, the placement by wire length alone left setup
        132.8 ps short after its repair stage (run spare-margin), and the
        timing-driven one 35.5 ps (run timing-driven-place). Its trial repair
