@@ -190,8 +190,15 @@ at -218.1 ps. Its worst path runs from the halo's receive queue
 84 um, while its start and end lie near x = 180 um, so it crosses 100 um three
 times through chains of wire buffers. The same endpoint had +132.7 ps in this pass,
 where that logic lay at x = 164 to 192 um. The conv's far sums missed by 196 ps
-there and met by 165 ps here. So the placement of the current RTL, not its logic,
-lost the setup, and no layout of the current RTL has been routed.
+there and met by 165 ps here, so that placement lost most of it. A second trial
+of the same commit placed with OpenROAD's default timing-driven reweights (two
+virtual repairs, 70 minutes of placement against 26) ended the setup stage at
+-69.3 ps, on the same kind of endpoint (``east_upd[256]``). That path holds about
+fifteen logic levels from the receive queue's head through the pick of a fragment
+and the bank check to the update request, and 330 ps of wire buffers, where the
+RTL before the throughput change met it by 132.7 ps. So the current RTL's receive
+path needs work as well before its layout can close, and no layout of it has been
+routed.
 
 Fix that followed
 -----------------
