@@ -195,7 +195,7 @@ of the same commit placed with OpenROAD's default timing-driven reweights (two
 virtual repairs, 70 minutes of placement against 26) ended the setup stage at
 -69.3 ps, on the same kind of endpoint (``east_upd[256]``). That path holds about
 fifteen logic levels from the receive queue's head through the pick of a fragment
-and the bank check to the update request, and 330 ps of wire buffers, where the
+and the bank check to the update request, and about 590 ps of buffers, where the
 RTL before the throughput change met it by 132.7 ps. So the current RTL's receive
 path needs work as well before its layout can close, and no layout of it has been
 routed.
