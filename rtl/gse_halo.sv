@@ -178,9 +178,11 @@ module gse_halo #(
   logic [1:0]       other_kind;
 
   // SHELL_SUM data goes by rank in this table, so that the receiver's adds into the few banks
-  // of the y = 17 regions overlap with reads and adds in other banks.
-  localparam logic [4:0] SHELL_ORDER [26] = '{11, 3, 22, 2, 7, 18, 6, 19, 17, 16, 12, 20, 5, 4, 9, 8, 15, 1,
-                                              23, 13, 24, 25, 10, 14, 21, 0};
+  // of the y = 17 regions overlap with reads and adds in other banks. Rank i is bits
+  // 5i + 4 to 5i, so rank 0 is the rightmost entry. The table is a flat vector because
+  // the four-state check's simulator takes no array parameters.
+  localparam logic [129:0] SHELL_ORDER = {5'd0, 5'd21, 5'd14, 5'd10, 5'd25, 5'd24, 5'd13, 5'd23, 5'd1, 5'd15, 5'd8, 5'd9, 5'd4,
+                                          5'd5, 5'd20, 5'd12, 5'd16, 5'd17, 5'd19, 5'd6, 5'd18, 5'd7, 5'd2, 5'd22, 5'd3, 5'd11};
 
   function automatic logic [8:0] choose(input logic [2:0][25:0] ready_set, input logic [2:0][25:0] data_set);
     logic             data;
@@ -211,13 +213,13 @@ module gse_halo #(
     end
 
     for (int i = 0; i < 26; i++) begin
-      shell_ranked[i] = data_set[0][SHELL_ORDER[i]];
+      shell_ranked[i] = data_set[0][SHELL_ORDER[5 * i +: 5]];
     end
     shell_hot = lowest_one(shell_ranked);
     shell_region = '0;
     for (int i = 0; i < 26; i++) begin
       if (shell_hot[i]) begin
-        shell_region = shell_region | SHELL_ORDER[i];
+        shell_region = shell_region | SHELL_ORDER[5 * i +: 5];
       end
     end
     if (data && |shell_ranked) begin
