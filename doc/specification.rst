@@ -30,7 +30,9 @@ commit names that reason. These changes followed the freeze:
 * The halo, the control and the ends of the spread and the passes were
   rescheduled for throughput, because the workload run's average of 47,919
   cycles lay within 100 cycles of the 48,000-cycle target (commits dda14d5 to
-  3627759).
+  3627759). The halo's SHELL_SUM order table is a flat vector, because the
+  four-state check's simulator could not build it as an array parameter
+  (commit 569916f).
 
 At freeze the core is 204.336 x 265.680 um
 (54,288 um2) inside a die of 208.656 x 270.000 um (56,337 um2). The cells and
