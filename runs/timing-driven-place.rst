@@ -210,6 +210,16 @@ receive register that missed port skew arrived at 536.7 ps at SS, inside the 512
 to 538.5 ps of the other 127 (449.3 ps before), on placement parasitics. That stage's
 setup read -3.4 ps against -60.0 ps here. It has not been routed or signed off.
 
+A second trial ran from this pass's hold-stage database: the global-route stage
+repaired setup once more on the global route's parasitics, with a 20 ps margin,
+ahead of its hold repair (about 4 minutes, WNS on the global route -50.1 to
++14.4 ps). After the detailed route (0 violations) the extraction read -22.1 ps
+before any swap, against -65.4 ps here, but the route ECO ended at -23.3 ps on the
+same ``fill`` paths (26 failing endpoints, -192.7 ps in all, against 41 and
+-412.2 ps). Those paths read better on the global route than extracted by as much
+as the margin and more, so that repair does not reach them, and it is not in the
+flow.
+
 What was not run or failed
 --------------------------
 
