@@ -139,6 +139,13 @@ lanes              driven by        ops
 ``east_rd[1:0]``   halo             READ (transmit)
 =================  ===============  ==========================================
 
+The halo receiver picks the ``east_upd`` fragments from the two oldest entries of
+its six-entry queue. Its head is held twice, in one-bit registers: one copy selects
+the entries' data, addresses, masks and shifts (some 300 loads a bit), the other
+the fields that the pick decides on (bank, readiness, end, type), so that the pick
+starts from a register with few loads. Bank matches are formed between queue slots
+from registers, ahead of the head's select.
+
 The west mux is steered by ``west_conv`` (XWAIT to ZPASS) and ``west_gather``
 (GATHER and DRAIN), flip-flops in ``gse_ctrl`` loaded from the next phase, so
 they change in the same cycle as the phase.
@@ -243,6 +250,8 @@ The column selects drive some 650 window outputs. We decode them from the
 window walk's next step into one-hot registers a cycle ahead, as the window
 fill selects are decoded from the read pipe, so that cycle ``W`` holds only
 their buffer trees and the mux.
+The fill select, which enables all 640 window registers, is held in five
+equal one-bit registers, one for each window row.
 
 A row's WRITE 1111 is presented on lane 1 in ``W + 8`` after its last
 output, with its A stage in ``W + 9`` and its write in ``W + 11``. The busy

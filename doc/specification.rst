@@ -33,6 +33,12 @@ commit names that reason. These changes followed the freeze:
   3627759). The halo's SHELL_SUM order table is a flat vector, because the
   four-state check's simulator could not build it as an array parameter
   (commit 569916f).
+* The conv's window fill select is held in five equal registers, one for each
+  window row, and the halo receiver's queue head in two, one for the data
+  selects and one for the pick, because run timing-driven-place missed setup
+  at SS on the fill select's 640 loads and the current RTL's setup stage missed
+  on the path from the head through the pick to ``east_upd``. Behaviour is
+  unchanged cycle for cycle; assertions hold the copies equal.
 
 At freeze the core is 204.336 x 265.680 um
 (54,288 um2) inside a die of 208.656 x 270.000 um (56,337 um2). The cells and

@@ -31,6 +31,13 @@ setattr -set keep 1 w:*.enable_q %ci1 {t:$dff} %i
 # Both left the final netlist unmatched to its RTL. -nordff below keeps synthesis from
 # folding registers into the read ports of the tables that it finds later.
 yosys proc -norom
+
+# REPLICATED REGISTERS
+# A one-bit register named *_rep holds the same value as others, to split a select's
+# loads between several drivers; synthesis would merge them back into one. Registers
+# with a reset are processes until proc, so they are marked here.
+setattr -set keep 1 w:*_rep %ci1 t:*dff* %i
+
 memory_collect
 memory_map
 opt_clean

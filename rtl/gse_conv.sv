@@ -255,8 +255,10 @@ module gse_conv
   // WINDOW SELECTS
   // Each select drives up to 640 window flip-flops. They are decoded a cycle
   // ahead into registers of their own, so that an arriving row meets a single
-  // buffer tree on each select.
-  logic       fill;            // row enters the window
+  // buffer tree on each select. The fill select is held in five equal registers,
+  // one for each window row, so that each drives 128 enables (synthesis keeps
+  // registers named *_rep apart).
+  logic [4:0] fill;            // row enters the window, bit i enables window[i]
   logic       fill_next;       // y and z, a line opens from next_rows
   logic       fill_above;      // y and z, the window moves up one row
   logic       pair_next;       // x, a line opens from next_rows[3]
@@ -266,7 +268,6 @@ module gse_conv
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
-      fill <= 1'b0;
       fill_next <= 1'b0;
       fill_above <= 1'b0;
       pair_next <= 1'b0;
@@ -274,7 +275,6 @@ module gse_conv
       pair_incoming <= 1'b0;
       fill_slot <= '0;
     end else begin
-      fill <= load_window[RETURN_DELAY-1];
       fill_next <= load_window[RETURN_DELAY-1] && !axis_x && load_line[RETURN_DELAY-1];
       fill_above <= load_window[RETURN_DELAY-1] && !axis_x && !load_line[RETURN_DELAY-1];
       pair_next <= load_window[RETURN_DELAY-1] && axis_x && load_line[RETURN_DELAY-1];
@@ -282,6 +282,20 @@ module gse_conv
       pair_incoming <= load_window[RETURN_DELAY-1] && axis_x;
       fill_slot <= load_next[RETURN_DELAY-1] ? 4'b0001 << load_slot[RETURN_DELAY-1] : '0;
     end
+  end
+
+  for (genvar i = 0; i < 5; i++) begin : g_fill
+    logic fill_rep;
+
+    always_ff @(posedge gated_clk) begin
+      if (rst) begin
+        fill_rep <= 1'b0;
+      end else begin
+        fill_rep <= load_window[RETURN_DELAY-1];
+      end
+    end
+
+    assign fill[i] = fill_rep;
   end
 
   // WINDOW LOAD
@@ -317,9 +331,11 @@ module gse_conv
         next_rows[s] <= incoming;
       end
     end
-    if (fill) begin
+    if (fill[4]) begin
       window[4] <= incoming;
-      for (int i = 0; i < 4; i++) begin
+    end
+    for (int i = 0; i < 4; i++) begin
+      if (fill[i]) begin
         window[i] <= window_in[i];
       end
     end
@@ -605,6 +621,7 @@ module gse_conv
   always_ff @(posedge gated_clk) begin
     if (!rst) begin
       assert (!(start && (front_active || window_active || |stage_valid || write_valid || |done_delay[3:0])));
+      assert (fill == '0 || fill == '1);
     end
   end
 

@@ -275,7 +275,9 @@ module gse_halo_rx #(
   logic [7:0]           queue_addr [DEPTH][2];
   logic [3:0]           queue_mask [DEPTH][2];
   logic [1:0]           queue_shift [DEPTH][2];
-  logic [DEPTH-1:0]     head_hot;              // slot of the oldest entry
+  logic [DEPTH-1:0]     head_hot;              // slot of the oldest entry, for the data selects
+  logic [DEPTH-1:0]     head_rep;              // the same, for the pick and the retire logic
+  logic [DEPTH-1:0]     head_next;
   logic [TAIL_BITS-1:0] queue_tail;
   logic [3:0]           queue_count;
 
@@ -290,10 +292,14 @@ module gse_halo_rx #(
   // ISSUE WINDOW
   // Candidates are the A and B fragments of the oldest entries, candidate 2w + f for
   // fragment f of entry w. The window stops at the end of a message, so sums from two
-  // neighbors are added in arrival order.
+  // neighbors are added in arrival order. The head is held twice: head_hot selects the
+  // data, address, mask and shift of each window entry (some 300 loads a bit), and its
+  // copy head_rep the fields that the pick decides on, so that the pick starts from a
+  // register with few loads (synthesis keeps registers named *_rep apart).
   localparam int CANDIDATES = 2 * WINDOW;
 
-  logic [DEPTH-1:0] window_hot [WINDOW];
+  logic [DEPTH-1:0] window_hot [WINDOW];       // from head_rep
+  logic [DEPTH-1:0] data_hot [WINDOW];         // from head_hot
   logic [127:0]     window_data [WINDOW];
   logic [1:0]       window_todo [WINDOW];
   logic             window_end [WINDOW];
@@ -328,7 +334,8 @@ module gse_halo_rx #(
     candidate_ready = '0;
     candidate_add = '0;
     for (int w = 0; w < WINDOW; w++) begin
-      window_hot[w] = rotate_up(head_hot, w);
+      window_hot[w] = rotate_up(head_rep, w);
+      data_hot[w] = rotate_up(head_hot, w);
       window_data[w] = '0;
       window_todo[w] = '0;
       window_end[w] = 1'b0;
@@ -342,17 +349,21 @@ module gse_halo_rx #(
       end
       for (int q = 0; q < DEPTH; q++) begin
         if (window_hot[w][q]) begin
-          window_data[w] = window_data[w] | queue_data[q];
           window_todo[w] = window_todo[w] | queue_todo[q];
           window_end[w] = window_end[w] | queue_end[q];
           window_type[w] = window_type[w] | queue_type[q];
           window_region[w] = window_region[w] | queue_region[q];
           for (int f = 0; f < 2; f++) begin
             candidate_bank[2*w+f] = candidate_bank[2*w+f] | queue_bank[q][f];
+            candidate_ready[2*w+f] = candidate_ready[2*w+f] | slot_ready[q][f];
+          end
+        end
+        if (data_hot[w][q]) begin
+          window_data[w] = window_data[w] | queue_data[q];
+          for (int f = 0; f < 2; f++) begin
             candidate_addr[2*w+f] = candidate_addr[2*w+f] | queue_addr[q][f];
             candidate_mask[2*w+f] = candidate_mask[2*w+f] | queue_mask[q][f];
             candidate_shift[2*w+f] = candidate_shift[2*w+f] | queue_shift[q][f];
-            candidate_ready[2*w+f] = candidate_ready[2*w+f] | slot_ready[q][f];
           end
         end
       end
@@ -367,16 +378,32 @@ module gse_halo_rx #(
   end
 
   // Lane 0 takes the oldest ready fragment and lane 1 the next one in another bank. Bank
-  // matches between candidates are formed beside the readiness, off the pick path.
+  // matches are formed between queue slots, from registers alone, and then selected like
+  // the readiness, so that no compare lies behind the head's select.
   logic [CANDIDATES-1:0] first_hot;
   logic [CANDIDATES-1:0] second_hot;
   logic [CANDIDATES-1:0] same_bank [CANDIDATES];
   logic [CANDIDATES-1:0] second_ready;
+  logic [2*DEPTH-1:0]    slot_same [2*DEPTH];  // fragment f of slot q is index 2q + f
+
+  always_comb begin
+    for (int a = 0; a < 2 * DEPTH; a++) begin
+      for (int b = 0; b < 2 * DEPTH; b++) begin
+        slot_same[a][b] = queue_bank[a / 2][a % 2] == queue_bank[b / 2][b % 2];
+      end
+    end
+  end
 
   always_comb begin
     for (int c = 0; c < CANDIDATES; c++) begin
       for (int d = 0; d < CANDIDATES; d++) begin
-        same_bank[c][d] = candidate_bank[c] == candidate_bank[d];
+        same_bank[c][d] = 1'b0;
+        for (int q = 0; q < DEPTH; q++) begin
+          if (window_hot[c / 2][q]) begin
+            same_bank[c][d] = same_bank[c][d]
+                              | slot_same[2 * q + c % 2][2 * ((q + d / 2 - c / 2 + DEPTH) % DEPTH) + d % 2];
+          end
+        end
       end
     end
     first_hot = candidate_ready & (~candidate_ready + 1'b1);
@@ -526,20 +553,43 @@ module gse_halo_rx #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      head_hot <= DEPTH'(1);
       queue_tail <= '0;
       queue_count <= '0;
     end else begin
-      for (int p = 1; p <= WINDOW; p++) begin
-        if (pops == 3'(p)) begin
-          head_hot <= rotate_up(head_hot, p);
-        end
-      end
       if (push) begin
         queue_tail <= (queue_tail == TAIL_BITS'(DEPTH - 1)) ? '0 : queue_tail + 1'b1;
       end
       queue_count <= (queue_count + 4'(push)) - 4'(pops);
     end
+  end
+
+  always_comb begin
+    head_next = head_rep;
+    for (int p = 1; p <= WINDOW; p++) begin
+      if (pops == 3'(p)) begin
+        head_next = rotate_up(head_rep, p);
+      end
+    end
+  end
+
+  // Each bit of the head is a register of its own in both copies (synthesis keeps registers
+  // named *_rep apart, bit by bit).
+  for (genvar q = 0; q < DEPTH; q++) begin : g_head
+    logic data_rep;
+    logic pick_rep;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        data_rep <= q == 0;
+        pick_rep <= q == 0;
+      end else begin
+        data_rep <= head_next[q];
+        pick_rep <= head_next[q];
+      end
+    end
+
+    assign head_hot[q] = data_rep;
+    assign head_rep[q] = pick_rep;
   end
 
   for (genvar q = 0; q < DEPTH; q++) begin : g_slot
@@ -585,6 +635,13 @@ module gse_halo_rx #(
       halo_rx_ready <= 1'b0;
     end else begin
       halo_rx_ready <= (ready_load <= 4'(DEPTH)) || ((ready_load - 4'(DEPTH)) <= 4'(pops));
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (head_rep == head_hot);
     end
   end
 
