@@ -90,7 +90,7 @@ route: global-route
 # missed by 0.65 ps while it met at SS and FF, so the route ECO loads all three corners.
 route-eco: route
 	$(STAGE) eco "$(BUILD)/5_2_route.odb flow/route_eco.tcl flow/route_eco_apply.tcl $(FLOW_COMMON)" \
-	  "$(BUILD)/5_3_eco.odb $(BUILD)/5_3_eco.v $(BUILD)/5_3_eco_swaps.txt $(BUILD)/reports/5_3_eco.rpt" $(LOGS)/5_3_eco.log \
+	  "$(BUILD)/5_3_eco.odb $(BUILD)/5_3_eco.v $(BUILD)/5_3_eco_swaps.txt $(BUILD)/5_3_eco_removals.txt $(BUILD)/reports/5_3_eco.rpt" $(LOGS)/5_3_eco.log \
 	  env CORNERS="SS TT FF" sh -c '$(OPENROAD) flow/route_eco.tcl && $(OPENROAD) flow/route_eco_apply.tcl'
 	python3 scripts/vt_mix.py $(BUILD)/5_3_eco.v --stage eco
 

@@ -159,12 +159,48 @@ puts "route_eco: $cap_pins pins over their capacitance limit, listed in $cap_rep
 # flavour, while SLVT stays under the specification's 28% of cells with 1% to spare.
 # Sign-off read 2.6 ps less than this stage on run pin-access-route's worst path, so the
 # passes aim 5 ps above zero.
-set setup_passes 8
+# Each endpoint gives its worst paths up to setup_paths, not only its worst one: on run
+# replicated-selects' route, passes 4 to 8 left 15 endpoints at -11 ps while swapping 3
+# to 6 cells each, since a swap on the worst path left a parallel one of nearly the same
+# delay with RVT cells on it; with 16 paths a trial reached -4.0 ps, with every cell on
+# the failing paths SLVT. The capturing register of a failing path is then made one
+# flavour faster as well, for its shorter setup time, where the hold slack at its data
+# pins and out of it keeps the hold target and a guard (its faster clock-to-output takes
+# from the paths that it launches). The registers are swapped after the paths have been
+# walked, since a swapped register's timing arcs are built anew.
+# The hold passes below aim 7 ps above the uncertainty; a register swapped for setup
+# keeps that target and a guard.
+set hold_target_ps 7
+set setup_passes 20
 set setup_endpoints 1000
+set setup_paths 16
 set setup_target_ps 5
+set capture_hold_guard_ps 10
+proc register_hold_slack_ps {inst} {
+  set worst ""
+  foreach term {D SI QN Q} {
+    set pin [get_pins -quiet [$inst getName]/$term]
+    if {$pin eq ""} continue
+    set slack [get_property $pin slack_min]
+    if {![string is double -strict $slack]} continue
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
 for {set pass 1} {$pass <= $setup_passes} {incr pass} {
-  set ends [find_timing_paths -path_delay max -group_path_count $setup_endpoints -endpoint_path_count 1 -slack_max $setup_target_ps]
+  set ends [find_timing_paths -path_delay max -group_path_count [expr {$setup_endpoints * $setup_paths}] \
+    -endpoint_path_count $setup_paths -unique_paths_to_endpoint -slack_max $setup_target_ps]
   if {[llength $ends] == 0} break
+  set endpoints {}
+  set captures {}
+  foreach path_end $ends {
+    dict set endpoints [get_full_name [$path_end pin]] 1
+    set cell [get_cells -quiet -of_objects [$path_end pin]]
+    if {$cell ne ""} {
+      set inst [sta::sta_to_db_inst $cell]
+      if {[[$inst getMaster] isSequential]} { dict set captures [$inst getName] $inst }
+    }
+  }
   set swaps 0
   set done {}
   foreach path_end $ends {
@@ -181,7 +217,23 @@ for {set pass 1} {$pass <= $setup_passes} {incr pass} {
       incr swaps
     }
   }
-  puts "route_eco: setup pass $pass, [llength $ends] failing endpoints, $swaps cells one flavour faster"
+  set register_swaps 0
+  foreach inst [dict values $captures] {
+    if {[dict exists $done $inst]} continue
+    dict set done $inst 1
+    set master [swapped_master $inst 1]
+    if {$master eq ""} continue
+    set slack [register_hold_slack_ps $inst]
+    if {$slack eq "" || $slack < $hold_target_ps + $capture_hold_guard_ps} continue
+    if {[string match *_SL [$master getName]]} {
+      if {$slvt_count >= $slvt_limit * $cell_count} continue
+      incr slvt_count
+    }
+    swap_flavour $inst $master
+    incr register_swaps
+  }
+  incr swaps $register_swaps
+  puts "route_eco: setup pass $pass, [dict size $endpoints] failing endpoints ([llength $ends] paths), $swaps cells one flavour faster ($register_swaps capturing registers)"
   report_wns
   if {$swaps == 0} break
 }
@@ -196,7 +248,6 @@ for {set pass 1} {$pass <= $setup_passes} {incr pass} {
 # arcs that are gone (an assertion in the timing graph stopped a trial).
 # The passes aim 7 ps above the uncertainty, 1 ps over the margin that the chip's flat
 # timing needs (flow/hold.tcl).
-set hold_target_ps 7
 set hold_passes 6
 set hold_endpoints 1000
 set setup_guard_ps 40
@@ -238,6 +289,65 @@ for {set pass 1} {$pass <= $hold_passes} {incr pass} {
   report_wns
   if {$swaps == 0} break
 }
+# HOLD BUFFERS ON FAILING SETUP PATHS
+# Hold repair buffers the stem of a path where one of its endpoints needed delay on the
+# database of that stage, and later stages can leave the stem's hold slack far above
+# the margin while setup through it fails (in run replicated-selects three hold buffers
+# stood on the stem from force_ready to the 96 force_data registers, about 110 ps at SS,
+# with 75 ps of hold slack at FF after them). A hold buffer on the worst path of a
+# failing setup endpoint is taken out where the worst hold slack through its output,
+# less its own delay and that of every buffer taken out before it, keeps the hold target
+# and a guard for the new wire. Delays are read from the worst early arrivals, the
+# corner that binds hold. route_eco_apply.tcl joins the buffer's loads to its input net
+# and routes that net again.
+set removal_guard_ps 10
+set removal_endpoints 1000
+set removed_delay_ps 0.0
+set removals {}
+proc early_arrival_ps {pin} {
+  set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] min]
+  if {$path eq "NULL"} { return "" }
+  return [expr {[$path arrival] * 1e12}]
+}
+# The candidates are collected before any slack is read, since a hold search drops the
+# setup paths found before it (a trial crashed in Path::vertex).
+set candidates {}
+set ends [find_timing_paths -path_delay max -group_path_count $removal_endpoints -endpoint_path_count 1 -slack_max 0]
+foreach path_end $ends {
+  set endpoint [get_full_name [$path_end pin]]
+  foreach pin [lrange [[$path_end path] pins] 1 end] {
+    if {[get_property $pin direction] ne "output"} continue
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} break
+    set inst [sta::sta_to_db_inst $cell]
+    set name [$inst getName]
+    if {![string match hold* $name] || [dict exists $candidates $name]} continue
+    if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+    dict set candidates $name $endpoint
+  }
+}
+dict for {name endpoint} $candidates {
+  set output [get_pins -quiet $name/Y]
+  set input [get_pins -quiet $name/A]
+  if {$output eq "" || $input eq ""} continue
+  set hold_slack_ps [get_property $output slack_min]
+  if {![string is double -strict $hold_slack_ps]} continue
+  set arrival_out [early_arrival_ps $output]
+  set arrival_in [early_arrival_ps $input]
+  if {$arrival_out eq "" || $arrival_in eq ""} continue
+  set delay_ps [expr {$arrival_out - $arrival_in}]
+  if {$hold_slack_ps - $delay_ps - $removed_delay_ps < $hold_target_ps + $removal_guard_ps} continue
+  dict set removals $name $delay_ps
+  set removed_delay_ps [expr {$removed_delay_ps + $delay_ps}]
+  puts [format "route_eco: hold buffer %s on the setup path to %s comes out (%.1f ps early, hold slack %.1f ps)" \
+    $name $endpoint $delay_ps $hold_slack_ps]
+}
+set removal_file [open $build_dir/5_3_eco_removals.txt w]
+foreach name [dict keys $removals] { puts $removal_file $name }
+close $removal_file
+puts [format "route_eco: %d hold buffers on failing setup paths come out, %.1f ps of early delay in all" \
+  [dict size $removals] $removed_delay_ps]
+
 lassign [count_cells] cell_count slvt_count
 puts [format "route_eco: SLVT %.1f%% of %d cells" [expr {100.0 * $slvt_count / $cell_count}] $cell_count]
 

@@ -25,6 +25,42 @@ foreach corner $corners { read_spef -corner $corner $build_dir/5_3_route.spef }
 report_wns
 report_worst_slack -min
 
+# HOLD BUFFERS TAKEN OUT
+# route_eco.tcl lists the hold buffers on failing setup paths whose hold slack allows it.
+# Each one's loads join its input net, which loses its wires and is routed again.
+set block [ord::get_db_block]
+set touched {}
+set removal_file [open $build_dir/5_3_eco_removals.txt]
+set removed 0
+foreach name [split [string trim [read $removal_file]] \n] {
+  if {$name eq ""} continue
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "route_eco: no hold buffer $name to take out" }
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  if {$input_net eq "NULL" || $output_net eq "NULL"} { error "route_eco: hold buffer $name is not connected" }
+  if {[$output_net getBTerms] ne ""} { error "route_eco: hold buffer $name drives a port" }
+  set loads {}
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] ne $inst} { lappend loads $iterm }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+  dict set touched [$input_net getName] $input_net
+  incr removed
+}
+close $removal_file
+puts "route_eco: $removed hold buffers taken out"
+if {$removed > 0} {
+  foreach corner $corners { read_spef -corner $corner $build_dir/5_3_route.spef }
+  report_wns
+  report_worst_slack -min
+}
+
 # HOLD BUFFERS
 # Scan links and short paths between neighbours hold no logic cell to slow, so what
 # the swaps leave takes delay buffers, and the router must connect them. Only the new
@@ -33,7 +69,6 @@ report_worst_slack -min
 # The detailed router still visits the whole block (2.4 hours in run pin-access-route),
 # so the buffers are placed only when ROUTE_ECO_HOLD_BUFFERS is 1.
 set hold_endpoints 1000
-set touched {}
 set hold_buffers_on [expr {[info exists ::env(ROUTE_ECO_HOLD_BUFFERS)] && $::env(ROUTE_ECO_HOLD_BUFFERS) eq "1"}]
 set hold_ends [find_timing_paths -path_delay min -group_path_count $hold_endpoints -endpoint_path_count 1 -slack_max 0]
 puts "route_eco: [llength $hold_ends] hold endpoints fail, buffers [expr {$hold_buffers_on ? "on" : "off"}]"
@@ -86,7 +121,6 @@ if {[llength $hold_ends] > 0 && $hold_buffers_on} {
   # have other pins, so its nets would be routed again like a new cell's, while a
   # flavour swap keeps footprint and pins.
   set locked {}
-  set touched {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set footprint [regsub {_(R|L|SL)$} [[$inst getMaster] getName] {}]
@@ -106,7 +140,11 @@ if {[llength $hold_ends] > 0 && $hold_buffers_on} {
   foreach inst $locked { $inst setPlacementStatus PLACED }
   check_placement -verbose
   puts "route_eco: [expr {[llength [$block getInsts]] - [dict size $old_insts]}] hold buffers, [llength $locked] cells locked, [dict size $touched] nets to route again"
+}
 
+# GLOBAL ROUTE OF THE TOUCHED NETS
+if {[dict size $touched] > 0} {
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
   foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
