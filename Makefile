@@ -5,9 +5,6 @@ THREADS ?= 8
 # Global placement is timing-driven. make test turns it off, since it judges only the
 # floorplan, constraints and taps of the placement, and the trial repair costs 20 minutes.
 PLACE_TIMING_DRIVEN ?= 1
-# It reweights nets at the overflows (percent) in PLACE_REWEIGHT_OVERFLOW; set empty, the
-# placer takes OpenROAD's own list, with several trial repairs, about three times as long.
-PLACE_REWEIGHT_OVERFLOW ?= 30
 ROUTE_END_ITERATION ?= 64
 # The detailed router takes most of the machine's memory on this block: 46.3 GB on 14
 # threads (run second-full-pass), 44.7 GB on 12 (run third-full-pass). ROUTE_THREADS sets
@@ -42,7 +39,7 @@ floorplan: synth
 global-place: floorplan
 	$(STAGE) place "$(BUILD)/2_floorplan.odb flow/place.tcl flow/scan.tcl $(FLOW_COMMON)" \
 	  "$(BUILD)/3_place.odb $(BUILD)/3_place.v $(BUILD)/reports/3_place.rpt" $(LOGS)/3_place.log \
-	  env PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN) PLACE_REWEIGHT_OVERFLOW=$(PLACE_REWEIGHT_OVERFLOW) $(OPENROAD) flow/place.tcl
+	  env PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN) $(OPENROAD) flow/place.tcl
 	python3 scripts/vt_mix.py $(BUILD)/3_place.v --stage place
 
 place: global-place

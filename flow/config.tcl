@@ -88,9 +88,7 @@ set legalize_reach_um {200 40}
 # Timing-driven global placement costs 20 to 45 minutes of trial repair. CI judges the
 # floorplan, constraints and taps of the placement, so it may turn it off.
 set place_timing_driven [expr {[info exists ::env(PLACE_TIMING_DRIVEN)] ? $::env(PLACE_TIMING_DRIVEN) : 1}]
-# The overflows at which the timing-driven placer reweights nets; empty takes OpenROAD's
-# own list (several reweights and trial repairs, about three times as long).
-set timing_reweight_overflow [expr {[info exists ::env(PLACE_REWEIGHT_OVERFLOW)] ? $::env(PLACE_REWEIGHT_OVERFLOW) : 30}]
+set timing_reweight_overflow 30
 set setup_margin_ps 0
 
 # ROUTING

@@ -16,12 +16,8 @@ buffer_ports
 # Timing-driven placement reweights nets at one overflow and keeps none of its trial
 # repairs, which keeps the stage within the time that CI allows.
 if {$place_timing_driven} {
-  set reweight_args {}
-  if {$timing_reweight_overflow ne ""} {
-    set reweight_args [list -timing_driven_net_reweight_overflow $timing_reweight_overflow]
-  }
   global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0 \
-    {*}$reweight_args
+    -timing_driven_net_reweight_overflow $timing_reweight_overflow
 } else {
   global_placement -density $place_density
 }
