@@ -198,7 +198,11 @@ for {set pass 1} {$pass <= $setup_passes} {incr pass} {
     set cell [get_cells -quiet -of_objects [$path_end pin]]
     if {$cell ne ""} {
       set inst [sta::sta_to_db_inst $cell]
-      if {[[$inst getMaster] isSequential]} { dict set captures [$inst getName] $inst }
+      # Flip-flops only: a clock gate is sequential too, and a trial that swapped the gates
+      # at the ends of failing paths moved their branches' clocks (WNS -1,484.7 ps).
+      if {[[$inst getMaster] isSequential] && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        dict set captures [$inst getName] $inst
+      }
     }
   }
   set swaps 0
