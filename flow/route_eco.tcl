@@ -162,49 +162,21 @@ puts "route_eco: $cap_pins pins over their capacitance limit, listed in $cap_rep
 # Each endpoint gives its worst paths up to setup_paths, not only its worst one: on run
 # replicated-selects' route, passes 4 to 8 left 15 endpoints at -11 ps while swapping 3
 # to 6 cells each, since a swap on the worst path left a parallel one of nearly the same
-# delay with RVT cells on it; with 16 paths a trial reached -4.0 ps, with every cell on
-# the failing paths SLVT. The capturing register of a failing path is then made one
-# flavour faster as well, for its shorter setup time, where the hold slack at its data
-# pins and out of it keeps the hold target and a guard (its faster clock-to-output takes
-# from the paths that it launches). The registers are swapped after the paths have been
-# walked, since a swapped register's timing arcs are built anew.
-# The hold passes below aim 7 ps above the uncertainty; a register swapped for setup
-# keeps that target and a guard.
+# delay with RVT cells on it; with 16 paths and 20 passes a trial reached -4.0 ps, with
+# every cell on the failing paths SLVT.
+# The hold passes below aim 7 ps above the uncertainty, and so does the step that takes
+# hold buffers off failing setup paths.
 set hold_target_ps 7
 set setup_passes 20
 set setup_endpoints 1000
 set setup_paths 16
 set setup_target_ps 5
-set capture_hold_guard_ps 10
-proc register_hold_slack_ps {inst} {
-  set worst ""
-  foreach term {D SI QN Q} {
-    set pin [get_pins -quiet [$inst getName]/$term]
-    if {$pin eq ""} continue
-    set slack [get_property $pin slack_min]
-    if {![string is double -strict $slack]} continue
-    if {$worst eq "" || $slack < $worst} { set worst $slack }
-  }
-  return $worst
-}
 for {set pass 1} {$pass <= $setup_passes} {incr pass} {
   set ends [find_timing_paths -path_delay max -group_path_count [expr {$setup_endpoints * $setup_paths}] \
     -endpoint_path_count $setup_paths -unique_paths_to_endpoint -slack_max $setup_target_ps]
   if {[llength $ends] == 0} break
   set endpoints {}
-  set captures {}
-  foreach path_end $ends {
-    dict set endpoints [get_full_name [$path_end pin]] 1
-    set cell [get_cells -quiet -of_objects [$path_end pin]]
-    if {$cell ne ""} {
-      set inst [sta::sta_to_db_inst $cell]
-      # Flip-flops only: a clock gate is sequential too, and a trial that swapped the gates
-      # at the ends of failing paths moved their branches' clocks (WNS -1,484.7 ps).
-      if {[[$inst getMaster] isSequential] && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
-        dict set captures [$inst getName] $inst
-      }
-    }
-  }
+  foreach path_end $ends { dict set endpoints [get_full_name [$path_end pin]] 1 }
   set swaps 0
   set done {}
   foreach path_end $ends {
@@ -221,23 +193,7 @@ for {set pass 1} {$pass <= $setup_passes} {incr pass} {
       incr swaps
     }
   }
-  set register_swaps 0
-  foreach inst [dict values $captures] {
-    if {[dict exists $done $inst]} continue
-    dict set done $inst 1
-    set master [swapped_master $inst 1]
-    if {$master eq ""} continue
-    set slack [register_hold_slack_ps $inst]
-    if {$slack eq "" || $slack < $hold_target_ps + $capture_hold_guard_ps} continue
-    if {[string match *_SL [$master getName]]} {
-      if {$slvt_count >= $slvt_limit * $cell_count} continue
-      incr slvt_count
-    }
-    swap_flavour $inst $master
-    incr register_swaps
-  }
-  incr swaps $register_swaps
-  puts "route_eco: setup pass $pass, [dict size $endpoints] failing endpoints ([llength $ends] paths), $swaps cells one flavour faster ($register_swaps capturing registers)"
+  puts "route_eco: setup pass $pass, [dict size $endpoints] failing endpoints ([llength $ends] paths), $swaps cells one flavour faster"
   report_wns
   if {$swaps == 0} break
 }
