@@ -540,20 +540,23 @@ What is open
 
 * Release 1.1 (run release-1.1) signs off on the closed database and on the
   leakage ECO's, with the planned size as the only pending row. The main
-  branch's RTL has changed since (the sent event of a data message and the
-  halo's and control's schedule, *Specification*, section *RTL freeze*), and
-  no layout of it has signed off. Its pending rows name the setup miss of run
-  spare-margin and the hold goal of the leakage ECO.
+  branch's RTL has changed since (the sent event of a data message, the
+  halo's and control's schedule, and the copies of two select registers,
+  *Specification*, section *RTL freeze*). Its first layout, run
+  replicated-selects, meets hold with the 6 ps goal, port skew and every other
+  check, and misses setup at SS by about 4 ps on a few endpoints, so it has not
+  signed off; its pending rows name that miss.
 * The views of release 1.1 were built from run release-1.1's ECO database by
   ``make signoff``, and their read-backs and bad-input cases passed. The
   figures in *Views of the routed trial* above are from the earlier trial, not
   from this run. In release 1.1 the functional view reads setup +7.8 ps and
   hold +22.0 ps at SS, and the FF timing hold +5.2 ps, all of them estimates
   (see *Views*).
-* Hold inside the block is thin at FF (+0.8 ps on the closed database, +5.2 ps
+* Hold inside release 1.1 is thin at FF (+0.8 ps on the closed database, +5.2 ps
   after the leakage ECO). Flat timing with the chip's other blocks can read
   hold a few ps worse than the block alone, so the chip's timing must be run
-  flat at FF before tape-out.
+  flat at FF before tape-out. Run replicated-selects carries the 6 ps for it
+  (+11.9 ps at FF, +12.6 ps after the leakage ECO), but is not signed off.
 * The spare cells of section *Spare cells* are in the flow from commit d445d11
   on. Release 1.1 has none, and no signed-off database has them yet.
 * The abstract has not been read by a chip-level router, so pin access

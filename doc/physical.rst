@@ -685,7 +685,8 @@ inputs and command into a stamp. CI builds every stage afresh in its clean check
    * - Route ECO
      - on extracted parasitics, the drivers of pins within 20 ps of the slew limit
        one flavour faster (clock cells excepted), then the logic cells of setup
-       paths under 5 ps one flavour faster (SLVT kept under 27% of cells) and those
+       paths under 5 ps one flavour faster, up to 16 paths per endpoint in up to
+       20 passes (SLVT kept under 27% of cells), and those
        of hold paths under 7 ps one flavour slower where setup keeps 40 ps, the
        launching register included. Dont-touch cells (the spares) keep their
        flavour
@@ -694,6 +695,16 @@ inputs and command into a stamp. CI builds every stage afresh in its clean check
        Sign-off read 2.6 ps less setup than the flow on run pin-access-route. A
        scan link may hold only RVT hold buffers, as did the three that missed hold
        by 1.48 ps in run route-balance
+   * - Route ECO
+     - a hold buffer on a path of a failing setup endpoint comes out where the
+       hold slack through it, less its early delay and that of every buffer taken
+       out before, keeps 7 ps and a 10 ps guard; its loads join its input net,
+       which is routed again
+     - hold repair buffers a stem where one endpoint needed it at its stage; on
+       run replicated-selects' global route three hold buffers (about 110 ps at
+       SS) stood on the stem from ``force_ready`` to 96 registers with 64 to
+       74 ps of hold slack at FF after them. On that run's routed database no
+       hold buffer stood on a failing path
    * - Route ECO
      - the swaps are written as a list and applied in a second session to the
        routed database as the router wrote it (``route_eco_apply.tcl``)

@@ -155,7 +155,7 @@ close $report
 puts "route_eco: $cap_pins pins over their capacitance limit, listed in $cap_report"
 
 # SETUP
-# Each pass speeds up every logic cell on the worst path of each failing endpoint by one
+# Each pass speeds up every logic cell on the worst paths of each failing endpoint by one
 # flavour, while SLVT stays under the specification's 28% of cells with 1% to spare.
 # Sign-off read 2.6 ps less than this stage on run pin-access-route's worst path, so the
 # passes aim 5 ps above zero.

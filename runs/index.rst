@@ -368,3 +368,22 @@ of its own in this folder (``first-full-pass.rst`` and the others).
      - 7.0 (worst of SS, TT and FF)
      - 0
      - 0 router violations; the kit's deck clean at sign-off
+   * - replicated-selects, global route (full pass of commit d103ba3, the current
+       RTL with the fill select and the receive queue head replicated)
+     - global route
+     - 145,981
+     - 32,109
+     - -77.2
+     - -7,551
+     - 0.0 (after the stage's repair)
+     - 0
+     - not routed
+   * - replicated-selects, detailed route, route ECO of d103ba3, fill, extraction
+     - GDS and sign-off (SIGNOFF FAIL: setup open, stale port-skew rows)
+     - 145,981
+     - 32,109
+     - -11.1
+     - -67
+     - 11.9 (worst of SS, TT and FF)
+     - 0
+     - 0 router violations; the kit's deck clean at sign-off
