@@ -544,8 +544,8 @@ What is open
   halo's and control's schedule, and the copies of two select registers,
   *Specification*, section *RTL freeze*). Its first layout, run
   replicated-selects, meets hold with the 6 ps goal, port skew and every other
-  check, and misses setup at SS by about 4 ps on a few endpoints, so it has not
-  signed off; its pending rows name that miss.
+  check, and misses setup at SS by 4.0 ps on 5 endpoints (SIGNOFF OPEN), so it
+  has not signed off; its pending rows name that miss.
 * The views of release 1.1 were built from run release-1.1's ECO database by
   ``make signoff``, and their read-backs and bad-input cases passed. The
   figures in *Views of the routed trial* above are from the earlier trial, not
@@ -556,7 +556,7 @@ What is open
   after the leakage ECO). Flat timing with the chip's other blocks can read
   hold a few ps worse than the block alone, so the chip's timing must be run
   flat at FF before tape-out. Run replicated-selects carries the 6 ps for it
-  (+11.9 ps at FF, +12.6 ps after the leakage ECO), but is not signed off.
+  (+11.9 ps at FF, +14.3 ps after the leakage ECO), but is not signed off.
 * The spare cells of section *Spare cells* are in the flow from commit d445d11
   on. Release 1.1 has none, and no signed-off database has them yet.
 * The abstract has not been read by a chip-level router, so pin access

@@ -387,3 +387,13 @@ of its own in this folder (``first-full-pass.rst`` and the others).
      - 11.9 (worst of SS, TT and FF)
      - 0
      - 0 router violations; the kit's deck clean at sign-off
+   * - replicated-selects, route ECO of 1b52627 (16 paths per endpoint), fill,
+       extraction
+     - GDS and sign-off (SIGNOFF OPEN: setup at SS pending)
+     - 145,981
+     - 32,109
+     - -4.0
+     - -10
+     - 11.9 (worst of SS, TT and FF)
+     - 0
+     - 0 router violations; the kit's deck clean at sign-off

@@ -174,8 +174,8 @@ The router's check found no violation, and the kit's deck was clean on the 114 o
 567 windows that sign-off samples (46,641 markers in 14 rules that stock blocks break
 too, not judged); LVS, equivalence, gate-level simulation (22 items), bench (15),
 faults (7 of 7), mutants, coverage and crossings passed. The hold goal of 6 ps beyond
-the uncertainty is met in both (+11.9 and +12.6 ps at FF). The leakage ECO swapped
-22,609 cells one flavour slower and took 167 back, ending at RVT 95.3% and SLVT 1.0%;
+the uncertainty is met in both (+11.9 and +12.6 ps at FF). The leakage ECO ended at
+RVT 95.3% and SLVT 1.0%;
 standard-cell leakage fell from 107.90 to 42.42 uW at TT and from 941.17 to 399.59 uW
 at SS. The project's own scripts passed: the four-state check (and its bad input),
 the scan shift of the final netlist, the floorplan check (1,598 spare cells in 94
@@ -208,3 +208,68 @@ keeps the 7 ps target and a 10 ps guard. On the global route of this pass that s
 picked two of the three ``force_ready`` hold buffers and two on the path to
 ``u_halo.u_tx.used[4]`` (64 to 74 ps of hold slack); on the routed database no hold
 buffer stood on a failing path, so it took none.
+
+Second sign-off
+---------------
+
+The route ECO and everything after it ran again in the same clone with the flow of
+commit 1b52627 (``make -k -j 3 signoff SIGNOFF_FLAGS=--record THREADS=8
+ROUTE_THREADS=12``; every earlier stage was up to date). The route ECO ended at
+-4.03 ps with 1,641 swaps (pass 20 found nothing left to swap on 9 endpoints), and
+no hold buffer stood on a failing path. ``signoff run signoff/gse.toml`` gave
+SIGNOFF OPEN with 28 checks passed and ``signoff/gse_leak.toml`` SIGNOFF OPEN with
+29; setup at SS is the only item open, under its pending row:
+
+::
+
+   OPEN  slack        35 of 36 items passed
+         fail setup/func/SS: -0.004031 ns (at least 0), u_conv.fill_above$_SDFF_PP0_/QN to
+         u_conv.window[3][125]$_DFFE_PP_/D; 5 of 37117 endpoints miss, by 0.01038 ns in all
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``gse``
+     - ``gse-leak``
+   * - setup at SS (ps)
+     - -4.0 (5 endpoints, 10.4 in all)
+     - -3.8 (5 endpoints, 9.6 in all)
+   * - hold at SS, TT and FF (ps, goal 6)
+     - +20.4, +16.3, +11.9
+     - +22.1, +23.4, +14.3
+   * - port skew at SS, TT, FF (ps, limit 50)
+     - 28.2, 21.0, 23.0
+     - 28.1, 20.8, 22.9
+   * - placed cells, utilization
+     - 145,981, 59.1%
+     - 145,981, 59.1%
+   * - power on the workload (mW)
+     - 126.28
+     - 125.18
+   * - IR drop, VDD
+     - 2.34%
+     - 2.32%
+
+The clock check now passes (no pending port-skew rows), and so do the goals
+(throughput 47,767 cycles from the bench's workload run, die area, hold), DRC, LVS,
+equivalence, gate-level simulation, the bench, faults, mutants and coverage. The
+leakage ECO ended at RVT 95.2% and SLVT 1.0%; standard-cell leakage fell from 108.51
+to 42.40 uW at TT and from 945.06 to 399.83 uW at SS. The views were written and
+read back, and ``make signoff`` ended with exit status 0. ``--record`` wrote this
+run's figures into the clone's ``runs/signoff.csv``; they are not committed, since
+that file holds the figures that releases are compared with (release 1.1's).
+
+``runs/replicated-selects.png`` is the final database of this sign-off (cells by
+unit, macros dark). Part of the halo's logic (red) lies in the west column beside
+the conv (purple), away from the halo's registers in the middle band.
+
+What is left
+------------
+
+* Setup at SS misses by 4.0 ps on 5 endpoints, on the conv's ``fill_above`` select
+  to the window registers: ``fill_above`` and ``fill_next`` still enable 640 window
+  registers each from one register, through about 850 ps of buffers, as ``fill``
+  did before its copies. Holding them in copies as well, as was done for ``fill``,
+  is the next RTL change, with this report as its reason; it needs a new layout.
+* The pass has not signed off, so there is no release 1.2.
